@@ -1,0 +1,10 @@
+# ============================================================================
+# ddc_top.toml : sign-off configuration of the DDC top partition
+# ============================================================================
+
+include = [
+  "signoff/ddc_top.limits.toml",
+  "signoff/ddc_top_bench.toml",
+  "signoff/ddc_top_flow.toml",
+]
+design = "design.json"
