@@ -1,0 +1,643 @@
+=================
+DDC specification
+=================
+
+1  Design
+=========
+
+The DDC is the wideband digital down-converter of an RF-sampling 4T4R
+base-station receiver, built in ASAP7 and closed at 1105.92 MHz at the SS
+corner (0.63 V, 100 C). Four 12-bit ADCs each deliver four samples per clock
+(4.42368 GS/s). Sixteen identical tiles each select one ADC, mix one band to
+baseband with a four-phase NCO and decimate by eight in three half-band
+stages. Every tile delivers one complex sample of 16-bit I and Q every two
+clocks (552.96 MS/s) to the JESD204C transport layer. There is no
+back-pressure and there are no memories.
+
+The design has two hardened levels, listed below.
+
+==========  ======  ==============================  ==================  ================
+Level       Copies  Contents                        Planned cells       Signal layers
+==========  ======  ==============================  ==================  ================
+ddc_tile    16      NCO, mixer, HB1, HB2, HB3,      29,000              M1 to M5
+                    tile control
+ddc_top     1       ADC ingress and broadcast,      14,000 of its own   M1 to M7
+                    source selects, AXI4-Lite
+                    slave, register file,
+                    configuration bus, control
+                    tree, JESD egress
+==========  ======  ==============================  ==================  ================
+
+``NUM_TILES`` sets the number of tiles (12 to 16, 16 planned). Every figure in
+this document is for 16. The ports, the register map and the behaviour at the
+AXI4-Lite port are given in the DDC interface.
+
+2  Arithmetic
+=============
+
+2.1  Number formats
+-------------------
+
+Every signal is a two's-complement integer. Its weight is given below as the
+weight of its LSB, with full scale at 1.0. Each stage keeps full precision
+inside and rounds once at its output, so its output LSB is the only place
+where it adds error.
+
+=====================  =====  ===========  ===========================================
+Signal                 Bits   LSB weight   Range
+=====================  =====  ===========  ===========================================
+ADC sample x           12     2^-11        -2048 to 2047
+NCO sine and cosine    12     2^-11        -2047 to 2047
+Mixer product          23     2^-22        magnitude at most 2048 x 2047 = 4,192,256
+Mixer output m         16     2^-15        magnitude at most 32,752
+Coefficient h          16     2^-15        -3,248 to 16,384
+Filter product         30     2^-30        magnitude at most 2^29 (0.5)
+Filter accumulator     32     2^-30        see section 2.5
+Filter output          16     2^-15        -32768 to 32767
+=====================  =====  ===========  ===========================================
+
+2.2  Rounding and saturation
+----------------------------
+
+round_k(v) rounds an integer v at weight 2^k to the nearest integer, with
+ties away from zero. For v >= 0 it is floor((v + 2^(k-1)) / 2^k), and for
+v < 0 it is -floor((-v + 2^(k-1)) / 2^k). For example round_7(64) = 1,
+round_7(-64) = -1 and round_7(63) = 0. sat16(v) limits v to -32768 to 32767.
+Every stage output is sat16 of a rounded value. Saturation is built at the
+mixer too, although it can never act there.
+
+2.3  NCO
+--------
+
+The phase accumulator P is 32 bits. FREQ and PHASE are 32-bit unsigned words
+in units of 2^-32 turn, FREQ being the phase increment per ADC sample. Sample
+k (0 to 3) of a word is mixed with phase phi_k = (P + k * FREQ) mod 2^32, and
+P advances by 4 * FREQ at every datapath edge. Section 4 says which value of
+P belongs to which word.
+
+Sine and cosine come from one quarter-wave table of 128 entries. Entry i
+holds S[i] = round(32752 * sin(pi/2 * i / 128)) in 15 bits and the slope
+D[i] = S[i+1] - S[i] in 9 bits, with S[128] = 32752. The peak 32752 is
+2047 * 16, so the interpolated value divided by 2^11 has a peak of exactly
+2047 and the 12-bit output never overflows. S[0] = 0, D[0] = 402 and D[127]
+= 2. The RTL holds the table as a constant case table, and the reference
+model computes it with the same formula.
+
+sine12(phi) takes the quadrant q = phi[31:30] and the position x = phi[29:16]
+(14 bits). In quadrants 1 and 3 the position is complemented. The index
+i = x[13:7] and the fraction f = x[6:0] give v = 128 * S[i] + D[i] * f, which
+is rounded to m = (v + 1024) >> 11. The result is m in quadrants 0 and 1 and
+-m in quadrants 2 and 3. cosine12(phi) is sine12(phi + 2^30). Hence
+cosine12(0) = 2047, sine12(0) = 0, sine12(2^30) = 2047 and sine12(2^31) = 0.
+
+The largest difference between sine12 and 2047 * sin(2 * pi * phi / 2^32) is
+0.72 LSB over every phase. It is made up of the output rounding (0.5 LSB),
+the phase truncation to 16 bits together with the one-step offset of the
+complement in quadrants 1 and 3 (up to 0.2 LSB), the linear interpolation
+(0.04 LSB) and the rounding of the table (0.02 LSB). The model checks the
+bound of 0.75 LSB on 65,536 phases.
+
+2.4  Mixer
+----------
+
+For every sample x with c = cosine12(phi_k) and s = sine12(phi_k), the mixer
+gives I = sat16(round_7(x * c)) and Q = sat16(round_7(-(x * s))). The product
+needs 23 bits, and the rounding at 2^7 aligns the result to the filters' LSB
+of 2^-15 at full precision, because 4,192,256 / 128 = 32,752 fits 16 bits.
+The gain from a full-scale tone at the NCO frequency to each rail is 0.5 in
+amplitude, so such a tone comes out at half of full scale.
+
+A word whose valid bit is low enters the mixer as four zero samples, so the
+cadence and the latency never change.
+
+2.5  Half-band decimators
+-------------------------
+
+Each rail (I and Q) passes three half-band decimators. The coefficients are
+16-bit signed at a scale of 2^15, symmetric, with every even tap beside the
+centre equal to zero and a DC gain of exactly 32768/32768. They are listed
+below by their offset from the centre tap. The taps at the negative offsets
+are equal.
+
+======  ==========  ==========  ==========
+Offset  HB1 h1      HB2 h2      HB3 h3
+======  ==========  ==========  ==========
+0       16384       16384       16384
+1       9295        9779        10341
+3       -1103       -1905       -3248
+5                   318         1724
+7                               -1019
+9                               609
+11                              -352
+13                              189
+15                              -90
+17                              38
+======  ==========  ==========  ==========
+
+The stages are listed below with their rates and design figures, the
+frequencies being given as fractions of each stage's input rate.
+
+=====  ====  ============  ========  =========  ===========  ===============
+Stage  Taps  Input rate    Passband  Stopband   Stopband     Passband ripple
+                                     from       attenuation
+=====  ====  ============  ========  =========  ===========  ===============
+HB1    7     4.42368 GS/s  0.05      0.45       66.7 dB      0.005 dB
+HB2    11    2.21184 GS/s  0.10      0.40       63.1 dB      0.007 dB
+HB3    35    1.10592 GS/s  0.20      0.30       57.5 dB      0.016 dB
+=====  ====  ============  ========  =========  ===========  ===============
+
+The cascade's passband is +/-221 MHz around the NCO frequency.
+
+Each set was designed as a minimax half-band filter. The centre tap is fixed
+at 0.5, and the (N + 1) / 4 odd taps are found by a Lawson iteratively
+reweighted least-squares fit to -0.5 over the stopband from the stopband
+edge to 0.5, on 2,000 points, for 3,000 iterations. The taps are then
+quantised at 2^15 with the centre at 16384, and the error of the sum is
+split onto the two taps beside the centre so that the sum is exactly 32768
+and DC passes unchanged. ``model/halfband_design.py`` repeats the design and
+fails unless it reproduces the tables above.
+
+Index the mixer output of one rail as m[n], n = 4w + k for word w and sample
+k. The three stages compute the values below, every sum being exact before
+the single rounding.
+
+- HB1: y1[j] = sat16(round_15(sum over t = 0 to 6 of h1[t] * m[2j + 1 - t])),
+  two per word (j = 2w and 2w + 1).
+- HB2: y2[w] = sat16(round_15(sum over t = 0 to 10 of h2[t] * y1[2w + 1 - t])),
+  one per word.
+- HB3: z[w] = sat16(round_15(sum over t = 0 to 34 of h3[t] * y2[w - t])),
+  computed for every word and delivered for one parity (section 4.5).
+
+So every stage's newest input is sample 3 of the newest word. The cascade
+spans 163 samples (words w - 40 to w, 41 words), and its centre lies 81
+samples, or 20.25 cycles, before the newest sample.
+
+The word widths follow "Design Finite Impulse Response Digital Filters",
+fixed-point part (on the product, sum and output formats and on accumulator
+guard bits). The reference shows that an accumulator whose LSB has the
+weight of the product LSB gives exactly the output of ideal arithmetic, that
+dropping product LSBs in the sum adds roundoff noise, and that too few bits
+above the product range cause overflow, which guard bits avoid. The
+accumulator LSB is therefore 2^-30, the product LSB. The guard bits are set
+from the worst case over every input, the sum of the absolute taps, rather
+than from the range seen on test signals, because a receiver must not wrap
+on any input. The worst-case accumulator values are listed below.
+
+=====  ===============  =========================  =================  ============
+Stage  Sum of abs taps  Worst-case accumulator     Bits needed        Guard bits
+                        (32768 x sum)              (signed)           above +/-1
+=====  ===============  =========================  =================  ============
+HB1    37,180 (1.135)   1,218,314,240              32                 1
+HB2    40,388 (1.233)   1,323,433,984              32                 1
+HB3    51,604 (1.575)   1,690,959,872              32                 1
+=====  ===============  =========================  =================  ============
+
+All three values are below 2^31 = 2,147,483,648, so each stage fits a 32-bit
+signed accumulator with one bit above the range of +/-1. Because the sums of the absolute
+taps exceed 1, a full-scale input of the worst sign pattern drives a stage
+beyond full scale, and the output saturation then acts. In-band signals are
+never amplified, because the passband gain is 1 within 0.02 dB.
+
+The output rounding is the only noise source of each stage. By the
+reference's formula for requantising to b bits, its power is
+10 log10(2^(2 * -15) / 12) = -101.1 dB relative to full scale, flat in
+frequency.
+
+The decimators are polyphase, and their parallel branches pass partial sums
+to one another in transposed form. In HB1 and HB2 each lane of the word
+multiplies its own sample by the taps it meets, and the sum over the lanes of
+word w - 1 is registered and added to the sum over the lanes of word w. HB3
+takes one sample per clock into a transposed chain whose registered partial
+sums move one step per word, with each symmetric pair of taps formed from one
+product.
+
+3  Pipeline and latency
+=======================
+
+The pipeline is a fixed shift register in datapath edges (section 4.2). Its
+register stages, from the ADC pins to the JESD pins, are listed below. Word w
+is accepted by the ADC ingress register at datapath edge D.
+
+========================  =====  ==============  ===================================
+Register                  Level  Edge            Contents
+========================  =====  ==============  ===================================
+ADC ingress               top    D               four ADC words at the pins
+ADC broadcast             top    D+1             east and west copies at the spine
+Source select             top    D+2             the tile's ADC word, 4:1
+Tile input register       tile   D+3             word with invalid samples zeroed
+Mixer 1 to 3              tile   D+4 to D+6      products, rounding, saturation
+HB1 1 to 3                tile   D+7 to D+9      products, partial sums, rounding
+HB2 1 to 3                tile   D+10 to D+12    products, partial sums, rounding
+HB3 1 to 4                tile   D+13 to D+16    products, transposed chain,
+                                                 rounding, saturation
+Tile output register      tile   D+17            out_data, out_valid
+JESD egress               top    D+18            jesd_data, jesd_valid
+========================  =====  ==============  ===================================
+
+Inside the tile, 14 datapath edges separate the tile input register from the
+tile output register. A different split between the units is allowed if this
+total stays the same.
+
+The NCO has four stages, gated like the datapath: the phase sums
+phi_k = P + k * FREQ, the table look-up, the interpolation, and the rounding
+with the sign. Its first stage captures P at edge D, so the value of P held
+just before the datapath edge at which word w is accepted is the value
+paired with word w. Its fourth stage feeds the mixer at D+3, alongside the
+tile input register.
+
+The ADC path is budgeted below, pin to pin, not counting the filters' group
+delay of 20.25 cycles (0.75 in HB1, 2.5 in HB2 and 17 in HB3).
+
+==================================================  ======
+Segment                                             Cycles
+==================================================  ======
+ADC ingress, broadcast and source select (top)      3
+Tile input register                                 1
+Mixer, HB1, HB2, HB3                                13
+Tile output register                                1
+JESD egress (top)                                   1
+Total, against the limit of 24                      19
+==================================================  ======
+
+An impulse at sample 2 of the word accepted at edge D - 20 lies at the
+centre of the window of z[w] for the word w accepted at D, so it is the peak
+of the word launched by the JESD egress at D + 18. The latency figure is
+
+    adc_latency_cycles = ceil((launch edge - sample edge + 1) - 20.25) = 19,
+
+with run held high, where the sample edge is the edge at which the ADC
+ingress accepts the word. Every tile has the same count.
+
+4  Control
+==========
+
+4.1  Control tree
+-----------------
+
+``rst_n``, ``run_en`` and ``nco_sync`` each pass three registers: the pin
+register at the west edge (edge E), the spine-centre register in an east
+and a west copy (E + 1) and the tile's own input register (E + 2). They act
+at E + 3, which is edge 4 when the pin register's edge is edge 1. The top's
+datapath groups (ingress, broadcast, source select and egress) take their
+run copy from a local register at the depth of the tile input register, so
+they act at E + 3 too. At the tile's ports the inputs are registered once
+and act at the next edge.
+
+4.2  Run
+--------
+
+A datapath edge is a clk edge at which the run clock gates are open. Edge t
+is a datapath edge if and only if the pin register sampled ``run_en`` high at
+edge t - 3. Every datapath register, and nothing else, advances only on
+datapath edges, so the whole pipeline stops at one edge and resumes at one
+edge and no sample is lost or repeated. The staged and active settings, the
+accumulator's load, the valid logic, the register file, the configuration
+bus and the control tree run on the free clock, or behind a gate whose
+enable includes their write, their load and the reset. ``run_en`` therefore
+reaches the stopped or resumed state at edge 4 (run_latency_cycles = 4).
+
+4.3  Sync
+---------
+
+When the pin register samples ``nco_sync`` high at edge E, at E + 3 every tile
+loads its active FREQ and PHASE from the staged ones and loads P with PHASE,
+and every source select loads its active SOURCE from the staged SOURCE. This
+happens whether run is high or low (sync_latency_cycles = 4). The first word
+accepted at a datapath edge after E + 3 is the first word mixed with the new
+settings. It comes from the new source and its sample k has phase
+PHASE + k * FREQ. Words in flight keep their source, because a 2-bit copy of
+the source travels with each word from the ingress to the source select.
+
+A configuration write and a sync that act at the same edge do not interact,
+because the sync loads the staged value held before that edge and the write
+lands in the staged register. Syncs at consecutive edges each load again,
+and P restarts at PHASE at each load. The filters' delay lines are never
+cleared.
+
+4.4  Reset
+----------
+
+When the pin register samples ``rst_n`` low at edge E, every tile register
+with a reset takes its reset value at E + 3, and keeps it while the reset
+lasts. FREQ and PHASE (staged and active), P and SOURCE (staged and active)
+reset to 0, and so do the output phase, the fill counter and ``out_valid``.
+``out_valid`` is a free-clock register, cleared at every edge at which the
+reset acts and otherwise loaded only at datapath edges. The register file
+resets on ``rst_n`` as well, at the depth given in the DDC interface. The
+datapath has no reset and keeps running through a reset if run is high,
+with valid held low.
+
+R is the last edge at which the tiles' reset acts. A configuration write in
+the first cycle after ``rst_n`` rises is never lost, because the AXI slave
+accepts no address while the core is in reset (DDC interface, reset of the
+core domain).
+
+4.5  Output cadence and fill count
+----------------------------------
+
+The datapath edges after R are numbered n = 1, 2, 3 and so on. ``out_valid``
+loaded at datapath edge n is 1 if and only if n >= 64 and n is even.
+``out_data`` loaded at n is z[w] for the word w accepted by the ingress at
+datapath edge n - 17. Words of the other parity are computed but never
+delivered. The output phase is set only by ``rst_n`` and stops with run, so
+neither a sync nor a run pause can change the cadence, and every tile
+delivers at the same edges.
+
+The fill count makes the whole window of the first delivered word lie after
+the reset. The oldest word in the window of the output at n was accepted at
+datapath edge n - 17 - 40, and its P was the value held just before that
+edge. This is the reset value only if n - 57 >= 1, so the least count is
+17 + 40 + 1 = 58. The count of 64 leaves six edges, three delivered words,
+of margin. With run held high, the first ``jesd_valid`` after a reset is high
+just after pin edge H + 67, where H is the first pin edge that samples
+``rst_n`` high.
+
+4.6  JESD egress
+----------------
+
+``jesd_data`` for tile i loads the tile's ``out_data`` at datapath edges.
+``jesd_valid[i]`` is a free-clock register that loads, at every clk edge t,
+the run copy of t and-ed with the tile's ``out_valid``. Each word is
+therefore presented with ``jesd_valid`` high for exactly one cycle, none is
+lost or repeated across a run pause at either output phase, and
+``jesd_valid`` is low while stopped.
+
+4.7  Settling after a hop
+-------------------------
+
+A hop is a sync after new FREQ, PHASE or SOURCE values have been written.
+Let w0 be the first word accepted after the sync's load edge. z[w] depends on
+words w - 40 to w, so every tile that has the same settings after the hop
+delivers the same z[w] for w >= w0 + 40, whatever its settings before.
+
+The settling count is counted in words delivered at the JESD port after the
+load edge. The JESD egress launches z[w] 18 datapath edges after w was
+accepted, so the first word launched after the load is z[w0 - 18], which was
+already in flight. Words z[w0 - 18] to z[w0 + 39] can therefore differ
+between such tiles. These are 58 consecutive indices, and because 58 is
+even, exactly 29 of them are delivered at either output parity. The first
+29 words delivered after the load can differ, and every word from the 30th
+on is the same in every tile with the same settings. The count holds across
+run pauses, because both ends are counted in datapath edges. The hop test
+vectors reach this bound exactly: in the hop with run high, three of the
+four groups still differ at the 29th word.
+
+4.8  Configuration bus
+----------------------
+
+The register file writes the tiles over one broadcast bus with a write
+strobe per tile, a 1-bit register select (0 FREQ, 1 PHASE) and 32 data bits,
+registered in the spine. The tile's input registers capture the bus at
+every free clock edge, and a captured write lands in the staged register at
+the next edge. SOURCE is staged in the top's source select. The AXI write
+response is sent only after the write has reached the staged register.
+
+5  Floorplan
+============
+
+5.1  Tile
+---------
+
+The tile outline follows from its cell count. 29,000 cells at an average of
+0.125 um2 (estimate for the mix of flops, adders and multiplier cells) take
+about 3,630 um2, which at 52% utilization needs 6,980 um2. The outline is
+about 72 x 97 um (6,984 um2), with a height-to-width ratio of 1.35 against
+the limit of 1.5. Its 129 signal pins (92 inputs and 37 outputs) lie on one
+72-um edge, on M3 and M5, at a pitch of about 1.1 um per layer. The tile
+routes on M1 to M5.
+
+5.2  Top
+--------
+
+The top places the tiles in two rows of eight. The south row is placed R0
+and the north row MX, so every tile's pins face the 12-um spine between the
+rows. The outline dimensions are derived below.
+
+=======================================  ====================================  ==========
+Dimension                                Sum                                   Value
+=======================================  ====================================  ==========
+Width of a row                           8 x 72 um + 7 x 8 um channels         632 um
+Width of the top                         row, west block and edge margins      about 665 um
+Height of the rows and spine             2 x 97 um + 12 um                     206 um
+Height of the top                        rows, spine, north and south strips   about 216 um
+=======================================  ====================================  ==========
+
+The outline is about 665 x 216 um, an aspect of 3.08:1. The ADC pins and
+their ingress registers sit in the middle of the south edge, the JESD pins
+and egress registers above each tile column on the north edge, and the AXI
+slave, register file, control pin registers and clock entry in the west
+block at spine height. The ADC bus crosses the south row on M7 to the spine
+centre, and the south row's outputs cross the spine and the north row on M7.
+The top routes on M1 to M7, with M8 and M9 for power.
+
+The top's own cells are placed only in the regions listed below, each sized
+for its logic at 58%. The area per cell is taken as 0.15 um2, which makes the
+planned 14,000 cells about 2,100 um2. Placement blockages cover the rest of
+the channels and the spine, which then hold only buffers and repeaters.
+The cell counts per region are planning estimates.
+
+====================  ================================================  ======  ========
+Region                Contents                                          Cells   Area at
+                                                                                58%
+====================  ================================================  ======  ========
+West block            AXI slave, register file, control pin registers   4,000   1,030 um2
+Spine band            broadcast, 16 source selects, configuration and   6,000   1,550 um2
+                      control registers, repeaters
+ADC cluster           ADC ingress registers and their drivers           1,500   390 um2
+North band            JESD egress registers and their drivers           2,500   650 um2
+Total                                                                   14,000  3,620 um2
+====================  ================================================  ======  ========
+
+The top's utilization is measured over these regions, because a figure over
+the whole core would count the empty channels.
+
+6  Clocking
+===========
+
+The core clock ``clk`` has a period of 904.22 ps (1105.92 MHz). ``axi_aclk``
+has twice that period and is divided from ``clk`` in the transceiver's clock
+controller, so the two are synchronous and every rising edge of
+``axi_aclk`` coincides with a rising edge of ``clk``. The AXI slave hands
+commands to the core with a request and acknowledge toggle pair and no
+synchronizer. The largest skew between the two clock ports that the design
+tolerates is given in the DDC integration notes, and the constraints add it
+to the uncertainty of every path between the two clocks. Both clocks run at
+10 ns in scan shift, with every clock gate open through its test enable.
+
+``clk`` enters at the west edge at spine height and runs as a balanced trunk
+along the spine on M6 and M7. It feeds every tile's clock pin at the middle
+of its spine edge, and the top's register groups, which are balanced to the
+tile's internal insertion delay. ``axi_aclk`` has its own tree in the west
+block, balanced to ``clk`` at the register file. Inside the tile the root is
+at the pin edge, and the datapath sits behind clock gates enabled by the
+registered run.
+
+The skew budget of 100 ps between any two communicating registers, across
+both levels, is shared as listed below.
+
+===============================================================  ========
+Part                                                             Budget
+===============================================================  ========
+Skew inside the tile                                             40 ps
+Skew of the top's tree at the tile clock pins and top groups     40 ps
+Mismatch between the tile's insertion delay and the top groups   20 ps
+Total                                                            100 ps
+===============================================================  ========
+
+Every port budget counts from the mean arrival of the clock at the port
+registers, not from the clock port. The transceiver must therefore align its
+own launching and capturing clocks to that arrival, which means including
+the block's insertion delay in its clock tree. The insertion delay from the
+``clk`` port to the port registers is an integration condition. Until the
+clock-tree run gives its range at each corner, the planned range is 250 to
+400 ps at SS. This is an estimate, from about four buffer levels inside the
+tile and the trunk from the west edge to the farthest tile.
+
+7  Power
+========
+
+Static IR drop is at most 3% per rail over both levels, whose drops add. The
+tile's share is 0.5% (3.5 mV at 0.7 V), measured from its M5 pins, where the
+rails are short. The top's share is 2.5% (17.5 mV), measured from its feed
+points on the M9 straps to the tile pins. The largest feed pitch at which
+the top meets its share is an integration condition given in the DDC
+integration notes. Standard-cell power with run low is at most 15% of full
+load on the sustained workload, measured on the routed top.
+
+8  Verification
+===============
+
+8.1  Reference model
+--------------------
+
+``model/ddc_model.py`` is the bit-exact and cycle-exact reference model. It
+holds the arithmetic of section 2 and two cycle models: one tile at its
+ports, and the top with 16 tiles at its pins, taking the settings left by
+the AXI operations at each sync. Unknown state after power-up is carried as
+unknown, so the model also shows which outputs are defined. ``python3 -m
+pytest model`` runs its self-checks, listed below.
+
+=====================================  ==================================================
+Check                                  What it holds
+=====================================  ==================================================
+NCO                                    the four values of section 2.3, the table widths,
+                                       and the error bound of 0.75 LSB
+Coefficients                           sum 32768, centre 16384, symmetry, zero even taps,
+                                       32-bit accumulator
+Design                                 the design script reproduces the three tables
+DC gain and stopband                   DC passes exactly, every stage above 55 dB
+Rounding and saturation                ties away from zero, clipping of a worst-case
+                                       pattern in HB1
+Direct form                            the cascade against the sums of section 2.5
+Tone                                   gain 0.5 at the NCO frequency
+Latency                                adc_latency_cycles = 19 on the impulse vectors
+Fill                                   least count 58, first delivered window after
+                                       the reset
+Control                                run and sync act at pin edge + 3, sync and write
+                                       at one edge, run pauses lose no word
+Hop                                    29 words of settling, reached exactly
+=====================================  ==================================================
+
+8.2  Vector formats
+-------------------
+
+``model/gen_vectors.py`` writes the test vectors into ``tests/cases/``, and
+``python3 model/gen_vectors.py --check`` fails if the committed files differ
+from what it writes. The files and their contents are listed in
+``tests/cases/README.rst``. Every hex file starts with a banner of ``//``
+lines, which ``$readmemh`` skips.
+
+Each tile file (``tile_<scenario>.hex``) has one line per clk cycle, holding
+one hex number of 30 digits. Its fields are listed below.
+
+==========  ===============  ====================================================
+Bits        Field            Use
+==========  ===============  ====================================================
+119         check_valid      1: compare ``out_valid`` in this cycle
+118         exp_valid        expected ``out_valid``
+117:86      exp_data         expected ``out_data``, compared when check_valid and
+                             exp_valid are 1
+85          rst_n            tile input
+84          run_en           tile input
+83          nco_sync         tile input
+82          adc_valid        tile input
+81:34       adc_data         tile input
+33          cfg_wr           tile input
+32          cfg_addr         tile input
+31:0        cfg_data         tile input
+==========  ===============  ====================================================
+
+The inputs of line c are applied after clk edge c - 1 and sampled at edge c.
+The expected outputs of line c are the values just after edge c, to be
+compared before edge c + 1, for example at the falling edge.
+
+Each top file (``top_<scenario>.hex``) has one line per clk cycle, holding one
+hex number of 182 digits, with the same timing. Its fields are listed below.
+``axi_aresetn`` follows ``rst_n``.
+
+==========  ===================  ===============================================
+Bits        Field                Use
+==========  ===================  ===============================================
+727         check_valid          1: compare ``jesd_valid`` in this cycle
+726:711     exp_jesd_valid       expected ``jesd_valid[15:0]``
+710:199     exp_jesd_data        expected ``jesd_data[511:0]``, tile i's word
+                                 compared when check_valid and bit i of
+                                 exp_jesd_valid are 1
+198         rst_n                top input
+197         run_en               top input
+196         nco_sync             top input
+195:0       ADC buses            {adc3_valid, adc3_data, ..., adc0_valid,
+                                 adc0_data}, adc0_data at 47:0
+==========  ===================  ===============================================
+
+Each top file has an AXI file (``top_<scenario>_axi.hex``) with one operation
+per line, as a hex number of 24 digits. Its fields are listed below. A list
+ends with an operation of 0.
+
+==========  ===============  ====================================================
+Bits        Field            Use
+==========  ===============  ====================================================
+95:80       issue cycle      the line at which the testbench starts the operation
+79:78       operation        1 write, 2 read, 0 end of list
+77:74       wstrb            byte strobes of a write
+73:72       response         expected BRESP or RRESP (0 OKAY, 2 SLVERR, 3 DECERR)
+71:60       address          byte address
+59:32       zero
+31:0        data             write data, or expected read data
+==========  ===============  ====================================================
+
+The testbench waits for the handshakes itself and fails if a response has
+not come before the next operation's issue cycle, or before a sync at or
+after the issue cycle. The generator leaves at least 32 cycles between
+operations and at least 64 cycles between an operation and the next sync or
+reset, so that every write has reached its staged register when the sync
+acts.
+
+8.3  Testbench figures
+----------------------
+
+The tile and top testbenches print the figures listed below, which the
+sign-off limits use. The vectors that give each figure are named with it.
+
+=========================================  ==================================  =========
+Figure line                                Measured on                         Limit
+=========================================  ==================================  =========
+``FIGURE output_samples_per_1000_cycles``  fewest words of any tile in a       >= 500
+                                           1,000-cycle window with run high
+                                           (``tile_workload``,
+                                           ``top_workload``)
+``FIGURE adc_latency_cycles``              ADC pin to JESD pin less the group  <= 24
+                                           delay, the same in every tile
+                                           (``top_impulse``, 19 expected)
+``FIGURE run_latency_cycles``              ``run_en`` pin to the frozen or     <= 4
+                                           resumed state, the same in every
+                                           tile (``top_pause``, 4 expected)
+``FIGURE sync_latency_cycles``             ``nco_sync`` pin to the phase       <= 4
+                                           load, the same in every tile
+                                           (``top_hop``, 4 expected)
+``FIGURE hop_mismatched_words``            words that differ between tiles     0
+                                           with the same settings, from the
+                                           30th word delivered after the load
+                                           (``top_hop``,
+                                           ``top_hop_runlow``)
+=========================================  ==================================  =========
