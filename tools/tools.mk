@@ -1,0 +1,67 @@
+# ============================================================================
+# tools.mk : commands of synthesis, layout and equivalence tools
+# ============================================================================
+
+# ---------------------------------------------------------------- commands
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+EQUIV_TOOL   := eqcheck
+PICTURE_TOOL := openroad
+
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# ---------------------------------------------------------------- synthesis
+# Reruns at a doubled leakage price on the SLVT twins until the share of
+# SLVT cells is under the cap; placement still swaps back any excess.
+define SYNTHESIZE
+mkdir -p $(@D)/logs $(@D)/reports
+price=$$SYNTH_LEAK_PRICE; \
+for attempt in 1 2 3 4; do \
+  SYNTH_DIR=$(@D) SYNTH_LEAK_PRICE=$$price $(SYNTH_TOOL) tools/synth.tcl \
+    > $(@D)/logs/synth.log 2>&1 || { tail -20 $(@D)/logs/synth.log; exit 1; }; \
+  if flow/vt_share.py $(@D)/synth.v --cap $(SLVT_CAP) \
+       --report $(@D)/reports/synth_vt.rpt; then break; fi; \
+  price=$$(python3 -c "print(2 * $$price)"); \
+done
+grep -h "FLOW-040\|FLOW-042" $(@D)/logs/synth.log || true
+endef
+
+# ---------------------------------------------------------------- layout
+# run_layout STAGE: one session of the layout tool on flow/STAGE.tcl
+define run_layout
+mkdir -p $(@D)/logs $(@D)/reports
+$(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(@D)/logs/$(1).log flow/$(1).tcl \
+  > /dev/null 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }
+endef
+
+# run_view VIEW: one session for one corner's timing view or the abstract
+define run_view
+mkdir -p $(@D)/../logs
+VIEW=$(1) $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -log $(@D)/../logs/views_$(1).log \
+  flow/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/../logs/views_$(1).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- pictures
+define run_picture
+QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl \
+  > $(@D)/logs/picture.log 2>&1 || { tail -20 $(@D)/logs/picture.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- equivalence
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level below.
+EQ_BUDGET_S ?= 3600
+
+define EQUIVALENCE
+rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+cp -r $(LEVEL_DIR)/stages $(EQ_DIR)/in/stages
+$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach lib,$(LIBS_SS),--lib $(lib)) \
+  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings \
+  -o $(EQ_DIR)/in/ref.v $(SYNTH_SOURCES) > $(EQ_DIR)/ref.log 2>&1
+tools/eqcheck_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --remove-port scan_out
+tools/eqcheck_job.py $(EQ_DIR)/job.yaml --top $(DESIGN) --libs "$(LIBS_SS)" \
+  --findings $(EQ_DIR)/in/ref.findings --boxes $(EQ_DIR)/in/ref.v.boxes \
+  --clocks "$(EQ_CLOCKS)" --budget $(EQ_BUDGET_S) --threads $(THREADS)
+cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
+  status=$$?; tail -5 eqcheck.log; echo "equivalence exit $$status"; exit $$status
+endef
