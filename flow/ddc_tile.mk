@@ -1,0 +1,55 @@
+# ============================================================================
+# ddc_tile.mk : layout settings of the DDC tile
+# ============================================================================
+TILE := build/ddc_tile
+
+# ---------------------------------------------------------------- sources
+TILE_SOURCES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC     := constraints/ddc_tile.sdc
+
+$(TILE)/%: export DESIGN           = ddc_tile
+$(TILE)/%: export LEVEL_DIR        = $(TILE)
+$(TILE)/%: export SDC_FILE         = $(TILE_SDC)
+$(TILE)/%: export SYNTH_SOURCES    = $(TILE_SOURCES)
+$(TILE)/%: export SYNTH_BLACKBOXES =
+$(TILE)/%: export SYNTH_PARAMS     =
+
+# ---------------------------------------------------------------- synthesis
+# The first SLVT price that is tried; each rerun over the cap doubles it.
+$(TILE)/%: export SYNTH_LEAK_PRICE = 0.1
+
+# ---------------------------------------------------------------- floorplan
+$(TILE)/%: export CORE_UTILIZATION  = 0.52
+$(TILE)/%: export CORE_ASPECT_RATIO = 1.35
+$(TILE)/%: export CORE_MARGIN       = 0.54
+# M1 holds the cell pins and rails, so signals route from M2.
+$(TILE)/%: export MIN_ROUTING_LAYER = M2
+$(TILE)/%: export MAX_ROUTING_LAYER = M5
+$(TILE)/%: export PIN_EDGE          = north
+$(TILE)/%: export PIN_LAYERS        = M5 M3
+
+# ---------------------------------------------------------------- power grid
+$(TILE)/%: export PDN_SCRIPT    = flow/pdn_tile.tcl
+$(TILE)/%: export STRAP_WIDTH   = 0.12
+$(TILE)/%: export STRAP_SPACING = 0.072
+$(TILE)/%: export STRAP_PITCH   = 5.4
+$(TILE)/%: export STRAP_OFFSET  = 0.3
+
+# ---------------------------------------------------------------- scan
+$(TILE)/%: export SCAN_CHAINS     = 4
+$(TILE)/%: export SCAN_TAIL_CLOCKS =
+
+# ---------------------------------------------------------------- placement
+$(TILE)/%: export PLACE_DENSITY     = 0.62
+$(TILE)/%: export GPL_TIMING_DRIVEN = 1
+$(TILE)/%: export REPAIR_TIMING     = 1
+
+# ---------------------------------------------------------------- stage inputs
+$(TILE)/synth.stamp: $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
+
+TILE_VIEWS := $(TILE)/views/ddc_tile.lef \
+              $(foreach corner,ss tt ff,$(TILE)/views/ddc_tile_$(corner).lib)
+
+$(TILE)/equivalence.pass: export EQ_DIR     = $(realpath build)/ddc_tile/equivalence
+$(TILE)/equivalence.pass: export EQ_NETLIST = $(TILE)/place.v
+$(TILE)/equivalence.pass: export EQ_CLOCKS  = clk

@@ -1,0 +1,82 @@
+# ============================================================================
+# place.tcl : global placement, scan stitching and legalisation
+# ============================================================================
+source flow/load.tcl
+
+set level_dir $::env(LEVEL_DIR)
+read_db $level_dir/floorplan.odb
+source flow/timing.tcl
+source flow/scan_chain.tcl
+
+# ---------------------------------------------------------------- scan chain entries
+# Where the chains leave the blocks is read before placement repairs put
+# buffers on their nets.
+set block [ord::get_db_block]
+set cells [open $level_dir/scan_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> entry]
+        && [regexp {^scan_in\[([0-9]+)\]$} [source_of $iterm] -> chain]} {
+      puts $cells "head $chain [$inst getName] [block_exit $inst $entry] [centre $inst]\
+        [source_of [$inst findITerm clk]]"
+    }
+  }
+}
+
+# ---------------------------------------------------------------- global placement
+set options [list -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+# ---------------------------------------------------------------- scan chains
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    puts $cells "flop [$inst getName] [centre $inst] [source_of [$inst findITerm CLK]]"
+  }
+}
+close $cells
+
+exec python3 flow/scan_stitch.py $level_dir/scan_cells.txt --chains $::env(SCAN_CHAINS) \
+  --tail-clocks $::env(SCAN_TAIL_CLOCKS) --tcl $level_dir/scan_stitch.tcl \
+  --report $level_dir/reports/scan_chains.rpt
+source $level_dir/scan_stitch.tcl
+
+# ---------------------------------------------------------------- repair and legalisation
+estimate_parasitics -placement
+repair_design
+if {$::env(REPAIR_TIMING)} {
+  repair_timing -setup
+}
+detailed_placement
+
+# Legalising moves the repair buffers of the long spine nets out of the
+# regions, which cost the top 40 ps, so timing is repaired once more.
+if {$::env(REPAIR_TIMING)} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+}
+check_placement -verbose
+source flow/vt_cap.tcl
+
+# ---------------------------------------------------------------- reports
+estimate_parasitics -placement
+set reports $level_dir/reports
+report_worst_slack -max -digits 1                           > $reports/place_timing.rpt
+report_tns -digits 1                                        >> $reports/place_timing.rpt
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1                       > $reports/place_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 \
+                                                            > $reports/place_ends.rpt
+report_design_area                                          > $reports/place_area.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                            > $reports/place_electrical.rpt
+
+write_db $level_dir/place.odb
+write_def $level_dir/place.def
+write_verilog $level_dir/place.v

@@ -1,0 +1,162 @@
+# ============================================================================
+# scan_chain.tcl : odb steps for stitching scan chains
+# ============================================================================
+
+# Net on an output pin, made where the pin drives nothing yet.
+proc scan_output_net {inst_name pin} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block scan_[incr ::scan_nets]]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc scan_port_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_connect {inst_name pin net} {
+  set iterm [[[ord::get_db_block] findInst $inst_name] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc scan_clock_net {inst_name pin} {
+  [[[ord::get_db_block] findInst $inst_name] findITerm $pin] getNet
+}
+
+# ---------------------------------------------------------------- tracing
+# Port or cell output behind an input pin, through buffers and clock gates.
+proc source_of {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|CKBUF)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+  }
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A block's chains run in series through its scan pins as the RTL joins
+# them; the chain leaves the block at the first scan_out that feeds no
+# scan_in of the same block.
+proc block_exit {inst chain} {
+  while {1} {
+    set net [[$inst findITerm "scan_out\[$chain\]"] getNet]
+    set next ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst
+            && [regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> next]} {
+          break
+        }
+      }
+    }
+    if {$next eq ""} {
+      return "scan_out\[$chain\]"
+    }
+    set chain $next
+  }
+}
+
+# ---------------------------------------------------------------- chain steps
+proc scan_head {port inst_name pin} {
+  scan_connect $inst_name $pin [scan_port_net $port]
+}
+
+proc scan_link {from from_pin to to_pin} {
+  scan_connect $to $to_pin [scan_output_net $from $from_pin]
+}
+
+# A negative-level latch holds the last bit for half a cycle where the chain
+# passes to another clock.
+proc scan_lockup {from from_pin clock_pin to to_pin name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
+  [$latch findITerm D] connect [scan_output_net $from $from_pin]
+  [$latch findITerm CLK] connect [scan_clock_net $from $clock_pin]
+  set net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $net
+  scan_connect $to $to_pin $net
+  place_near $latch $from
+}
+
+# The port leaves its tie cell for a net of its own, driven by a buffer from
+# the chain's end; a tie cell left without loads goes.
+proc scan_tail {from from_pin port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  set net [$block findNet $port]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+  } else {
+    set net [odb::dbNet_create $block ${port}_chain]
+  }
+  $bterm connect $net
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${port}_drive]
+  [$buffer findITerm A] connect [scan_output_net $from $from_pin]
+  [$buffer findITerm Y] connect $net
+  place_near $buffer $from
+}
+
+proc place_near {inst other_name} {
+  set other [[ord::get_db_block] findInst $other_name]
+  set box [$other getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
