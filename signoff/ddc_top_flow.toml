@@ -1,0 +1,115 @@
+# ============================================================================
+# ddc_top_flow.toml : top sign-off settings that follow the flow
+# ============================================================================
+
+patience = 4
+
+# axi_aclk is clk divided by two in the transceiver, with coincident rising edges
+related_clocks = [["clk", "axi_aclk"]]
+
+[files]
+synth = "build/ddc_top/synth.v"
+def   = "build/ddc_top/place.def"
+gds   = "build/ddc_top/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ddc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ddc_top.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, drivers and loads
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.0, 0.452]           # 50%, timed like run_en into the same pin register
+
+[[timing.port]]
+name      = ["axi_aresetn"]
+input_pct = [0, 50]                # as the other AXI4-Lite inputs
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+
+# The functional budgets hold in shift too, against the 10 ns clocks.
+[[timing.port]]
+name      = ["adc*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.588]
+
+[[timing.port]]
+name      = ["jesd_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.407]
+
+[[timing.port]]
+name      = ["s_axi_*"]
+modes     = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name      = ["run_en", "nco_sync"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.452]
+
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_L"    # neighbouring transceiver logic, clocks included
+load_ff   = 20                     # 100 um of wire and the input register of the receiving block
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "ddc_tile"
+lef  = "build/ddc_tile/views/ddc_tile.lef"
+gds  = "build/ddc_tile/final.gds"
+lib  = { slow = "build/ddc_tile/views/ddc_tile_ss.lib", typical = "build/ddc_tile/views/ddc_tile_tt.lib", fast = "build/ddc_tile/views/ddc_tile_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from clk to axi_aclk registers, added by the scan stitch"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's scan flops are swapped in after the floorplan and its sixteen chains, which pass through the tiles' own chains, are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Feed points on the centres of the M9 straps (a VSS and VDD pair every 27 um),
+# at every sixth pair for each rail: 162 um apart in x and 150 um in y, VSS
+# halfway between the VDD columns. That is no denser than the 150 um pitch per
+# rail that the integration notes ask of the transceiver's bump grid.
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9",  34.68,  33.0], ["M9", 196.68,  33.0], ["M9", 358.68,  33.0], ["M9", 520.68,  33.0],
+  ["M9",  34.68, 183.0], ["M9", 196.68, 183.0], ["M9", 358.68, 183.0], ["M9", 520.68, 183.0],
+]
+sources.VSS = [
+  ["M9", 113.08,  33.0], ["M9", 275.08,  33.0], ["M9", 437.08,  33.0], ["M9", 599.08,  33.0],
+  ["M9", 113.08, 183.0], ["M9", 275.08, 183.0], ["M9", 437.08, 183.0], ["M9", 599.08, 183.0],
+]
