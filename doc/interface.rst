@@ -458,8 +458,8 @@ edge after which the valid signal is high.
 ===================================================  ========
 Transfer                                             Cycles
 ===================================================  ========
-Write to FREQ, PHASE or SOURCE                       4
-Read of FREQ, PHASE or SOURCE                        2
+Write to FREQ, PHASE or SOURCE                       5
+Read of FREQ, PHASE or SOURCE                        3
 Any transfer answered with DECERR, reserved word     1
 ===================================================  ========
 
