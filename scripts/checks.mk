@@ -6,12 +6,12 @@ CI_OUT ?= build/ci
 CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # Mutants join a level's bench step once its bench passes.
-CI_MUTANTS_TILE ?= 0
+CI_MUTANTS_TILE ?= 1
 CI_MUTANTS_TOP  ?= 0
 
 # The top is placed in CI only when this is 1; otherwise its early run takes
 # the synthesized netlist.
-CI_TOP_PLACE ?= 0
+CI_TOP_PLACE ?= 1
 
 TILE_SETTINGS_FILE := flow/ddc_tile.mk
 TOP_SETTINGS_FILE  := flow/ddc_top.mk
