@@ -617,27 +617,28 @@ acts.
 ----------------------
 
 The tile and top testbenches print the figures listed below, which the
-sign-off limits use. The vectors that give each figure are named with it.
+sign-off limits use. The testbench run that prints each figure is named with it.
 
 =========================================  ==================================  =========
 Figure line                                Measured on                         Limit
 =========================================  ==================================  =========
 ``FIGURE output_samples_per_1000_cycles``  fewest words of any tile in a       >= 500
                                            1,000-cycle window with run high
-                                           (``tile_workload``,
-                                           ``top_workload``)
+                                           (``workload`` run of both
+                                           testbenches)
 ``FIGURE adc_latency_cycles``              ADC pin to JESD pin less the group  <= 24
                                            delay, the same in every tile
-                                           (``top_impulse``, 19 expected)
+                                           (top ``latency`` run, 19 expected)
 ``FIGURE run_latency_cycles``              ``run_en`` pin to the frozen or     <= 4
                                            resumed state, the same in every
-                                           tile (``top_pause``, 4 expected)
+                                           tile (top ``stops`` run, 4
+                                           expected)
 ``FIGURE sync_latency_cycles``             ``nco_sync`` pin to the phase       <= 4
                                            load, the same in every tile
-                                           (``top_hop``, 4 expected)
+                                           (top ``latency`` run, 4 expected)
 ``FIGURE hop_mismatched_words``            words that differ between tiles     0
                                            with the same settings, from the
                                            30th word delivered after the load
-                                           (``top_hop``,
-                                           ``top_hop_runlow``)
+                                           (top ``workload``, ``hop``,
+                                           ``hop_runlow`` and ``pause`` runs)
 =========================================  ==================================  =========
