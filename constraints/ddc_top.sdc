@@ -109,7 +109,10 @@ set_output_delay {*}$axi_aclk_edge -max $axi_budget $axi_outputs
 set_output_delay {*}$axi_aclk_edge -min 0           $axi_outputs
 
 # scan chain ends
-set scan_budget [expr {$timing_mode eq "shift" ? 3000 : 452}]
+# In func the scan multiplexers ignore scan_in (scan_en held 0), and the chain
+# ends run up to 600 um to the east tiles, so the func budget is 10% of the
+# period rather than the ADC's share.
+set scan_budget [expr {$timing_mode eq "shift" ? 3000 : 90}]
 set_input_delay  {*}$clk_edge -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$clk_edge -min 0            [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_edge -max $scan_budget [get_ports {scan_out[*]}]
