@@ -53,3 +53,16 @@ TILE_VIEWS := $(TILE)/views/ddc_tile.lef \
 $(TILE)/equivalence.pass: export EQ_DIR     = $(realpath build)/ddc_tile/equivalence
 $(TILE)/equivalence.pass: export EQ_NETLIST = $(TILE)/place.v
 $(TILE)/equivalence.pass: export EQ_CLOCKS  = clk
+
+# ---------------------------------------------------------------- top's settings
+# Make hands a target's own variables down to its prerequisites, so these are
+# cleared here: without them a top build that has to make the tile's views
+# first would synthesize the tile against its own views.
+$(TILE)/%: export SYNTH_KEEP_HIERARCHY = 0
+$(TILE)/%: export MACRO_LEFS           =
+$(TILE)/%: export MACRO_LIBS_SS        =
+$(TILE)/%: export MACRO_LIBS_TT        =
+$(TILE)/%: export MACRO_LIBS_FF        =
+$(TILE)/%: export NUM_TILES            =
+$(TILE)/%: export CHANNEL_WIDTH        =
+$(TILE)/%: export SPINE_HEIGHT         =
