@@ -267,7 +267,7 @@ the range, and the registers take the values listed.
 ===========================================  ==================  ==================
 Registers                                    Reset acts at       Value
 ===========================================  ==================  ==================
-FREQ, PHASE, SOURCE in the register file     *E* + 1 to *H*      0 in every channel
+FREQ, PHASE, SOURCE in the register file     *E* + 3 to *H* + 2  0 in every channel
 Staged and active FREQ and PHASE (tile)      *E* + 3 to *H* + 2  0
 Phase accumulator (tile)                     *E* + 3 to *H* + 2  0
 Staged and active SOURCE (source select)     *E* + 3 to *H* + 2  0 (ADC 0)
@@ -275,40 +275,48 @@ Output phase and fill count (tile)           *E* + 3 to *H* + 2  0
 ``out_valid`` (tile)                         *E* + 3 to *H* + 2  0
 ===========================================  ==================  ==================
 
-*R* = *H* + 2 is the last edge at which the tiles' reset acts. ``out_valid``
-is a register on the free clock, cleared at every edge at which the reset
-acts and otherwise loaded at datapath edges only, whether run is high or
-low. ``jesd_valid`` can therefore still mark a word loaded before the reset
-at edge *E* + 3, and is low from edge *E* + 4 until the first word after the
-reset (section 5.6).
+*R* = *H* + 2 is the last edge at which the reset acts, in the register file
+and in the tiles alike. ``out_valid`` is a register on the free clock,
+cleared at every edge at which the reset acts and otherwise loaded at
+datapath edges only, whether run is high or low. ``jesd_valid`` can
+therefore still mark a word loaded before the reset at edge *E* + 3, and is
+low from edge *E* + 4 until the first word after the reset (section 5.6).
 
 The datapath has no reset. If run is high it keeps running through the reset
 with valid held low, and if run is low it stays stopped. ADC words accepted
 while the core is in reset are processed, but no word is delivered whose
 filter window reaches back to them.
 
-The AXI slave sees a core-reset status that is set at edge *E* + 1 and
-cleared at edge *H* + 3, one edge after *R*. At the first ``axi_aclk`` edge
-after *E* + 1, which is *E* + 2 or *E* + 3, ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` fall, and they stay low while the
-status is set. A handshake can still complete at that edge, because the
-ready signals are registers. Such a transfer, and every transfer that the
-core had not acknowledged before the status arrived, is answered with SLVERR
-(section 6.2), and whatever part of it reached the core is cleared by the
-reset. A write that the core acknowledged before the status arrived is
-answered with OKAY, and its value is then cleared like every other setting.
-A write whose address was taken before the status arrived but whose data
-was not, or the reverse, waits and completes as usual after the reset.
+The AXI slave takes ``rst_n`` from the pin register, valid from edge *E* on,
+and a core-reset status that is set at edge *E* + 1 and cleared at edge
+*H* + 3, one edge after *R*. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` fall at the first ``axi_aclk`` edge after *E*, which is
+*E* + 1 or *E* + 2, and they stay low while the status is set. A handshake
+can still complete at that edge, because the ready signals are registers.
+The register file's command logic and its settings reset at the same edges
+as the tiles, from *E* + 3 on, so no transfer is taken at an edge at which
+any part of the core is in reset.
+
+A transfer taken at the edge at which the ready signals fall, and every
+transfer that the core had not acknowledged before the status arrived, is
+answered with SLVERR (section 6.2), and whatever part of it reached the core
+is cleared by the reset. A write that the core acknowledged before the
+status arrived is answered with OKAY, and its value is then cleared like
+every other setting. A write whose address was taken before the ready
+signals fell but whose data was not, or the reverse, waits and completes as
+usual after the reset.
 
 The ready signals rise at the first ``axi_aclk`` edge that sees the status
 cleared, which is the first ``axi_aclk`` edge at or after *H* + 4. An access
 presented from the first cycle after ``rst_n`` rises is accepted at the next
 ``axi_aclk`` edge after that and completes as usual. A read returns 0 with
 OKAY, and a write is answered with OKAY and reaches the tile, which is out
-of reset by then. The exception is a reset of two or three cycles, after
-which the access can still meet the first ``axi_aclk`` edge after *E* + 1.
-It is then accepted there and answered with SLVERR, so a bench must accept
-either outcome for that case.
+of reset by then. The exception is a reset of two cycles whose edge *E* is
+an ``axi_aclk`` edge. The ready signals then fall at *E* + 2, which is *H*,
+so the access is accepted there and answered with SLVERR. After a reset of
+two cycles a bench that does not set the phase of *E* must therefore accept
+either outcome. After a longer reset the access is always answered with
+OKAY.
 
 5.5  Reset of the AXI domain alone
 ----------------------------------
@@ -526,8 +534,11 @@ for a write means the later of its AW and W handshakes.
      - The reset wins at every edge at which it acts. The sync has no effect
        that can be seen after the reset.
    * - Write while the core is in reset
-     - The write is not taken while the ready signals are low. A write taken
-       before and not acknowledged is answered with SLVERR (section 5.4).
+     - A write can still be taken at the first ``axi_aclk`` edge after
+       *E*, which is *E* + 1 or *E* + 2. No further write is taken until the
+       ready signals rise after the reset, so none meets an edge at which
+       the register file or a tile is in reset. A write taken before and
+       not acknowledged is answered with SLVERR (section 5.4).
    * - Run change while the core is in reset
      - Run acts as usual. The datapath runs or stops, and the fill count of
        section 5.6 counts datapath edges only.

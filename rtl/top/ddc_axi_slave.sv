@@ -39,6 +39,7 @@ module ddc_axi_slave #(
   input  logic [31:0] read_data,
   input  logic        core_busy,
   input  logic        core_reset,
+  input  logic        pin_rst_n,
   output logic        hold
 );
 
@@ -51,6 +52,11 @@ module ddc_axi_slave #(
   // reset status) is a clk register that holds its value until this side
   // has acted on it, so either clk edge of an axi_aclk period may change
   // it. The command fields and requests are held here in the same way.
+
+  // The ready registers also take the pin register's rst_n, one clk edge
+  // ahead of the status, so they fall at the first axi_aclk edge after the
+  // pin register samples rst_n low. The last handshake then comes before
+  // the register file's first reset edge.
 
   // ==========================================================================
   // Recovery
@@ -151,8 +157,8 @@ module ddc_axi_slave #(
       aw_held       <= aw_held_next;
       w_held        <= w_held_next;
       write_pending <= write_pending_next;
-      s_axi_awready <= ~hold_next & ~aw_held_next & ~write_pending_next & ~bvalid_next;
-      s_axi_wready  <= ~hold_next & ~w_held_next & ~write_pending_next & ~bvalid_next;
+      s_axi_awready <= ~hold_next & pin_rst_n & ~aw_held_next & ~write_pending_next & ~bvalid_next;
+      s_axi_wready  <= ~hold_next & pin_rst_n & ~w_held_next & ~write_pending_next & ~bvalid_next;
       s_axi_bvalid  <= bvalid_next;
       s_axi_bresp   <= bresp_next;
     end
@@ -246,7 +252,7 @@ module ddc_axi_slave #(
       read_request  <= read_request_next;
       ar_held       <= ar_held_next;
       read_pending  <= read_pending_next;
-      s_axi_arready <= ~hold_next & ~ar_held_next & ~read_pending_next & ~rvalid_next;
+      s_axi_arready <= ~hold_next & pin_rst_n & ~ar_held_next & ~read_pending_next & ~rvalid_next;
       s_axi_rvalid  <= rvalid_next;
       s_axi_rresp   <= rresp_next;
       s_axi_rdata   <= rdata_next;

@@ -13,6 +13,7 @@ module ddc_control (
   output logic east_rst_n,
   output logic east_run_en,
   output logic east_nco_sync,
+  output logic pin_rst_n,
   output logic register_reset,
   output logic core_reset
 );
@@ -21,30 +22,29 @@ module ddc_control (
   // West pin registers
   // ==========================================================================
 
-  logic pin_rst_n;
   logic pin_run_en;
   logic pin_nco_sync;
 
-  // The register file takes its reset from a second pin register, which
-  // drives only its wide reset tree.
   always_ff @(posedge clk) begin
-    pin_rst_n      <= rst_n;
-    pin_run_en     <= run_en;
-    pin_nco_sync   <= nco_sync;
-    register_reset <= ~rst_n;
+    pin_rst_n    <= rst_n;
+    pin_run_en   <= run_en;
+    pin_nco_sync <= nco_sync;
   end
 
   // ==========================================================================
   // Spine-centre registers
   // ==========================================================================
 
+  // The register file takes its reset from its own copy at this depth,
+  // which drives only its reset tree, so that it resets at the tiles' edge.
   always_ff @(posedge clk) begin
-    west_rst_n    <= pin_rst_n;
-    west_run_en   <= pin_run_en;
-    west_nco_sync <= pin_nco_sync;
-    east_rst_n    <= pin_rst_n;
-    east_run_en   <= pin_run_en;
-    east_nco_sync <= pin_nco_sync;
+    west_rst_n     <= pin_rst_n;
+    west_run_en    <= pin_run_en;
+    west_nco_sync  <= pin_nco_sync;
+    east_rst_n     <= pin_rst_n;
+    east_run_en    <= pin_run_en;
+    east_nco_sync  <= pin_nco_sync;
+    register_reset <= ~pin_rst_n;
   end
 
   // ==========================================================================

@@ -8,6 +8,7 @@ module ddc_register_file #(
   input  logic        clk,
   input  logic        reset,
   input  logic        core_reset,
+  output logic        crossing_reset,
   input  logic        hold,
   input  logic        write_request,
   input  logic [3:0]  write_channel,
@@ -30,6 +31,19 @@ module ddc_register_file #(
   localparam logic [1:0] SELECT_FREQ   = 2'd0;
   localparam logic [1:0] SELECT_PHASE  = 2'd1;
   localparam logic [1:0] SELECT_SOURCE = 2'd2;
+
+  // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+
+  // The crossing logic and the settings reset at the tiles' edge, after the
+  // last edge at which the AXI slave can still take a transfer.
+  logic [NUM_TILES-1:0] channel_reset;
+
+  always_ff @(posedge clk) begin
+    crossing_reset <= reset;
+    channel_reset  <= {NUM_TILES{reset}};
+  end
 
   // ==========================================================================
   // Settings
@@ -124,7 +138,7 @@ module ddc_register_file #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (crossing_reset) begin
       write_busy  <= 1'b0;
       write_stage <= '0;
       write_ack   <= 1'b0;
@@ -140,22 +154,23 @@ module ddc_register_file #(
     end
   end
 
-  assign cfg_write = write_stage[2];
+  // A write started at the edge at which the pin register first samples
+  // rst_n low still has its strobe in stage 2 when the reset arrives here.
+  // The strobe is masked, because after a two-cycle reset its tile would
+  // take the write after its own reset and hold a value the copy has lost.
+  assign cfg_write = write_stage[2] & ~crossing_reset;
 
   // ==========================================================================
   // Settings registers
   // ==========================================================================
 
   // Per-channel copies of the reset and registered write strobes keep the
-  // reset and enable nets of the 1,056 setting bits to one word each. The
-  // settings therefore reset one edge after the crossing logic.
-  logic [NUM_TILES-1:0] channel_reset;
+  // reset and enable nets of the 1,056 setting bits to one word each.
   logic [NUM_TILES-1:0] freq_write;
   logic [NUM_TILES-1:0] phase_write;
   logic [NUM_TILES-1:0] source_write;
 
   always_ff @(posedge clk) begin
-    channel_reset <= {NUM_TILES{reset}};
     freq_write    <= write_freq & {NUM_TILES{write_stage[0]}};
     phase_write   <= write_phase & {NUM_TILES{write_stage[0]}};
     source_write  <= write_source & {NUM_TILES{write_stage[0]}};
@@ -192,7 +207,7 @@ module ddc_register_file #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (crossing_reset) begin
       read_busy <= 1'b0;
       read_ack  <= 1'b0;
     end
@@ -210,14 +225,14 @@ module ddc_register_file #(
   // ==========================================================================
 
   // The fields must not move while a command waits or runs.
-  write_fields_stable : assert property (@(posedge clk) disable iff (reset)
+  write_fields_stable : assert property (@(posedge clk) disable iff (crossing_reset)
     (write_request != write_ack) |=> $stable({write_channel, write_register, write_data, write_strobe}));
 
-  read_fields_stable : assert property (@(posedge clk) disable iff (reset)
+  read_fields_stable : assert property (@(posedge clk) disable iff (crossing_reset)
     (read_request != read_ack) |=> $stable({read_channel, read_register}));
 
   // The acknowledge toggles only at the last write stage.
   write_ack_when_done : assert property (@(posedge clk)
-    !reset & !write_stage[4] |=> $stable(write_ack));
+    !crossing_reset & !write_stage[4] |=> $stable(write_ack));
 
 endmodule

@@ -70,6 +70,7 @@ module ddc_top #(
   logic east_rst_n;
   logic east_run_en;
   logic east_nco_sync;
+  logic pin_rst_n;
   logic register_reset;
   logic core_reset;
 
@@ -84,6 +85,7 @@ module ddc_top #(
     .east_rst_n     (east_rst_n),
     .east_run_en    (east_run_en),
     .east_nco_sync  (east_nco_sync),
+    .pin_rst_n      (pin_rst_n),
     .register_reset (register_reset),
     .core_reset     (core_reset)
   );
@@ -105,6 +107,7 @@ module ddc_top #(
   logic [31:0] read_data;
   logic        core_busy;
   logic        hold;
+  logic        crossing_reset;
 
   ddc_axi_slave #(
     .NUM_TILES (NUM_TILES)
@@ -141,6 +144,7 @@ module ddc_top #(
     .read_data      (read_data),
     .core_busy      (core_busy),
     .core_reset     (core_reset),
+    .pin_rst_n      (pin_rst_n),
     .hold           (hold)
   );
 
@@ -155,6 +159,7 @@ module ddc_top #(
     .clk            (clk),
     .reset          (register_reset),
     .core_reset     (core_reset),
+    .crossing_reset (crossing_reset),
     .hold           (hold),
     .write_request  (write_request),
     .write_channel  (write_channel),
@@ -320,5 +325,12 @@ module ddc_top #(
       .jesd_valid (jesd_valid[i])
     );
   end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  no_handshake_in_register_reset : assert property (@(posedge axi_aclk)
+    crossing_reset |-> ~(s_axi_awvalid & s_axi_awready) & ~(s_axi_wvalid & s_axi_wready) & ~(s_axi_arvalid & s_axi_arready));
 
 endmodule
