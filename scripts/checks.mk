@@ -7,7 +7,7 @@ CI_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # Mutants join a level's bench step once its bench passes.
 CI_MUTANTS_TILE ?= 1
-CI_MUTANTS_TOP  ?= 0
+CI_MUTANTS_TOP  ?= 1
 
 # The top is placed in CI only when this is 1; otherwise its early run takes
 # the synthesized netlist.
