@@ -116,7 +116,14 @@ proc scan_lockup {from from_pin clock_pin to to_pin name} {
   set net [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $net
   scan_connect $to $to_pin $net
-  place_near $latch $from
+
+  # The latch joins the fence of the register it feeds, so that it is
+  # legalized inside the top's own regions and not in a channel.
+  set group [[$block findInst $to] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $latch
+  }
+  place_near $latch $to
 }
 
 # The port leaves its tie cell for a net of its own, driven by a buffer from
