@@ -209,7 +209,7 @@ def check_settings(report, settings, level, target):
             return None
         return settings[key]
 
-    utilization = value("CORE_UTILIZATION" if level == "tile" else "REGION_UTILIZATION")
+    utilization = value("CORE_UTILIZATION")
     if utilization is not None:
         number = float(utilization)
         number = number * 100 if number <= 1 else number

@@ -52,6 +52,7 @@ ci-tile-early:
 
 ifeq ($(CI_TOP_PLACE),1)
 ci-top-early:
+	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-place
 	signoff run signoff/ddc_top.toml --early $(TOP_PLACED_DEF) --out $(CI_OUT)/top_early
 else

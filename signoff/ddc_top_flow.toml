@@ -34,11 +34,13 @@ input_ns  = [0.0, 0.452]           # 50%, timed like run_en into the same pin re
 name      = ["axi_aresetn"]
 input_pct = [0, 50]                # as the other AXI4-Lite inputs
 
+# In func the scan multiplexers ignore scan_in, and the chain ends cross the
+# spine to the east tiles, so the budget is 10% of the period.
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.452]
-output_ns = [0.0, 0.452]
+input_ns  = [0.0, 0.09]
+output_ns = [0.0, 0.09]
 
 # The functional budgets hold in shift too, against the 10 ns clocks.
 [[timing.port]]
