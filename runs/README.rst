@@ -1,0 +1,40 @@
+Runs
+====
+
+1  Table
+--------
+
+Every run that decided something is listed below with its record. Clocks are
+ideal before the clock tree, so hold is not timed there, and overflow and DRC
+count only once a level is routed. WNS and TNS are setup figures at SS with the
+5% derate and 27 ps of uncertainty. Area is the placed cell area with the
+level's utilization.
+
+=====  =====  =======  ====================  ========  ========  ====  ========  ===  ==================================
+Run    Level  Commit   Stage reached         WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
+=====  =====  =======  ====================  ========  ========  ====  ========  ===  ==================================
+r01    tile   80783ec  placement, legalized  +16.0     0         --    --        --   3,712 (53% of the core)
+r02a   top    92f4f27  placement, legalized  -35.5     -72.0     --    --        --   2,534 in own regions (66.6%)
+r02b   top    98229a8  placement, legalized  +251.1    0         --    --        --   2,480 in own regions (65.2%)
+r03    both   98229a8  cell count decision   --        --        --    --        --   --
+=====  =====  =======  ====================  ========  ========  ====  ========  ===  ==================================
+
+Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
+its first value, as its record explains.
+
+2  Records
+----------
+
+The records are listed below.
+
+=================================  ============================================
+Record                             Subject
+=================================  ============================================
+`r01_tile_first_place.rst`_        first tile placement at 904.22 ps
+`r02_top_first_place.rst`_         first top placement, scan input budget
+`r03_tile_count.rst`_              number of tiles from the first counts
+=================================  ============================================
+
+.. _r01_tile_first_place.rst: r01_tile_first_place.rst
+.. _r02_top_first_place.rst: r02_top_first_place.rst
+.. _r03_tile_count.rst: r03_tile_count.rst

@@ -1,0 +1,107 @@
+# Cheadlebrook DDC
+
+The wideband digital down-converter of a multi-band 4T4R base-station
+receiver, implemented in ASAP7 at 1105.92 MHz (SS, 0.63 V, 100 C). Four 12-bit
+ADCs deliver four samples per clock (4.42368 GS/s). Sixteen identical DDC
+tiles each select one ADC, mix one band to baseband with a four-phase NCO,
+decimate by eight through three half-band filters and deliver one complex
+sample every two clocks (552.96 MS/s) as a 32-bit word for the JESD204C
+transport layer. A top partition holds the ADC ingress and spine broadcast,
+the per-tile source selects, an AXI4-Lite register file with its
+configuration bus, the run and sync control tree and the JESD egress.
+
+![Top partition after placement, run r02b](runs/r02_top_place.png)
+
+The design is **not signed off**. Both levels are synthesized and placed at
+the full clock; clock trees, routing, GDS and the whole sign-off run are the
+next pass.
+
+## Targets and results
+
+Figures come from runs r01 to r03 in [runs/](runs/README.rst): the tile from
+commit `80783ec`, the top and the benches from commit `98229a8`, each built in
+a clean clone as CI builds it.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Core clock at SS, tile | 904.22 ps | +16.0 ps WNS at placement, ideal clocks | r01 |
+| Core clock at SS, top's own logic | 904.22 ps | +251.1 ps WNS at placement, ideal clocks | r02b |
+| Outputs per 1,000 cycles, tile and top | at least 500 | 500 | bench `workload` runs |
+| ADC pin to JESD pin less group delay | at most 24 cycles | 19, equal in every tile | top bench `latency` |
+| Run latency, pin to frozen or resumed | at most 4 cycles | 4, equal in every tile | top bench `stops` |
+| Sync latency, pin to phase load | at most 4 cycles | 4, equal in every tile | top bench `latency` |
+| Mismatched words after a synchronized hop | 0 | 0 | top bench `workload`, `hop`, `hop_runlow`, `pause` |
+| Tile cells (estimate 29,000) | cap 58,000 | 23,597 synthesized, 23,925 placed | r01 |
+| Top's own cells (estimate 14,000) | cap 28,000 | 11,650 synthesized, 14,812 placed | r02b |
+| Number of tiles | 12 to 16 | 16 | r03 |
+| Tile utilization at the start | 52% | 52% floorplan, 53% placed | r01 |
+| Tile aspect | at most 1.5 | 1.35 (72.90 x 98.28 um) | r01 |
+| Top outline | about 3:1 | 669.3 x 223.3 um (3.0:1), 8 um channels, 12 um spine | r02b |
+| SLVT share at each level | at most 28% | tile 19.2%, top 3.8% placed | r01, r02b |
+| Top's own cells in their regions | 58% at the start | 57.9, 54.0, 52.4, 44.0% (west, spine, ADC, north) | r02b |
+| Mutants caught, tile and top | 26 of 30 and 14 of 20 | both levels pass | CI at `98229a8` |
+| Static IR drop, skew, idle power ratio | 3%, 100 ps, 15% | not run yet | |
+| Sign-off at tile and top | SIGNOFF PASS | not run yet | |
+
+## Closed and open
+
+Closed in this pass: the specification and reference model, the full RTL of
+both levels, the self-checking benches (every run passes, tile mutants pass),
+constraints for `func` and `shift`, and the flow from synthesis through
+placement at both levels with scan flops, the floorplan of the architecture,
+the power grid and the tile's views.
+
+Open: clock trees, routing, GDS and hand-off views; the whole sign-off run at
+both levels; coverage; IR drop, skew across the hierarchy and the idle power
+ratio; the scan shift simulation and the four-state reset simulation scripts;
+flat timing across the hierarchy.
+
+Known weaknesses, listed until they are answered:
+
+- The top's mutant check passes with four survivors of 30 and two of 20 that
+  still need better tests: an exact positive rounding tie seen only at the
+  top, a clock inversion at one tile's staged FREQ gate, the AXI slave's
+  reserved-word flag and its address-take condition, and the third stage of
+  the stretched core-reset status. The tile's one survivor, the mixer's
+  saturation constant, is unreachable by any legal input.
+- The AXI-clock registers share scan chain 0 behind a lockup latch, because
+  every `scan_in` port enters a tile.
+- After a two-cycle core reset whose first edge falls on an `axi_aclk` edge,
+  an access in the first cycle after the reset is answered with SLVERR (the
+  interface, section 5.4).
+- The tile meets the period at placement by 16 ps with ideal clocks, on
+  HB1's lane sum.
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+uses. It runs the model's tests, both benches through the sign-off command's
+`lock`, `design`, `bench` and (tile) `mutants` checks, the tile's flow through
+placement with its equivalence proof, the top's placement, the early sign-off
+of both levels and the floorplan, utilization and SLVT checks.
+
+| Target | What it builds |
+|---|---|
+| `make tile-place`, `make top-place` | a level through placement (`build/<level>/place.def`) |
+| `make tile-views` | the tile's LEF and SS, TT and FF Liberty for the top |
+| `make tile-equivalence` | the proof of the placed tile against the RTL |
+| `python3 model/gen_vectors.py` | the benches' vectors in `tests/cases/` |
+
+`build/` is a plain folder, or a link to a cache folder, and is never
+committed.
+
+Required tools: the sign-off command `signoff` (the project's sign-off, its
+configurations in `signoff/`), the synthesis, layout, simulation and
+equivalence tools named with their versions in [tools/](tools/README.rst),
+OpenROAD for the layout pictures, Python 3 with NumPy and pytest, and the
+ASAP7 platform of OpenROAD-flow-scripts.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| [doc/spec.rst](doc/spec.rst) | specification: arithmetic, pipeline, control, floorplan, clocking, power, verification |
+| [doc/interface.rst](doc/interface.rst) | ports, registers, responses and ordering rules |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
+| [doc/integration.rst](doc/integration.rst) | conditions on the transceiver and the hand-off |
+| [runs/README.rst](runs/README.rst) | table of runs and their records |
