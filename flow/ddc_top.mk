@@ -16,7 +16,7 @@ $(TOP)/%: export SYNTH_BLACKBOXES =
 $(TOP)/%: export SYNTH_PARAMS     = NUM_TILES=$(NUM_TILES)
 $(TOP)/%: export NUM_TILES       := $(NUM_TILES)
 
-# The tile enters as its placed views.
+# The tile enters as its routed views (placed ones in CI).
 $(TOP)/%: export MACRO_LEFS    = $(TILE)/views/ddc_tile.lef
 $(TOP)/%: export MACRO_LIBS_SS = $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/%: export MACRO_LIBS_TT = $(TILE)/views/ddc_tile_tt.lib

@@ -7,6 +7,7 @@ SYNTH_TOOL   := gatesyn
 LAYOUT_TOOL  := laypnr
 EQUIV_TOOL   := eqcheck
 PICTURE_TOOL := openroad
+STREAM_TOOL  := klayout
 
 export SIGNOFF_SDC_DIR := /opt/signoff
 
@@ -47,6 +48,12 @@ QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_splash -exit flow/picture.tcl \
   > $(@D)/logs/picture.log 2>&1 || { tail -20 $(@D)/logs/picture.log; exit 1; }
 endef
 
+# ---------------------------------------------------------------- stream
+define run_stream
+STREAM_DEF=$(1) STREAM_GDS=$(2) $(STREAM_TOOL) -zz -r flow/gds.py \
+  > $(@D)/logs/gds.log 2>&1 || { tail -20 $(@D)/logs/gds.log; exit 1; }
+endef
+
 # ---------------------------------------------------------------- equivalence
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level below.
@@ -65,3 +72,9 @@ tools/eqcheck_job.py $(EQ_DIR)/job.yaml --top $(DESIGN) --libs "$(LIBS_SS)" \
 cd $(EQ_DIR) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
   status=$$?; tail -5 eqcheck.log; echo "equivalence exit $$status"; exit $$status
 endef
+
+# ---------------------------------------------------------------- simulation
+# Four-state command for the own checks, with {files} and {top} filled in
+# by the script that runs it. Netlists run from X without specify blocks.
+SIM_TOOL := poppy
+SIMULATE  = $(SIM_TOOL) sim -f {files} --top {top} --seed 1 --threads 3 -nospecify
