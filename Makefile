@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : DDC implementation from RTL to placed tile and top
+# Makefile : DDC implementation from RTL to GDS
 # ============================================================================
 THREADS ?= 4
 export THREADS
@@ -22,15 +22,31 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MIN_ROUTING_
                      CHANNEL_WIDTH SPINE_HEIGHT
 PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_TIMING SCAN_CHAINS \
                      SCAN_TAIL_CLOCKS SLVT_CAP LAYOUT_DONT_USE THREADS
+CTS_SETTINGS       = REPAIR_CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
+                     CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
+                     HOLD_MARGIN SLVT_CAP LAYOUT_DONT_USE THREADS
+GRT_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                     GRT_ADJUSTMENTS GRT_SLACK_LIMIT SETUP_MARGIN HOLD_MARGIN SLVT_CAP \
+                     LAYOUT_DONT_USE THREADS
+ROUTE_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE THREADS
+FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/timing.tcl flow/floorplan.py \
                     flow/pins.py flow/scan_swap.tcl flow/fences.tcl
 PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/timing.tcl flow/scan_chain.tcl \
                     flow/scan_stitch.py flow/vt_cap.tcl
-VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl
+CTS_SCRIPTS       = flow/cts.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
+                    flow/reports.tcl flow/vt_cap.tcl
+GRT_SCRIPTS       = flow/grt.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
+                    flow/reports.tcl flow/vt_cap.tcl
+ROUTE_SCRIPTS     = flow/route.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl
+FINAL_SCRIPTS     = flow/final.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
+                    flow/reports.tcl
+VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-views tile-equivalence \
-        top-synth top-floorplan top-place clean FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
+        tile-equivalence top-synth top-floorplan top-place top-cts top-route top-final \
+        clean FORCE
 
 # ============================================================================
 # Targets
@@ -38,12 +54,18 @@ VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl
 tile-synth:     $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place:     $(TILE)/place.def $(TILE)/place.png
+tile-cts:       $(TILE)/cts.odb
+tile-route:     $(TILE)/route.odb
+tile-final:     $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.png
 tile-views:     $(TILE_VIEWS)
 tile-equivalence:   $(TILE)/equivalence.pass
 
 top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/floorplan.odb
 top-place:      $(TOP)/place.def $(TOP)/place.png
+top-cts:        $(TOP)/cts.odb
+top-route:      $(TOP)/route.odb
+top-final:      $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.png
 
 clean:
 	rm -rf $(TILE) $(TOP)
@@ -81,9 +103,46 @@ build/%/place.odb build/%/place.def build/%/place.v: build/%/place.stamp
 build/%/place.png: build/%/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(run_picture)
 
+# ---------------------------------------------------------------- clock tree
+build/%/cts.stamp: build/%/place.odb $(CTS_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(CTS_SETTINGS))
+
+build/%/cts.odb: build/%/cts.stamp
+	$(call run_layout,cts)
+	@cat $(@D)/reports/cts_timing.rpt
+
+# ---------------------------------------------------------------- global route
+build/%/grt.stamp: build/%/cts.odb $(GRT_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(GRT_SETTINGS))
+
+build/%/grt.odb: build/%/grt.stamp
+	$(call run_layout,grt)
+	@cat $(@D)/reports/grt_timing.rpt
+
+# ---------------------------------------------------------------- detailed route
+build/%/route.stamp: build/%/grt.odb $(ROUTE_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(ROUTE_SETTINGS))
+
+build/%/route.odb: build/%/route.stamp
+	$(call run_layout,route)
+
+# ---------------------------------------------------------------- fill and final views
+build/%/final.stamp: build/%/route.odb $(FINAL_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(FINAL_SETTINGS))
+
+build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/final.stamp
+	$(call run_layout,final)
+	@cat $(@D)/reports/final_timing.rpt
+
+build/%/final.gds: build/%/final.def flow/gds.py
+	$(call run_stream,$<,$@)
+
+build/%/final.png: build/%/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(run_picture)
+
 # ---------------------------------------------------------------- tile views
-$(TILE)/views.stamp: $(TILE)/place.odb $(VIEW_SCRIPTS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,DESIGN)
+$(TILE)/views.stamp: $(TILE)/$(TILE_VIEW_SOURCE).odb $(VIEW_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,DESIGN VIEW_SOURCE)
 
 $(TILE)/views/ddc_tile.lef: $(TILE)/views.stamp
 	mkdir -p $(@D)

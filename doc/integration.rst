@@ -96,10 +96,12 @@ SPEF              extracted parasitics of both levels per corner       pending
 SDC               ``func`` and ``shift`` constraints of both levels    in source
 ================  ==================================================  ==========
 
-Today the Makefile writes the tile's LEF and its SS, TT and FF Liberty from
-the placed tile (target ``tile-views``), for the top's own floorplan and
-placement. These are planning views and are not handed over. The hand-off
-views are written from the routed databases of both levels.
+The Makefile writes the tile's LEF and its SS, TT and FF Liberty from the
+final, routed and filled tile (target ``tile-views``), with the parasitics
+extracted from its wires, and the top is floorplanned and placed against
+these. CI routes nothing, so it builds the same views from the placed tile
+for the top's early run. Views of the placed tile are planning views and are
+never handed over.
 
 The Liberty views are written with no driving cell on the inputs, because a
 driver in the constraints would otherwise be counted into every arc of the

@@ -44,8 +44,40 @@ $(TILE)/%: export PLACE_DENSITY     = 0.62
 $(TILE)/%: export GPL_TIMING_DRIVEN = 1
 $(TILE)/%: export REPAIR_TIMING     = 1
 
+# ---------------------------------------------------------------- clock tree
+# LVT buffers, so that the tree's latency follows the flops' corner; skew
+# is held well inside the 100 ps that both levels share.
+$(TILE)/%: export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+$(TILE)/%: export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(TILE)/%: export CTS_CLUSTER_SIZE     = 24
+$(TILE)/%: export CTS_CLUSTER_DIAMETER = 20
+$(TILE)/%: export CTS_MAX_SKEW         = 30
+$(TILE)/%: export CTS_MAX_SLEW         = 50
+
+# ---------------------------------------------------------------- timing repair
+$(TILE)/%: export REPAIR_CORNERS = SS FF
+$(TILE)/%: export SETUP_MARGIN   = 5
+$(TILE)/%: export HOLD_MARGIN    = 6
+
+# ---------------------------------------------------------------- global route
+$(TILE)/%: export MIN_CLOCK_LAYER = M4
+$(TILE)/%: export GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25
+$(TILE)/%: export GRT_SLACK_LIMIT = 10
+
+# ---------------------------------------------------------------- fill
+# Each threshold flavour needs its own fillers, since a gap between SLVT
+# cells takes the SLVT implant.
+fill_cells = $(foreach vt,L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 \
+               DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+$(TILE)/%: export FILL_CELLS = $(fill_cells)
+
 # ---------------------------------------------------------------- stage inputs
 $(TILE)/synth.stamp: $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
+
+# The top takes the views of the routed tile; CI, which routes nothing,
+# builds them from the placed database.
+TILE_VIEW_SOURCE ?= final
+$(TILE)/%: export VIEW_SOURCE = $(TILE_VIEW_SOURCE)
 
 TILE_VIEWS := $(TILE)/views/ddc_tile.lef \
               $(foreach corner,ss tt ff,$(TILE)/views/ddc_tile_$(corner).lib)
@@ -66,3 +98,6 @@ $(TILE)/%: export MACRO_LIBS_FF        =
 $(TILE)/%: export NUM_TILES            =
 $(TILE)/%: export CHANNEL_WIDTH        =
 $(TILE)/%: export SPINE_HEIGHT         =
+$(TILE)/%: export CLOCK_TREE_SCRIPT    =
+$(TILE)/%: export GRT_NETS_SCRIPT      =
+$(TILE)/%: export MACRO_GDS            =

@@ -14,13 +14,26 @@ if {[info exists ::env(MACRO_LEFS)]} {
 }
 
 # ---------------------------------------------------------------- timing views
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach lib $::env(LIBS_$corner) {
-  read_liberty $lib
+# One corner, or the list in corners that a stage behind the tree sets
+# before it sources this file.
+if {![info exists corners]} {
+  set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 }
-if {[info exists ::env(MACRO_LIBS_$corner)]} {
-  foreach lib $::env(MACRO_LIBS_$corner) {
-    read_liberty $lib
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach lib $::env(LIBS_$corner) {
+    read_liberty {*}$corner_option $lib
+  }
+  if {[info exists ::env(MACRO_LIBS_$corner)]} {
+    foreach lib $::env(MACRO_LIBS_$corner) {
+      read_liberty {*}$corner_option $lib
+    }
   }
 }
 

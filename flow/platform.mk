@@ -11,8 +11,14 @@ export SC_LEFS  := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export RCX_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
 export SITE       := asap7sc7p5t
 export TAP_CELL   := TAPCELL_ASAP7_75t_L
+
+# ---------------------------------------------------------------- layout views
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export SC_GDS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                       $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # ---------------------------------------------------------------- timing views
 # LVT first, since the first library sets the units and the default cells.

@@ -147,15 +147,18 @@ proc scan_tail {from from_pin port} {
       odb::dbNet_destroy $old
     }
   }
+  # New names leave out the port's brackets. The timer can't match such a
+  # name in a parasitics file, and the pins would lose their wires.
+  set stem [string map {[ _ ] {}} $port]
   set net [$block findNet $port]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $port]
   } else {
-    set net [odb::dbNet_create $block ${port}_chain]
+    set net [odb::dbNet_create $block ${stem}_chain]
   }
   $bterm connect $net
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${port}_drive]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${stem}_drive]
   [$buffer findITerm A] connect [scan_output_net $from $from_pin]
   [$buffer findITerm Y] connect $net
   place_near $buffer $from

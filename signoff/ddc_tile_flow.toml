@@ -6,7 +6,7 @@ patience = 2
 
 [files]
 synth = "build/ddc_tile/synth.v"
-def   = "build/ddc_tile/place.def"
+def   = "build/ddc_tile/final.def"
 gds   = "build/ddc_tile/final.gds"
 
 # ----------------------------------------------------------------------------

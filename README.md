@@ -83,7 +83,9 @@ of both levels and the floorplan, utilization and SLVT checks.
 | Target | What it builds |
 |---|---|
 | `make tile-place`, `make top-place` | a level through placement (`build/<level>/place.def`) |
-| `make tile-views` | the tile's LEF and SS, TT and FF Liberty for the top |
+| `make tile-cts`, `make tile-route` | the tile's clock tree and its routed database |
+| `make tile-final` | the tile's final DEF, GDS, netlist and SPEF (`build/ddc_tile/final.*`) |
+| `make tile-views` | the tile's LEF and SS, TT and FF Liberty for the top, from the final tile |
 | `make tile-equivalence` | the proof of the placed tile against the RTL |
 | `python3 model/gen_vectors.py` | the benches' vectors in `tests/cases/` |
 
