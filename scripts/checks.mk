@@ -51,6 +51,7 @@ ci-tile-early:
 	signoff run signoff/ddc_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/tile_early
 
 ifeq ($(CI_TOP_PLACE),1)
+ci-top-early: export TILE_VIEW_SOURCE = place
 ci-top-early:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-place
@@ -90,7 +91,8 @@ ci-bad-inputs:
 # ---------------------------------------------------------------- CI sequence
 CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalence \
             ci-tile-early ci-top-early ci-tile-floorplan \
-            $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs
+            $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
+            check-scan-tile check-scan-bad check-reset-x check-reset-x-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
@@ -107,3 +109,52 @@ ci:
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ---------------------------------------------------------------- scan shift
+SCAN_SHIFT       := python3 scripts/scan_shift.py --bench scripts/scan_shift_tb.sv \
+                    --liberty $(LIBS_SS) --simulator '$(SIMULATE)'
+TILE_NETLIST     := build/ddc_tile/place.v
+TOP_NETLIST      := build/ddc_top/place.v
+TILE_SCAN_REPORT := build/ddc_tile/reports/scan_chains.rpt
+TOP_SCAN_REPORT  := build/ddc_top/reports/scan_chains.rpt
+
+.PHONY: check-scan-tile check-scan-top check-scan-bad
+
+check-scan-tile:
+	$(SCAN_SHIFT) --top ddc_tile --netlist $(TILE_NETLIST) --report $(TILE_SCAN_REPORT) \
+	  --out build/scan_tile
+
+check-scan-top:
+	$(SCAN_SHIFT) --top ddc_top --netlist $(TILE_NETLIST) --netlist $(TOP_NETLIST) \
+	  --report $(TOP_SCAN_REPORT) --block-report ddc_tile=$(TILE_SCAN_REPORT) --out build/scan_top
+
+# The first scan input of the tile's netlist is tied low in a copy, which
+# cuts one chain; the check must fail on it.
+check-scan-bad:
+	@mkdir -p build/scan_bad
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' $(TILE_NETLIST) > build/scan_bad/place.v
+	! $(SCAN_SHIFT) --top ddc_tile --netlist build/scan_bad/place.v --report $(TILE_SCAN_REPORT) \
+	  --out build/scan_bad > build/scan_bad/check.log
+	grep -q "^FAIL  chain [0-9]*: .*chain cut at a constant 0" build/scan_bad/check.log
+	grep -q "^FAIL  simulation: [0-9]* mismatches at scan_out" build/scan_bad/check.log
+	@echo "scan shift check failed on the cut chain"
+
+# ---------------------------------------------------------------- reset with unknown start
+RESET_XCHECK := python3 scripts/reset_xcheck.py --design design.json --bench scripts/reset_xcheck_tb.sv \
+                --liberty $(LIBS_SS) --simulator '$(SIMULATE)'
+
+.PHONY: check-reset-x check-reset-x-bad
+
+check-reset-x:
+	$(RESET_XCHECK) --out build/reset_xcheck
+
+# A copy of the tile control without the reset of out_valid must leave
+# jesd_valid unknown once run rises.
+check-reset-x-bad:
+	@mkdir -p build/reset_xcheck_bad
+	sed "/^ *out_valid <= 1'b0;/d" rtl/tile/ddc_tile_ctrl.sv > build/reset_xcheck_bad/ddc_tile_ctrl.sv
+	! cmp -s rtl/tile/ddc_tile_ctrl.sv build/reset_xcheck_bad/ddc_tile_ctrl.sv
+	! $(RESET_XCHECK) --swap rtl/tile/ddc_tile_ctrl.sv=build/reset_xcheck_bad/ddc_tile_ctrl.sv \
+	  --out build/reset_xcheck_bad > build/reset_xcheck_bad/check.log
+	grep -q "^FAIL  [0-9]* unknown control output bits after reset" build/reset_xcheck_bad/check.log
+	@echo "reset check failed on the copy without the out_valid reset"
