@@ -58,7 +58,43 @@ $(TOP)/%: export PLACE_DENSITY     = 0.70
 $(TOP)/%: export GPL_TIMING_DRIVEN = 0
 $(TOP)/%: export REPAIR_TIMING     = 1
 
+# ---------------------------------------------------------------- clock tree
+# The trunk script builds the spine trunk, the register leaves and the AXI
+# tree, and pads each register group to the tile's insertion delay.
+$(TOP)/%: export CLOCK_TREE_SCRIPT    = flow/trunk_top.tcl
+$(TOP)/%: export TRUNK_BUFFER         = BUFx16f_ASAP7_75t_L
+$(TOP)/%: export TRUNK_HOP            = 90
+$(TOP)/%: export CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
+$(TOP)/%: export CTS_BUFFERS          = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+$(TOP)/%: export CTS_CLUSTER_SIZE     = 24
+$(TOP)/%: export CTS_CLUSTER_DIAMETER = 20
+$(TOP)/%: export CTS_MAX_SKEW         = 30
+$(TOP)/%: export CTS_MAX_SLEW         = 50
+$(TOP)/%: export CLOCK_PAD_BUFFER     = BUFx4_ASAP7_75t_L
+$(TOP)/%: export CLOCK_PAD_STEP       = 26
+
+# ---------------------------------------------------------------- timing repair
+$(TOP)/%: export REPAIR_CORNERS = SS FF
+$(TOP)/%: export SETUP_MARGIN   = 5
+$(TOP)/%: export HOLD_MARGIN    = 6
+
+# ---------------------------------------------------------------- global route
+$(TOP)/%: export MIN_CLOCK_LAYER = M4
+$(TOP)/%: export GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+$(TOP)/%: export GRT_SLACK_LIMIT = 10
+$(TOP)/%: export GRT_NETS_SCRIPT = flow/trunk_routes_top.tcl
+
+# ---------------------------------------------------------------- fill and stream
+$(TOP)/%: export FILL_CELLS = $(fill_cells)
+$(TOP)/%: export MACRO_GDS  = $(TILE)/final.gds
+
 # ---------------------------------------------------------------- stage inputs
 $(TOP)/synth.stamp: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/floorplan.stamp: $(TILE)/views/ddc_tile.lef $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/place.stamp: $(TILE)/views/ddc_tile_ss.lib
+$(TOP)/cts.stamp: flow/trunk_top.tcl $(TILE)/views/ddc_tile_ss.lib $(TILE)/views/ddc_tile_ff.lib
+$(TOP)/cts.stamp: CTS_SETTINGS += CLOCK_TREE_SCRIPT TRUNK_BUFFER TRUNK_HOP CLOCK_PAD_BUFFER \
+                                  CLOCK_PAD_STEP
+$(TOP)/grt.stamp: flow/trunk_routes_top.tcl
+$(TOP)/grt.stamp: GRT_SETTINGS += GRT_NETS_SCRIPT
+$(TOP)/final.gds: $(TILE)/final.gds

@@ -9,7 +9,7 @@ related_clocks = [["clk", "axi_aclk"]]
 
 [files]
 synth = "build/ddc_top/synth.v"
-def   = "build/ddc_top/place.def"
+def   = "build/ddc_top/final.def"
 gds   = "build/ddc_top/final.gds"
 
 # ----------------------------------------------------------------------------
