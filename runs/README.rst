@@ -10,17 +10,23 @@ count only once a level is routed. WNS and TNS are setup figures at SS with the
 5% derate and 27 ps of uncertainty. Area is the placed cell area with the
 level's utilization.
 
-=====  =====  =======  ====================  ========  ========  ====  ========  ===  ==================================
-Run    Level  Commit   Stage reached         WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)
-=====  =====  =======  ====================  ========  ========  ====  ========  ===  ==================================
-r01    tile   80783ec  placement, legalized  +16.0     0         --    --        --   3,712 (53% of the core)
-r02a   top    92f4f27  placement, legalized  -35.5     -72.0     --    --        --   2,534 in own regions (66.6%)
-r02b   top    98229a8  placement, legalized  +251.1    0         --    --        --   2,480 in own regions (65.2%)
-r03    both   98229a8  cell count decision   --        --        --    --        --   --
-=====  =====  =======  ====================  ========  ========  ====  ========  ===  ==================================
+=====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
+Run    Level  Commit   Stage reached         WNS (ps)  TNS (ps)  Hold    Overflow  DRC  Area (um2)
+=====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
+r01    tile   80783ec  placement, legalized  +16.0     0         --      --        --   3,712 (53% of the core)
+r02a   top    92f4f27  placement, legalized  -35.5     -72.0     --      --        --   2,534 in own regions (66.6%)
+r02b   top    98229a8  placement, legalized  +251.1    0         --      --        --   2,480 in own regions (65.2%)
+r03    both   98229a8  cell count decision   --        --        --      --        --   --
+r04    tile   945d7d3  routed, sign-off      +16.7     0         +7.2    0         0    3,795 (54%)
+r05    top    00a4e42  global route          +7.5      0         -125.8  0         --   3,468 own cells, tiles aside
+r06    tile   00a4e42  whole sign-off        +16.7     0         +7.2    0         0    3,763 (54.4%)
+=====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
-its first value, as its record explains.
+its first value, as its record explains. Run r04 was made on the working tree
+that became commit ``945d7d3``. Hold is at FF, at the sign-off run where there
+is one. ``signoff.csv`` is written by the sign-off command's ``--record``
+(run r06) and holds the figures that later runs are held to.
 
 2  Records
 ----------
@@ -33,8 +39,14 @@ Record                             Subject
 `r01_tile_first_place.rst`_        first tile placement at 904.22 ps
 `r02_top_first_place.rst`_         first top placement, scan input budget
 `r03_tile_count.rst`_              number of tiles from the first counts
+`r04_tile_route.rst`_              tile clock tree, routing, GDS, first sign-off
+`r05_top_route.rst`_               top clock trunk, global route, pin access
+`r06_tile_signoff.rst`_            tile's whole sign-off from a clean clone
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
 .. _r02_top_first_place.rst: r02_top_first_place.rst
 .. _r03_tile_count.rst: r03_tile_count.rst
+.. _r04_tile_route.rst: r04_tile_route.rst
+.. _r05_top_route.rst: r05_top_route.rst
+.. _r06_tile_signoff.rst: r06_tile_signoff.rst
