@@ -12,20 +12,23 @@ configuration bus, the run and sync control tree and the JESD egress.
 
 ![Top partition after placement, run r02b](runs/r02_top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-the full clock; clock trees, routing, GDS and the whole sign-off run are the
-next pass.
+The design is **not signed off**. The tile is routed to GDS, and its whole
+sign-off run from a clean clone passed every check but a stale pending row,
+which has since been removed (run r06); no whole run of that commit has been
+made yet. The top is placed and globally routed with its clock trunk (run
+r05); its detailed routing, GDS and sign-off are open.
 
 ## Targets and results
 
-Figures come from runs r01 to r03 in [runs/](runs/README.rst): the tile from
-commit `80783ec`, the top and the benches from commit `98229a8`, each built in
-a clean clone as CI builds it.
+Figures come from the runs in [runs/](runs/README.rst), named in each row:
+placement of the tile at commit `80783ec` (r01), its routed sign-off at
+`00a4e42` (r06), the top at `98229a8` (r02b) and `00a4e42` (r05), each built
+in a clean clone except r05, which was built in the working tree.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, tile | 904.22 ps | +16.0 ps WNS at placement, ideal clocks | r01 |
-| Core clock at SS, top's own logic | 904.22 ps | +251.1 ps WNS at placement, ideal clocks | r02b |
+| Core clock, tile, extracted, SS/TT/FF | 904.22 ps | setup +16.7 ps, hold +7.2 ps worst, sign-off | r06 |
+| Core clock, top's own logic | 904.22 ps | setup +7.5 ps, hold -125.8 ps at global route | r05 |
 | Outputs per 1,000 cycles, tile and top | at least 500 | 500 | bench `workload` runs |
 | ADC pin to JESD pin less group delay | at most 24 cycles | 19, equal in every tile | top bench `latency` |
 | Run latency, pin to frozen or resumed | at most 4 cycles | 4, equal in every tile | top bench `stops` |
@@ -40,21 +43,29 @@ a clean clone as CI builds it.
 | SLVT share at each level | at most 28% | tile 19.2%, top 3.8% placed | r01, r02b |
 | Top's own cells in their regions | 58% at the start | 57.9, 54.0, 52.4, 44.0% (west, spine, ADC, north) | r02b |
 | Mutants caught, tile and top | 26 of 30 and 14 of 20 | both levels pass | CI at `98229a8` |
-| Static IR drop, skew, idle power ratio | 3%, 100 ps, 15% | not run yet | |
-| Sign-off at tile and top | SIGNOFF PASS | not run yet | |
+| Static IR drop, tile's share | 0.5% | 0.22% | r06 |
+| Static IR drop, top's share | 2.5% | not run yet | |
+| Clock skew, tile and across the hierarchy | 100 ps | 10.7 ps in the tile; across levels not run yet | r06 |
+| Tile power on the workload | none | 22.6 mW | r06 |
+| Idle to full-load power ratio | at most 15% | not run yet | |
+| Sign-off, tile | SIGNOFF PASS | all checks passed but the stale pending row | r06 |
+| Sign-off, top | SIGNOFF PASS | not run yet | |
 
 ## Closed and open
 
-Closed in this pass: the specification and reference model, the full RTL of
-both levels, the self-checking benches (every run passes, tile mutants pass),
-constraints for `func` and `shift`, and the flow from synthesis through
-placement at both levels with scan flops, the floorplan of the architecture,
-the power grid and the tile's views.
+Closed: the specification and reference model, the full RTL of both
+levels, the self-checking benches (every run passes, mutants pass at both
+levels), constraints for `func` and `shift`, the flow from synthesis through
+placement at both levels with scan flops, the floorplan of the architecture
+and the power grid, the tile's clock tree, routing, GDS and views, the tile's
+whole sign-off run, the scan shift simulation (tile and top) and the
+four-state reset check.
 
-Open: clock trees, routing, GDS and hand-off views; the whole sign-off run at
-both levels; coverage; IR drop, skew across the hierarchy and the idle power
-ratio; the scan shift simulation and the four-state reset simulation scripts;
-flat timing across the hierarchy.
+Open: the top's hold at the ADC inputs, its detailed routing (the tile's
+abstract hides the pin edge on M3 and M4), GDS and whole sign-off run; the
+hand-off views of the top; coverage at the top; the top's IR drop, skew
+across the hierarchy, flat timing across the hierarchy and the idle power
+ratio; RTL freeze.
 
 Known weaknesses, listed until they are answered:
 
