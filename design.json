@@ -45,7 +45,8 @@
       "+test=hop",
       "+test=hop_runlow",
       "+test=axi",
-      "+test=resets"
+      "+test=resets",
+      "+test=meeting"
     ]
   },
   "spec": "doc/spec.rst",

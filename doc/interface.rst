@@ -515,7 +515,7 @@ for a write means the later of its AW and W handshakes.
        value lands in the staged register and is loaded by the next sync.
    * - AXI write and sync at the top's ports
      - The sync sampled by the pin register at edge *E* loads the written
-       value if the write's handshake was at edge *E* − 5 or earlier, and
+       value if the write's handshake was at edge *E* − 6 or earlier, and
        the old value otherwise. A write whose ``s_axi_bvalid`` was high at
        or before *E* is always loaded, so software waits for every write
        response before it raises ``nco_sync``.
