@@ -27,6 +27,13 @@ done
 grep -h "FLOW-040\|FLOW-042" $(@D)/logs/synth.log || true
 endef
 
+# ---------------------------------------------------------------- layout options
+# Options of this layout tool's own, which the flow's scripts take from here:
+# an abstract with the shapes as drawn within 1 um of the edges and each used
+# layer closed inside, and port buffers that the repairs keep.
+export ABSTRACT_OPTIONS    := -bloat_factor 0 -edge_detail 1.0
+export PORT_BUFFER_OPTIONS := -keep_port_buffers 1
+
 # ---------------------------------------------------------------- layout
 # run_layout STAGE: one session of the layout tool on flow/STAGE.tcl
 define run_layout
