@@ -24,10 +24,10 @@ PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_TIMING SCAN_CHAINS \
                      SCAN_TAIL_CLOCKS SLVT_CAP LAYOUT_DONT_USE THREADS
 CTS_SETTINGS       = REPAIR_CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
-                     HOLD_MARGIN SLVT_CAP LAYOUT_DONT_USE THREADS
+                     HOLD_MARGIN SLVT_CAP LAYOUT_DONT_USE THREADS $(LEVEL_CTS_SETTINGS)
 GRT_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                      GRT_ADJUSTMENTS GRT_SLACK_LIMIT SETUP_MARGIN HOLD_MARGIN SLVT_CAP \
-                     LAYOUT_DONT_USE THREADS
+                     LAYOUT_DONT_USE THREADS $(LEVEL_GRT_SETTINGS)
 ROUTE_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE THREADS
 FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
 
@@ -130,9 +130,14 @@ build/%/route.odb: build/%/route.stamp
 build/%/final.stamp: build/%/route.odb $(FINAL_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(FINAL_SETTINGS))
 
-build/%/final.odb build/%/final.def build/%/final.v build/%/final.spef: build/%/final.stamp
+build/%/final.odb: build/%/final.stamp
 	$(call run_layout,final)
 	@cat $(@D)/reports/final_timing.rpt
+
+# The stage writes these after its database. As further targets of the stage's
+# own rule they had the stage run again whenever a second one of them was
+# asked for in the same call.
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
 build/%/final.gds: build/%/final.def flow/gds.py
 	$(call run_stream,$<,$@)
@@ -142,7 +147,7 @@ build/%/final.png: build/%/final.def flow/picture.tcl
 
 # ---------------------------------------------------------------- tile views
 $(TILE)/views.stamp: $(TILE)/$(TILE_VIEW_SOURCE).odb $(VIEW_SCRIPTS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,DESIGN VIEW_SOURCE)
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,DESIGN VIEW_SOURCE ABSTRACT_OPTIONS)
 
 $(TILE)/views/ddc_tile.lef: $(TILE)/views.stamp
 	mkdir -p $(@D)

@@ -101,3 +101,5 @@ $(TILE)/%: export SPINE_HEIGHT         =
 $(TILE)/%: export CLOCK_TREE_SCRIPT    =
 $(TILE)/%: export GRT_NETS_SCRIPT      =
 $(TILE)/%: export MACRO_GDS            =
+$(TILE)/%: LEVEL_CTS_SETTINGS          =
+$(TILE)/%: LEVEL_GRT_SETTINGS          =

@@ -73,6 +73,9 @@ $(TOP)/%: export CTS_MAX_SLEW         = 50
 $(TOP)/%: export CLOCK_PAD_BUFFER     = BUFx4_ASAP7_75t_L
 $(TOP)/%: export CLOCK_PAD_STEP       = 26
 
+# Rows added above the ADC cluster for the hold cells of the ADC inputs
+$(TOP)/%: export ADC_HOLD_ROWS        = 6
+
 # ---------------------------------------------------------------- timing repair
 $(TOP)/%: export REPAIR_CORNERS = SS FF
 $(TOP)/%: export SETUP_MARGIN   = 5
@@ -84,6 +87,10 @@ $(TOP)/%: export GRT_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.
 $(TOP)/%: export GRT_SLACK_LIMIT = 10
 $(TOP)/%: export GRT_NETS_SCRIPT = flow/trunk_routes_top.tcl
 
+# Extraction read the ADC inputs' hold at FF up to 17 ps worse than the
+# global routes, so the repair there takes every input this much earlier.
+$(TOP)/%: export INPUT_HOLD_GUARD = 20
+
 # ---------------------------------------------------------------- fill and stream
 $(TOP)/%: export FILL_CELLS = $(fill_cells)
 $(TOP)/%: export MACRO_GDS  = $(TILE)/final.gds
@@ -93,8 +100,13 @@ $(TOP)/synth.stamp: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(TILE)/views/ddc_
 $(TOP)/floorplan.stamp: $(TILE)/views/ddc_tile.lef $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/place.stamp: $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/cts.stamp: flow/trunk_top.tcl $(TILE)/views/ddc_tile_ss.lib $(TILE)/views/ddc_tile_ff.lib
-$(TOP)/cts.stamp: CTS_SETTINGS += CLOCK_TREE_SCRIPT TRUNK_BUFFER TRUNK_HOP CLOCK_PAD_BUFFER \
-                                  CLOCK_PAD_STEP
 $(TOP)/grt.stamp: flow/trunk_routes_top.tcl
-$(TOP)/grt.stamp: GRT_SETTINGS += GRT_NETS_SCRIPT
+
+# Settings that only the top's stages follow. They are pattern values, which
+# the tile's own empty ones override where the tile is built for the top.
+$(TOP)/%: LEVEL_CTS_SETTINGS = CLOCK_TREE_SCRIPT TRUNK_BUFFER TRUNK_HOP CLOCK_PAD_BUFFER \
+                               CLOCK_PAD_STEP ADC_HOLD_ROWS PORT_BUFFER_OPTIONS \
+                               MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                               GRT_ADJUSTMENTS
+$(TOP)/%: LEVEL_GRT_SETTINGS = GRT_NETS_SCRIPT INPUT_HOLD_GUARD
 $(TOP)/final.gds: $(TILE)/final.gds

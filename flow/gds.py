@@ -16,10 +16,12 @@ def main():
     tech.load(os.environ["KLAYOUT_TECH"])
     options = tech.load_layout_options
 
-    # The technology file names its LEF relative to the DEF's folder, which
-    # drops every via without an error when the DEF lies elsewhere.
-    options.lefdef_config.lef_files = ([os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split()
-                                       + os.environ.get("MACRO_LEFS", "").split())
+    # The reader takes a relative LEF path from the DEF's folder, which drops
+    # every via, or leaves a block as an empty cell placed without its size,
+    # with only a warning. Every path is made absolute.
+    lefs = ([os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split()
+            + os.environ.get("MACRO_LEFS", "").split())
+    options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs]
 
     # ---------------------------------------------------------------- routed level
     layout = pya.Layout()

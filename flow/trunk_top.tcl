@@ -312,12 +312,23 @@ foreach group [dict keys $groups] {
   }
 }
 
+# The groups are judged on global routes, since the estimate from placement
+# put some spine registers 90 ps after the tiles once routed. Routing takes
+# seconds, so every round routes again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer share} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+set_net_routing -layers M6-M7 [get_nets clock_trunk*]
+
 set step $::env(CLOCK_PAD_STEP)
 set trunk_report [open $::env(LEVEL_DIR)/reports/cts_trunk.rpt w]
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   source flow/tree_timing.tcl
-  estimate_parasitics -placement
+  global_route
+  estimate_parasitics -global_routing
   set latencies {}
   dict for {group info} $groups {
     dict set latencies $group [group_latency $info]
@@ -363,6 +374,42 @@ for {set round 1} {$round <= $rounds} {incr round} {
   detailed_placement
 }
 close $trunk_report
+
+# ---------------------------------------------------------------- port buffers
+# Every port keeps its buffer through the repairs. On the ADC inputs the
+# buffer is also part of the hold delay.
+set_opt_config {*}$::env(PORT_BUFFER_OPTIONS)
+
+# ---------------------------------------------------------------- room for hold cells
+# The ADC inputs count from the mean register arrival, so the 5% derates on
+# some 600 ps of clock leave each of them about 30 ps short of hold at SS.
+# Their hold cells join the exclusive ADC cluster, which grows by
+# ADC_HOLD_ROWS rows into the strip above it to take them.
+set adc_box [lindex [[$block findRegion adc] getBoundaries] 0]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set hold_box [list [$adc_box xMin] [$adc_box yMax] [$adc_box xMax] \
+  [expr {[$adc_box yMax] + $::env(ADC_HOLD_ROWS) * $row_height}]]
+odb::dbBox_create [$block findRegion adc] {*}$hold_box
+
+lassign $hold_box hold_x1 hold_y1 hold_x2 hold_y2
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  if {$x2 <= $hold_x1 || $x1 >= $hold_x2 || $y2 <= $hold_y1 || $y1 >= $hold_y2} {
+    continue
+  }
+  set pieces [list [list $x1 $y1 $x2 $hold_y1] [list $x1 $hold_y2 $x2 $y2] \
+    [list $x1 [expr {max($y1, $hold_y1)}] $hold_x1 [expr {min($y2, $hold_y2)}]] \
+    [list $hold_x2 [expr {max($y1, $hold_y1)}] $x2 [expr {min($y2, $hold_y2)}]]]
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    lassign $piece px1 py1 px2 py2
+    if {$px2 > $px1 && $py2 > $py1} {
+      [odb::dbBlockage_create $block {*}$piece] setSoft
+    }
+  }
+}
+detailed_placement
 
 # ---------------------------------------------------------------- keep the tree
 # Later repairs leave every clock buffer as balanced here.

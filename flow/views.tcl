@@ -14,7 +14,51 @@ read_db $level_dir/$source.odb
 
 if {$view eq "lef"} {
   # ---------------------------------------------------------------- abstract
-  write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN).lef
+  # Each used layer is closed except for a band along the edges, where the
+  # level's own shapes are written as drawn. The parent can then reach the
+  # pins through the gaps in that band, and sees every wire it could short to.
+  set lef $views_dir/$::env(DESIGN).lef
+  write_abstract_lef {*}$::env(ABSTRACT_OPTIONS) $lef
+
+  # The abstract repeats each pin's own shape as an obstruction, which a
+  # router check takes for another net at the end of the pin. Those copies
+  # are dropped, since the pin stands for the same metal.
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set pin_shapes {}
+  set section ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN   { set section pin }
+      OBS   { set section obs }
+      LAYER { set layer [lindex $words 1] }
+      RECT  {
+        if {$section eq "pin"} {
+          dict set pin_shapes [list $layer {*}[lrange $words 1 4]] 1
+        }
+      }
+    }
+  }
+  set kept {}
+  set section ""
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN   { set section pin }
+      OBS   { set section obs }
+      LAYER { set layer [lindex $words 1] }
+    }
+    if {$section eq "obs" && [lindex $words 0] eq "RECT"
+        && [dict exists $pin_shapes [list $layer {*}[lrange $words 1 4]]]} {
+      continue
+    }
+    lappend kept $line
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
 } else {
   # ---------------------------------------------------------------- timing model
   # Without a driving cell, which would be counted into every arc of the view.
