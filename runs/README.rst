@@ -20,6 +20,7 @@ r03    both   98229a8  cell count decision   --        --        --      --     
 r04    tile   945d7d3  routed, sign-off      +16.7     0         +7.2    0         0    3,795 (54%)
 r05    top    00a4e42  global route          +7.5      0         -125.8  0         --   3,468 own cells, tiles aside
 r06    tile   00a4e42  whole sign-off        +16.7     0         +7.2    0         0    3,763 (54.4%)
+r07    top    d689be1  final, GDS, sign-off  +33.0     0         +0.8    0         0    3,625 own cells, tiles aside
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
@@ -42,6 +43,7 @@ Record                             Subject
 `r04_tile_route.rst`_              tile clock tree, routing, GDS, first sign-off
 `r05_top_route.rst`_               top clock trunk, global route, pin access
 `r06_tile_signoff.rst`_            tile's whole sign-off from a clean clone
+`r07_top_final.rst`_               top detailed route, GDS and first sign-off
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -50,3 +52,4 @@ Record                             Subject
 .. _r04_tile_route.rst: r04_tile_route.rst
 .. _r05_top_route.rst: r05_top_route.rst
 .. _r06_tile_signoff.rst: r06_tile_signoff.rst
+.. _r07_top_final.rst: r07_top_final.rst

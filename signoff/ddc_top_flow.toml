@@ -85,6 +85,15 @@ gds  = "build/ddc_tile/final.gds"
 lib  = { slow = "build/ddc_tile/views/ddc_tile_ss.lib", typical = "build/ddc_tile/views/ddc_tile_tt.lib", fast = "build/ddc_tile/views/ddc_tile_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot"]
+reason = "the registers are 32-bit words, so address bits 1:0 are ignored, and so is the protection type (DDC interface, 6.1 Register map)"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[allow]]
