@@ -101,7 +101,9 @@ stage's rule, and a call that asked for two of them ran the stage again
 (``make top-final`` ran the tile's final stage and stream once more). They
 now follow the final database with a rule of their own. The tile's DEF came
 out of that extra run unchanged, and its GDS differed only in the stream's
-time stamps, so the stream signed off in the tile's run was kept.
+time stamps. Those time stamps were then written back to the values of the
+stream that the tile's run judged, so the tile's GDS is byte for byte the
+signed-off one.
 
 5  Result
 ---------

@@ -10,25 +10,28 @@ transport layer. A top partition holds the ADC ingress and spine broadcast,
 the per-tile source selects, an AXI4-Lite register file with its
 configuration bus, the run and sync control tree and the JESD egress.
 
-![Top partition after placement, run r02b](runs/r02_top_place.png)
+![Top partition after routing, run r07](runs/r07_top_final.png)
 
 The design is **not signed off**. The tile is routed to GDS, and its whole
 sign-off run from a clean clone passed every check but a stale pending row,
-which has since been removed (run r06); no whole run of that commit has been
-made yet. The top is placed and globally routed with its clock trunk (run
-r05); its detailed routing, GDS and sign-off are open.
+which has since been removed (run r06). The top is routed to a merged GDS
+with its spine clock trunk, and its first whole sign-off run (run r07) met
+setup and hold at every corner but failed the static IR drop of its power
+grid and two DRC rules in the grid's via stacks, which stand in
+`signoff/pending` with the top's record row.
 
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst), named in each row:
 placement of the tile at commit `80783ec` (r01), its routed sign-off at
-`00a4e42` (r06), the top at `98229a8` (r02b) and `00a4e42` (r05), each built
-in a clean clone except r05, which was built in the working tree.
+`00a4e42` (r06), the top's placement at `98229a8` (r02b), each built in a
+clean clone, and the top's routed sign-off (r07), built in the working tree
+of commit `d689be1` with the changes committed in `1aaf840`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
 | Core clock, tile, extracted, SS/TT/FF | 904.22 ps | setup +16.7 ps, hold +7.2 ps worst, sign-off | r06 |
-| Core clock, top's own logic | 904.22 ps | setup +7.5 ps, hold -125.8 ps at global route | r05 |
+| Core clock, top, extracted, SS/TT/FF | 904.22 ps | setup +33.0 ps at SS, hold +0.8 ps at FF, sign-off | r07 |
 | Outputs per 1,000 cycles, tile and top | at least 500 | 500 | bench `workload` runs |
 | ADC pin to JESD pin less group delay | at most 24 cycles | 19, equal in every tile | top bench `latency` |
 | Run latency, pin to frozen or resumed | at most 4 cycles | 4, equal in every tile | top bench `stops` |
@@ -44,12 +47,12 @@ in a clean clone except r05, which was built in the working tree.
 | Top's own cells in their regions | 58% at the start | 57.9, 54.0, 52.4, 44.0% (west, spine, ADC, north) | r02b |
 | Mutants caught, tile and top | 26 of 30 and 14 of 20 | both levels pass | CI at `98229a8` |
 | Static IR drop, tile's share | 0.5% | 0.22% | r06 |
-| Static IR drop, top's share | 2.5% | not run yet | |
-| Clock skew, tile and across the hierarchy | 100 ps | 10.7 ps in the tile; across levels not run yet | r06 |
+| Static IR drop, top's share | 2.5% | 39.2% VDD, 21.7% VSS (open: feed points and mesh) | r07 |
+| Clock skew, tile and across the hierarchy | 100 ps | 10.7 ps in the tile, 81 ps at SS across both levels | r06, r07 |
 | Tile power on the workload | none | 22.6 mW | r06 |
 | Idle to full-load power ratio | at most 15% | not run yet | |
 | Sign-off, tile | SIGNOFF PASS | all checks passed but the stale pending row | r06 |
-| Sign-off, top | SIGNOFF PASS | not run yet | |
+| Sign-off, top | SIGNOFF PASS | FAIL: ir, drc (grid via stacks), record | r07 |
 
 ## Closed and open
 
@@ -61,35 +64,41 @@ and the power grid, the tile's clock tree, routing, GDS and views, the tile's
 whole sign-off run, the scan shift simulation (tile and top) and the
 four-state reset check.
 
-Open: the top's hold at the ADC inputs, its detailed routing (the tile's
-abstract hides the pin edge on M3 and M4), GDS and whole sign-off run; the
-hand-off views of the top; coverage at the top; the top's IR drop, skew
-across the hierarchy, flat timing across the hierarchy and the idle power
-ratio; RTL freeze.
+Open: the top's power grid (static IR drop far over its share with one
+feed point per rail every 162 by 150 um, and the M6 and V7 rules in the
+via stacks from M5 to M8), a whole top run with `--record`, the hand-off
+views of the top, flat timing across the hierarchy, the idle-to-full-load
+power ratio, the integration notes' insertion-delay range from the routed
+top, and RTL freeze. The top's layout of run r07 was built in the working
+tree; a rebuild from the committed files starts again from its floorplan
+and has not been signed off.
 
 Known weaknesses, listed until they are answered:
 
-- The top's mutant check passes with four survivors of 30 and two of 20 that
-  still need better tests: an exact positive rounding tie seen only at the
-  top, a clock inversion at one tile's staged FREQ gate, the AXI slave's
-  reserved-word flag and its address-take condition, and the third stage of
-  the stretched core-reset status. The tile's one survivor, the mixer's
-  saturation constant, is unreachable by any legal input.
+- The tile's one surviving mutant, the mixer's saturation constant, is
+  unreachable by any legal input, because the mixer's rounded product never
+  exceeds 32,752 in magnitude. The top's bench catches all 30 and 20 of its
+  draw (commit `8e8a294`).
 - The AXI-clock registers share scan chain 0 behind a lockup latch, because
   every `scan_in` port enters a tile.
 - After a two-cycle core reset whose first edge falls on an `axi_aclk` edge,
   an access in the first cycle after the reset is answered with SLVERR (the
   interface, section 5.4).
-- The tile meets the period at placement by 16 ps with ideal clocks, on
-  HB1's lane sum.
+- The tile meets setup by 16.7 ps at SS after extraction, on HB1's lane sum
+  and the configuration inputs; hold at FF has 7.2 ps.
+- The top's hold at FF has 0.8 ps, on the ADC inputs, whose repair relies on
+  a 20 ps input guard at global route (run r07).
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the model's tests, both benches through the sign-off command's
-`lock`, `design`, `bench` and (tile) `mutants` checks, the tile's flow through
-placement with its equivalence proof, the top's placement, the early sign-off
-of both levels and the floorplan, utilization and SLVT checks.
+`lock`, `design`, `bench` and `mutants` checks, the tile's flow through
+placement with its equivalence proof, the top's placement on views of the
+placed tile, the early sign-off of both levels, the floorplan, utilization
+and SLVT checks, the tile's scan shift simulation and the four-state reset
+check, and the own checks' runs on bad inputs. It ends with a line
+`N passed, M failed`.
 
 | Target | What it builds |
 |---|---|
@@ -97,6 +106,9 @@ of both levels and the floorplan, utilization and SLVT checks.
 | `make tile-cts`, `make tile-route` | the tile's clock tree and its routed database |
 | `make tile-final` | the tile's final DEF, GDS, netlist and SPEF (`build/ddc_tile/final.*`) |
 | `make tile-views` | the tile's LEF and SS, TT and FF Liberty for the top, from the final tile |
+| `make top-cts`, `make top-route`, `make top-final` | the top's clock trunk, routing, and final DEF and merged GDS |
+| `make check-scan-tile`, `make check-scan-top` | scan shift simulation through every chain of a placed level |
+| `make check-reset-x` | four-state simulation of the top's RTL through reset with run low |
 | `make tile-equivalence` | the proof of the placed tile against the RTL |
 | `python3 model/gen_vectors.py` | the benches' vectors in `tests/cases/` |
 
