@@ -51,9 +51,20 @@ Every port budget counts from the mean arrival of the clock at the port
 registers inside the block, not from the clock port. The transceiver must
 therefore align its own launching and capturing registers to that arrival,
 which means balancing its clock tree to include the block's insertion delay.
-The insertion delay range at each corner is an integration condition and
-will be taken from the block's clock-tree run. It has not been measured yet
-(section 8).
+The insertion delay range at each corner is an integration condition. Run
+r07 of the routed top measured it as listed below, with the sign-off
+extraction. It is the first routed top, so the figures are preliminary until
+a recorded sign-off run of the top confirms them.
+
+================================  ===============  ===============
+Clock arrival from the clk port   SS               FF
+================================  ===============  ===============
+Tile clock pins                   348 to 372 ps    226 to 239 ps
+Registers inside the tiles        514 to 538 ps    328 to 341 ps
+Top's own registers (mean)        483 to 564 ps    310 to 358 ps
+                                  (533 ps)         (338 ps)
+================================  ===============  ===============
+
 
 The port budgets are listed below as the delay outside the block, relative
 to that mean arrival.
@@ -140,8 +151,11 @@ top 2.5% from its feed points to the tile pins.
 The top is fed at points on its M9 straps, on the transceiver's bump grid.
 The transceiver must place VDD and VSS feed points no further apart than the
 largest pitch at which the top meets its 2.5% share. That pitch is estimated
-at about 150 um on the M8 and M9 mesh, and will be confirmed or replaced by
-the top's IR run (section 8). The estimate is scaled from the architecture's
+at about 150 um on the M8 and M9 mesh. The top's first IR run (run r07)
+does not confirm it: with one feed point per rail every 162 um by 150 um on
+the 1.6-um M9 straps, the drop reached 39.2% on VDD and 21.7% on VSS at
+about 0.38 W. The mesh and this pitch are being planned again, and the
+condition stands open (section 8). The estimate is scaled from the architecture's
 figure of 15 to 22 mV at feed pitches of 210 to 280 um with about 0.2 W in
 the top. The drop grows roughly with the square of the pitch, which gives
 about 6 to 8 mV at 150 um, under half of the 17.5 mV share at 0.70 V, with
@@ -214,13 +228,14 @@ no run has produced is a planned value or an estimate.
 =====================================================  ===================================
 Item                                                   State
 =====================================================  ===================================
-GDS, LEF, Liberty, netlists and SPEF of both levels    pending, no routed database yet
-Insertion delay range per corner                       pending, clock-tree run
-Largest feed pitch for the top's 2.5% share            estimate (about 150 um), IR run
-``NUM_TILES``                                          planned 16, decided from the first
-                                                       placed tile
-Outline of the top                                     planned, about 665 x 216 um
+GDS, LEF, Liberty, netlists and SPEF of both levels    built by make, not yet signed off
+Insertion delay range per corner                       preliminary, run r07 (section 2.2)
+Largest feed pitch for the top's 2.5% share            open, 150 um failed in run r07
+``NUM_TILES``                                          16, decided from the first
+                                                       placed tile (run r03)
+Outline of the top                                     669.3 x 223.3 um (run r02b)
 Pin places of the top                                  planned sides (section 4)
 Idle-to-full-load power ratio                          pending, routed top
-Sign-off of both levels                                pending
+Sign-off of both levels                                tile passed (run r08), top
+                                                       failed ir and drc (run r07)
 =====================================================  ===================================

@@ -21,11 +21,12 @@ r04    tile   945d7d3  routed, sign-off      +16.7     0         +7.2    0      
 r05    top    00a4e42  global route          +7.5      0         -125.8  0         --   3,468 own cells, tiles aside
 r06    tile   00a4e42  whole sign-off        +16.7     0         +7.2    0         0    3,763 (54.4%)
 r07    top    d689be1  final, GDS, sign-off  +33.0     0         +0.8    0         0    3,625 own cells, tiles aside
+r08    tile   fc8041a  SIGNOFF PASS          +16.7     0         +7.2    0         0    3,763 (54.4%)
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
-its first value, as its record explains. Run r04 was made on the working tree
-that became commit ``945d7d3``. Hold is at FF, at the sign-off run where there
+its first value, as its record explains. Runs r04 and r07 were made on working
+trees, which became commits ``945d7d3`` and ``1aaf840``. Hold is at FF, at the sign-off run where there
 is one. ``signoff.csv`` is written by the sign-off command's ``--record``
 (run r06) and holds the figures that later runs are held to.
 
@@ -44,6 +45,7 @@ Record                             Subject
 `r05_top_route.rst`_               top clock trunk, global route, pin access
 `r06_tile_signoff.rst`_            tile's whole sign-off from a clean clone
 `r07_top_final.rst`_               top detailed route, GDS and first sign-off
+`r08_tile_signoff_pass.rst`_       tile's whole sign-off passed
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -53,3 +55,4 @@ Record                             Subject
 .. _r05_top_route.rst: r05_top_route.rst
 .. _r06_tile_signoff.rst: r06_tile_signoff.rst
 .. _r07_top_final.rst: r07_top_final.rst
+.. _r08_tile_signoff_pass.rst: r08_tile_signoff_pass.rst

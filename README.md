@@ -12,9 +12,8 @@ configuration bus, the run and sync control tree and the JESD egress.
 
 ![Top partition after routing, run r07](runs/r07_top_final.png)
 
-The design is **not signed off**. The tile is routed to GDS, and its whole
-sign-off run from a clean clone passed every check but a stale pending row,
-which has since been removed (run r06). The top is routed to a merged GDS
+The design is **not signed off**. The tile is routed to GDS and its whole
+sign-off run gives SIGNOFF PASS (run r08). The top is routed to a merged GDS
 with its spine clock trunk, and its first whole sign-off run (run r07) met
 setup and hold at every corner but failed the static IR drop of its power
 grid and two DRC rules in the grid's via stacks, which stand in
@@ -51,7 +50,7 @@ of commit `d689be1` with the changes committed in `1aaf840`.
 | Clock skew, tile and across the hierarchy | 100 ps | 10.7 ps in the tile, 81 ps at SS across both levels | r06, r07 |
 | Tile power on the workload | none | 22.6 mW | r06 |
 | Idle to full-load power ratio | at most 15% | not run yet | |
-| Sign-off, tile | SIGNOFF PASS | all checks passed but the stale pending row | r06 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | r08 |
 | Sign-off, top | SIGNOFF PASS | FAIL: ir, drc (grid via stacks), record | r07 |
 
 ## Closed and open
