@@ -68,9 +68,14 @@ feed point per rail every 162 by 150 um, and the M6 and V7 rules in the
 via stacks from M5 to M8), a whole top run with `--record`, the hand-off
 views of the top, flat timing across the hierarchy, the idle-to-full-load
 power ratio, the integration notes' insertion-delay range from the routed
-top, and RTL freeze. The top's layout of run r07 was built in the working
+top, and a `make signoff` that rebuilds both levels from a clean checkout and
+runs every check. The top's layout of run r07 was built in the working
 tree; a rebuild from the committed files starts again from its floorplan
 and has not been signed off.
+
+RTL freeze: the RTL is frozen at commit `413eb26`, its last change. From
+there on an RTL change needs a reason from a report, a review finding or a
+failing test, written in its commit.
 
 Known weaknesses, listed until they are answered:
 
