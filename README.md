@@ -44,7 +44,8 @@ of commit `d689be1` with the changes committed in `1aaf840`.
 | Top outline | about 3:1 | 669.3 x 223.3 um (3.0:1), 8 um channels, 12 um spine | r02b |
 | SLVT share at each level | at most 28% | tile 19.2%, top 3.8% placed | r01, r02b |
 | Top's own cells in their regions | 58% at the start | 57.9, 54.0, 52.4, 44.0% (west, spine, ADC, north) | r02b |
-| Mutants caught, tile and top | 26 of 30 and 14 of 20 | both levels pass | CI at `98229a8` |
+| Coverage, tile and top | 90% of lines and branches | 100% and 100% at both levels | tile r08; top a coverage run of the bench of `7208976` |
+| Mutants caught, tile and top | 26 of 30 and 14 of 20 | tile 29 and 20, top 30 and 20 | CI rehearsal at `b4ccd62` |
 | Static IR drop, tile's share | 0.5% | 0.22% | r06 |
 | Static IR drop, top's share | 2.5% | 39.2% VDD, 21.7% VSS (open: feed points and mesh) | r07 |
 | Clock skew, tile and across the hierarchy | 100 ps | 10.7 ps in the tile, 81 ps at SS across both levels | r06, r07 |
