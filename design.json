@@ -46,7 +46,8 @@
       "+test=hop_runlow",
       "+test=axi",
       "+test=resets",
-      "+test=meeting"
+      "+test=meeting",
+      "+test=runlow"
     ]
   },
   "spec": "doc/spec.rst",

@@ -250,6 +250,8 @@ Bump grid for the top's 2.5% share                     48 um with 16-um pads, ru
                                                        placed tile (run r03)
 Outline of the top                                     669.3 x 223.3 um (run r10)
 Pin places of the top                                  as built (section 4)
-Idle-to-full-load power ratio                          2.72% (run r10)
+Idle-to-full-load power ratio                          2.90% with run dropped after the
+                                                       fill, 2.72% with run low from
+                                                       power-up (run r10 layout)
 Sign-off of both levels                                SIGNOFF PASS (run r10)
 =====================================================  ===================================

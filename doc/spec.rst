@@ -502,7 +502,10 @@ rails are short. The top's share is 2.5% (17.5 mV), measured from its feed
 points on the M9 straps to the tile pins. The largest feed pitch at which
 the top meets its share is an integration condition given in the DDC
 integration notes. Standard-cell power with run low is at most 15% of full
-load on the sustained workload, measured on the routed top.
+load on the sustained workload, measured on the routed top. The ratio is
+taken over the same cycles of the workload's stimulus with run held low from
+power-up and with run dropped once the pipeline holds data, and the larger
+of the two counts.
 
 The grid of each level is listed below.
 

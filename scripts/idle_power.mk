@@ -9,8 +9,9 @@ IDLE_TILE_SPEF    ?= build/ddc_tile/final.spef
 IDLE_SDC          ?= constraints/ddc_top.sdc
 IDLE_OUT          ?= build/idle_power
 
-# Cycles of the workload run whose activity counts: after the sync at line
-# 1288, the pipeline fill and the last AXI access, up to the run's last edge.
+# Cycles of the workload's stimulus whose activity counts in every case:
+# after the sync at line 1288, the pipeline fill and the last AXI access, up
+# to the run's last edge. The runlow run has stopped the datapath before it.
 IDLE_FROM_CYCLE ?= 1559
 IDLE_TO_CYCLE   ?= 2559
 
@@ -33,14 +34,26 @@ check-idle-power:
 	  --limit $(IDLE_LIMIT_PCT) --min-annotated $(IDLE_ANNOTATED_PCT) --out $(IDLE_OUT)
 
 # ---------------------------------------------------------------- bad inputs
-# An idle report at 20% of full load, and one cut off before its power
-# section; the judge must fail on both.
+# Run-low reports at 20% of full load, from power-up and after the fill, one
+# cut off before its power section, and one whose window opens before the
+# datapath stopped; the judge must fail on each.
+IDLE_BAD   := tests/cases/idle_power
+IDLE_JUDGE  = $(IDLE_POWER) judge --limit $(IDLE_LIMIT_PCT) --min-annotated $(IDLE_ANNOTATED_PCT)
+
 check-idle-power-bad:
 	@mkdir -p $(IDLE_OUT)/bad
-	! $(IDLE_POWER) judge tests/cases/idle_power/full.rpt tests/cases/idle_power/idle_high.rpt \
-	  --limit $(IDLE_LIMIT_PCT) --min-annotated $(IDLE_ANNOTATED_PCT) > $(IDLE_OUT)/bad/high.log
-	grep -q "^FAIL  idle power is 20.00% of full load, above 15%" $(IDLE_OUT)/bad/high.log
-	! $(IDLE_POWER) judge tests/cases/idle_power/full.rpt tests/cases/idle_power/idle_cut.rpt \
-	  --limit $(IDLE_LIMIT_PCT) --min-annotated $(IDLE_ANNOTATED_PCT) > $(IDLE_OUT)/bad/cut.log
+	! $(IDLE_JUDGE) $(IDLE_BAD)/full.rpt $(IDLE_BAD)/idle_high.rpt $(IDLE_BAD)/runlow.rpt \
+	  > $(IDLE_OUT)/bad/high.log
+	grep -q "^FAIL  idle power is 20.00% of full load in case idle, above 15%" $(IDLE_OUT)/bad/high.log
+	! $(IDLE_JUDGE) $(IDLE_BAD)/full.rpt $(IDLE_BAD)/idle.rpt $(IDLE_BAD)/runlow_high.rpt \
+	  > $(IDLE_OUT)/bad/runlow_high.log
+	grep -q "^FAIL  idle power is 20.00% of full load in case runlow, above 15%" \
+	  $(IDLE_OUT)/bad/runlow_high.log
+	! $(IDLE_JUDGE) $(IDLE_BAD)/full.rpt $(IDLE_BAD)/idle_cut.rpt $(IDLE_BAD)/runlow.rpt \
+	  > $(IDLE_OUT)/bad/cut.log
 	grep -q "^FAIL  .*idle_cut.rpt has no power section" $(IDLE_OUT)/bad/cut.log
+	! $(IDLE_JUDGE) $(IDLE_BAD)/full.rpt $(IDLE_BAD)/idle.rpt $(IDLE_BAD)/runlow_early.rpt \
+	  > $(IDLE_OUT)/bad/early.log
+	grep -q "^FAIL  runlow: datapath stopped from cycle [0-9]*, after the window opens at 1560" \
+	  $(IDLE_OUT)/bad/early.log
 	@echo "idle power check failed on its bad inputs"

@@ -12,7 +12,10 @@ import time
 
 from scan_shift import CheckError, cell_model, read_liberty
 
-CASES = (("full", "+test=workload"), ("idle", "+test=idle"))
+# Full load, run low from power-up, and run dropped after the pipeline has
+# filled. The two run-low cases are judged by the larger ratio.
+CASES = (("full", "+test=workload"), ("idle", "+test=idle"), ("runlow", "+test=runlow"))
+IDLE_CASES = ("idle", "runlow")
 BENCH_TOP = "ddc_top_tb"
 TRACE_TOP = "idle_power_trace"
 SCOPE = f"{TRACE_TOP}/bench/dut"
@@ -23,6 +26,7 @@ MILLIWATT = 1e3
 
 CELL_PATTERN = re.compile(r"^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+\S+\s*\(\s*(\S)", re.M)
 WINDOW_LINE = re.compile(rf"^{TRACE_TOP}: window (\d+) (\d+) ps$", re.M)
+STOP_LINE = re.compile(r"^run_en low from cycle \d+, datapath stopped from cycle (\d+)$", re.M)
 TIMESCALE = re.compile(r"\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end")
 SECONDS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 
@@ -115,10 +119,14 @@ def simulate(case, plusarg, args, models, folder):
     window = WINDOW_LINE.search(text)
     if not window:
         raise CheckError(f"{case}: the run ended before cycle {args.to_cycle} (see {log_path})")
+    stop = STOP_LINE.search(text)
+    if case == "runlow" and not stop:
+        raise CheckError(f"{case}: the bench did not say where run_en dropped (see {log_path})")
     if not os.path.isfile(vcd) or os.path.getsize(vcd) == 0:
         raise CheckError(f"{case}: no activity written to {vcd}")
     print(f"{case}: simulated in {elapsed:.0f} s, activity {os.path.getsize(vcd) / 1e6:.0f} MB")
-    return vcd, int(window.group(1)), int(window.group(2))
+    stopped_from = int(stop.group(1)) if stop else None
+    return vcd, (int(window.group(1)), int(window.group(2))), stopped_from
 
 
 def vcd_unit(path):
@@ -134,7 +142,7 @@ def vcd_unit(path):
 # ============================================================================
 # Power
 # ============================================================================
-def power_session(case, args, vcd, window_ps, folder):
+def power_session(case, plusarg, args, vcd, window_ps, stopped_from, folder):
     unit = vcd_unit(vcd)
     begin, end = (round(value * 1e-12 / unit) for value in window_ps)
     report = os.path.join(folder, "power.rpt")
@@ -145,7 +153,9 @@ def power_session(case, args, vcd, window_ps, folder):
                        IDLE_CYCLES=f"{args.from_cycle} {args.to_cycle}",
                        IDLE_TOP_NETLIST=args.top_netlist, IDLE_TILE_NETLIST=args.tile_netlist,
                        IDLE_TOP_SPEF=args.top_spef, IDLE_TILE_SPEF=args.tile_spef,
-                       IDLE_SDC=args.sdc)
+                       IDLE_SDC=args.sdc, IDLE_RUN=plusarg)
+    if stopped_from is not None:
+        environment["IDLE_STOPPED_FROM"] = str(stopped_from)
     if "LIBS_TT" not in environment:
         raise CheckError("LIBS_TT is not set, so the typical libraries are unknown")
     command = shlex.split(args.layout_tool) + ["-log", log_path, args.tcl]
@@ -166,8 +176,9 @@ def power_session(case, args, vcd, window_ps, folder):
 # ============================================================================
 # Reports
 # ============================================================================
-HEADER_KEYS = {"case", "top_netlist", "tile_netlist", "vcd", "window", "vcd_unit_s", "cycles",
+HEADER_KEYS = {"case", "run", "top_netlist", "tile_netlist", "vcd", "window", "vcd_unit_s", "cycles",
                "leaf_instances", "tiles", "time_unit"}
+OPTIONAL_KEYS = {"stopped_from"}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 NUMBER = r"([-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)"
 POWER_ROW = re.compile(rf"^({'|'.join(GROUPS)})\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}(?:\s+\S+%)?$")
@@ -203,7 +214,7 @@ def read_report(path):
             if key == "clock_period" and len(value.split()) == 2:
                 name, period = value.split()
                 report["clock_period"][name] = figure(period, where)
-            elif key in HEADER_KEYS and key not in report and value:
+            elif key in HEADER_KEYS | OPTIONAL_KEYS and key not in report and value:
                 report[key] = value
             else:
                 raise CheckError(f"{where}: cannot parse '{line}'")
@@ -242,24 +253,36 @@ def figure(text, where):
 # ============================================================================
 # Judge
 # ============================================================================
-def judge(full_path, idle_path, limit_pct, annotated_pct):
+def judge(full_path, idle_paths, limit_pct, annotated_pct):
     failures = []
     reports = {}
-    for case, path in (("full", full_path), ("idle", idle_path)):
+    expected = [("full", full_path)] + [(None, path) for path in idle_paths]
+    for case, path in expected:
         try:
-            reports[case] = read_report(path)
+            report = read_report(path)
         except CheckError as error:
             failures.append(str(error))
             continue
-        if reports[case]["case"] != case:
-            failures.append(f"{path} is the report of case {reports[case]['case']}, not {case}")
-    if len(reports) < 2:
+        allowed = (case,) if case else IDLE_CASES
+        if report["case"] not in allowed:
+            failures.append(f"{path} is the report of case {report['case']}, not {' or '.join(allowed)}")
+        elif report["case"] in reports:
+            failures.append(f"{path} repeats case {report['case']}")
+        else:
+            reports[report["case"]] = report
+    for case in IDLE_CASES:
+        if case not in reports:
+            failures.append(f"no report of case {case} among {', '.join(idle_paths)}")
+    if "full" not in reports or len(reports) < 2:
         return failures
 
-    full, idle = reports["full"], reports["idle"]
-    for key in ("top_netlist", "tile_netlist", "cycles", "leaf_instances", "tiles"):
-        if full[key] != idle[key]:
-            failures.append(f"{key} differs: {full[key]} at full load, {idle[key]} idle")
+    full = reports["full"]
+    for case, report in reports.items():
+        if case == "full":
+            continue
+        for key in ("top_netlist", "tile_netlist", "cycles", "leaf_instances", "tiles"):
+            if full[key] != report[key]:
+                failures.append(f"{key} differs: {full[key]} at full load, {report[key]} in case {case}")
 
     rows = {}
     for case, report in reports.items():
@@ -276,6 +299,7 @@ def judge(full_path, idle_path, limit_pct, annotated_pct):
             failures.append(f"{case}: window, cycles or units are not numbers")
             continue
         row["cycles"] = last - first
+        row["window"] = f"{first} to {last}"
         period = report["clock_period"].get("clk")
         if row["cycles"] <= 0 or end <= begin:
             failures.append(f"{case}: empty window, cycles {first} to {last}")
@@ -287,6 +311,19 @@ def judge(full_path, idle_path, limit_pct, annotated_pct):
             if abs(simulated / (period * scale) - 1) > PERIOD_TOLERANCE:
                 failures.append(f"{case}: simulated clk period {simulated * 1e12:.2f} ps, "
                                 f"constraints {period * scale * 1e12:.2f} ps")
+
+        # The window holds edges first + 1 to last, and every one of them must
+        # find the datapath stopped.
+        if case == "runlow":
+            try:
+                stopped_from = int(report.get("stopped_from", ""))
+            except ValueError:
+                failures.append(f"{case}: no cycle from which the datapath is stopped")
+            else:
+                row["stopped_from"] = stopped_from
+                if stopped_from > first + 1:
+                    failures.append(f"{case}: datapath stopped from cycle {stopped_from}, "
+                                    f"after the window opens at {first + 1}")
 
         # annotation
         counts = report["activity"]
@@ -317,24 +354,35 @@ def judge(full_path, idle_path, limit_pct, annotated_pct):
             failures.append("full: clock network power is zero")
 
     # table
-    if "cycles" in rows["full"]:
-        print(f"standard-cell power at TT over {rows['full']['cycles']} cycles "
-              f"({full['cycles'].replace(' ', ' to ')})")
-    print(f"{'case':6s}{'internal mW':>14s}{'switching mW':>14s}{'leakage mW':>12s}"
+    print("standard-cell power at TT")
+    print(f"{'case':8s}{'cycles':>14s}{'internal mW':>14s}{'switching mW':>14s}{'leakage mW':>12s}"
           f"{'clock mW':>11s}{'total mW':>11s}{'annotated':>11s}")
     for case, row in rows.items():
         if "total" not in row:
             continue
-        print(f"{case:6s}{row['internal'] * MILLIWATT:14.3f}{row['switching'] * MILLIWATT:14.3f}"
-              f"{row['leakage'] * MILLIWATT:12.3f}{row['clock'] * MILLIWATT:11.3f}"
-              f"{row['total'] * MILLIWATT:11.3f}{row['annotated']:10.1f}%")
+        print(f"{case:8s}{row['window']:>14s}{row['internal'] * MILLIWATT:14.3f}"
+              f"{row['switching'] * MILLIWATT:14.3f}{row['leakage'] * MILLIWATT:12.3f}"
+              f"{row['clock'] * MILLIWATT:11.3f}{row['total'] * MILLIWATT:11.3f}{row['annotated']:10.1f}%")
 
-    # ratio
-    if rows["full"].get("total", 0) > 0 and "total" in rows["idle"]:
-        ratio = 100.0 * rows["idle"]["total"] / rows["full"]["total"]
-        print(f"ratio {ratio:.2f}% of full load, limit {limit_pct:g}%")
-        if ratio > limit_pct:
-            failures.append(f"idle power is {ratio:.2f}% of full load, above {limit_pct:g}%")
+    # ratios, the larger one judged
+    if not rows["full"].get("total", 0) > 0:
+        return failures
+    ratios = {}
+    for case in IDLE_CASES:
+        if "total" not in rows.get(case, {}):
+            continue
+        ratios[case] = 100.0 * rows[case]["total"] / rows["full"]["total"]
+        source = f"{reports[case]['run']}, {reports[case]['vcd']}"
+        if "stopped_from" in rows[case]:
+            source += f", stopped from cycle {rows[case]['stopped_from']}"
+        print(f"ratio {case:8s}{ratios[case]:6.2f}% of full load over cycles {rows[case]['window']} "
+              f"({source})")
+    if ratios:
+        case = max(ratios, key=ratios.get)
+        print(f"larger ratio {ratios[case]:.2f}% ({case}), limit {limit_pct:g}%")
+        if ratios[case] > limit_pct:
+            failures.append(f"idle power is {ratios[case]:.2f}% of full load in case {case}, "
+                            f"above {limit_pct:g}%")
     return failures
 
 
@@ -362,12 +410,13 @@ def run(args):
         for name in ("activity.vcd", "power.rpt", "simulation.log", "power.log"):
             if os.path.exists(os.path.join(folder, name)):
                 os.remove(os.path.join(folder, name))
-        vcd, *window = simulate(case, plusarg, args, models, folder)
-        reports[case] = power_session(case, args, vcd, window, folder)
+        vcd, window, stopped_from = simulate(case, plusarg, args, models, folder)
+        reports[case] = power_session(case, plusarg, args, vcd, window, stopped_from, folder)
         if not args.keep_activity:
             os.remove(vcd)
 
-    failures = judge(reports["full"], reports["idle"], args.limit, args.min_annotated)
+    failures = judge(reports["full"], [reports[case] for case in IDLE_CASES], args.limit,
+                     args.min_annotated)
     print(f"time: {time.monotonic() - started:.0f} s in all")
     return failures
 
@@ -376,7 +425,7 @@ def main():
     parser = argparse.ArgumentParser(description="idle-to-full-load power ratio of the routed top")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    measure = commands.add_parser("run", help="simulate both cases, compute power and judge")
+    measure = commands.add_parser("run", help="simulate every case, compute power and judge")
     measure.add_argument("--top-netlist", required=True)
     measure.add_argument("--tile-netlist", required=True)
     measure.add_argument("--top-spef", required=True)
@@ -395,9 +444,9 @@ def main():
     measure.add_argument("--power-limit", type=int, default=POWER_LIMIT_S)
     measure.add_argument("--keep-activity", action="store_true")
 
-    check = commands.add_parser("judge", help="judge a pair of power reports")
+    check = commands.add_parser("judge", help="judge power reports against the full-load one")
     check.add_argument("full")
-    check.add_argument("idle")
+    check.add_argument("idle", nargs="+", help="reports of the run-low cases")
 
     for command in (measure, check):
         command.add_argument("--limit", type=float, required=True, help="idle power in % of full load")

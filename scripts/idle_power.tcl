@@ -40,10 +40,14 @@ read_vcd -scope $::env(IDLE_SCOPE) -begin_time $::env(IDLE_BEGIN) -end_time $::e
 # ---------------------------------------------------------------- report
 set channel [open $partial w]
 puts $channel "case              $::env(IDLE_CASE)"
+puts $channel "run               $::env(IDLE_RUN)"
 puts $channel "top_netlist       $::env(IDLE_TOP_NETLIST)"
 puts $channel "tile_netlist      $::env(IDLE_TILE_NETLIST)"
 puts $channel "vcd               $::env(IDLE_VCD)"
 puts $channel "cycles            $::env(IDLE_CYCLES)"
+if {[info exists ::env(IDLE_STOPPED_FROM)]} {
+  puts $channel "stopped_from      $::env(IDLE_STOPPED_FROM)"
+}
 puts $channel "window            $::env(IDLE_BEGIN) $::env(IDLE_END)"
 puts $channel "vcd_unit_s        $::env(IDLE_VCD_UNIT)"
 puts $channel "leaf_instances    [sta::network_leaf_instance_count]"
