@@ -11,6 +11,8 @@ include flow/ddc_top.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/idle_power.mk
+include scripts/exit_evidence.mk
+include scripts/hold_cells.mk
 include scripts/signoff.mk
 
 STAMP    := flow/stamp.py
@@ -206,8 +208,10 @@ $(TOP)/views/ddc_top_%.sdc: $(TOP)/views/sdc.stamp
 # Hand-off
 # ============================================================================
 # GDS, LEF, Liberty at each corner, netlist, SPEF and plain SDC of each mode,
-# collected in build/handoff/LEVEL.
+# collected in build/handoff/LEVEL, with a manifest of sizes, checksums, the
+# commit and the sign-off run of each level.
 HANDOFF := build/handoff
+HANDOFF_SIGNOFF ?= build/signoff
 
 handoff_files = $(addprefix build/$(1)/,final.gds final.v final.spef) \
                 $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
@@ -228,6 +232,7 @@ top-handoff: $(call handoff_files,ddc_top)
 	$(call collect_handoff,ddc_top)
 
 handoff: tile-handoff top-handoff
+	python3 scripts/handoff_manifest.py $(HANDOFF) --levels ddc_tile ddc_top --signoff $(HANDOFF_SIGNOFF)
 
 # ---------------------------------------------------------------- equivalence
 $(TILE)/equivalence.pass: $(TILE)/place.v $(TILE)/synth.v $(TILE_SOURCES)

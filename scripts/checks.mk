@@ -96,7 +96,8 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             ci-tile-early ci-top-early ci-tile-floorplan \
             $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
             check-scan-tile check-scan-bad check-reset-x check-reset-x-bad \
-            check-flat-timing-bad check-idle-power-bad
+            check-flat-timing-bad check-idle-power-bad check-handoff-manifest-bad \
+            check-hold-cells-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
@@ -162,3 +163,19 @@ check-reset-x-bad:
 	  --out build/reset_xcheck_bad > build/reset_xcheck_bad/check.log
 	grep -q "^FAIL  [0-9]* unknown control output bits after reset" build/reset_xcheck_bad/check.log
 	@echo "reset check failed on the copy without the out_valid reset"
+
+# ---------------------------------------------------------------- hand-off manifest
+# A hand-off with one view missing and one empty; the manifest must fail on
+# both and leave no manifest behind.
+HANDOFF_BAD := tests/cases/handoff/missing_view
+
+.PHONY: check-handoff-manifest-bad
+
+check-handoff-manifest-bad:
+	@mkdir -p $(CI_OUT)/handoff_bad
+	! python3 scripts/handoff_manifest.py $(HANDOFF_BAD) --levels ddc_tile ddc_top --signoff $(HANDOFF_BAD) \
+	  --out $(CI_OUT)/handoff_bad/MANIFEST > $(CI_OUT)/handoff_bad/check.log
+	grep -q "^FAIL  .*ddc_top/ddc_top_shift.sdc is missing" $(CI_OUT)/handoff_bad/check.log
+	grep -q "^FAIL  .*ddc_tile/ddc_tile_ff.lib is empty" $(CI_OUT)/handoff_bad/check.log
+	test ! -e $(CI_OUT)/handoff_bad/MANIFEST
+	@echo "hand-off manifest failed on the missing and the empty view"

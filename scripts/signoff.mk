@@ -3,10 +3,12 @@
 # ============================================================================
 # make signoff builds both levels from the RTL to their hand-off views, runs
 # the sign-off command whole on the tile and then on the top, and runs the
-# own checks on the final layouts. Every step runs even after a failure, and
+# own checks on the final layouts. The sign-off runs apply the release bars
+# as well (RELEASE= leaves them out). Every step runs even after a failure, and
 # the verdicts are collected in build/signoff/summary.txt.
 
-RECORD ?= --record
+RECORD  ?= --record
+RELEASE ?= --release
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
 TILE_FINAL_DEF := build/ddc_tile/final.def
@@ -24,10 +26,10 @@ FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch 48 --pad 
 # The tile's run stays under build/signoff, where the top's levels check
 # reads it.
 signoff-tile: tile-handoff
-	signoff run signoff/ddc_tile.toml $(RECORD)
+	signoff run signoff/ddc_tile.toml $(RECORD) $(RELEASE)
 
 signoff-top: top-handoff check-feed-points
-	signoff run signoff/ddc_top.toml $(RECORD)
+	signoff run signoff/ddc_top.toml $(RECORD) $(RELEASE)
 
 # ---------------------------------------------------------------- feed points
 # The committed feed points must be those of the bump grid over the final
@@ -58,9 +60,12 @@ check-slvt-final: $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
 	python3 scripts/slvt_share.py $(TOP_FINAL_DEF)
 
 # ---------------------------------------------------------------- whole sequence
-SIGNOFF_STEPS := signoff-tile signoff-top check-floorplan-tile check-floorplan-top \
+# The hand-off is collected again after the runs, so that its manifest names
+# them, and the bench evidence of the final netlists closes the sequence.
+SIGNOFF_STEPS := signoff-tile signoff-top handoff check-floorplan-tile check-floorplan-top \
                  check-utilization-final check-slvt-final check-scan-tile-final \
-                 check-scan-top-final check-reset-x check-flat-timing check-idle-power
+                 check-scan-top-final check-reset-x check-flat-timing check-idle-power \
+                 exit-bench-final exit-evidence
 
 signoff: SHELL := /bin/bash
 signoff:
