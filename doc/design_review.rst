@@ -169,3 +169,168 @@ the results of these tests and runs are kept with the run records.
        clock-tree run.
      - Sign-off timing of port budgets and port-register skew at both
        levels. Clock-tree run record with the insertion delay per corner.
+
+3  Review of the HB3 change
+===========================
+
+HB3 was rebuilt as a two-branch polyphase decimator that computes only the
+delivered words (finding L1 below). The changed part of the plan was
+reviewed before the RTL was written, against the requirements alone, in the
+same way as the plan itself. The findings are listed below. An edge n is a
+datapath edge counted from the reset, and a gate enabled by ``run`` and the
+output phase passes even n, by ``run`` and its inverse odd n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan named no gate phase for the hold register and the chain,
+       and no chain position for the centre tap. With the chain on the
+       wrong phase, a delivered word pairs with the next word, and either
+       ``out_data`` at even n holds z of the word accepted at n - 18 or HB3
+       needs a fifth stage (latency 20).
+     - medium
+     - The specification states the assignment (section 2.5). The hold
+       register takes the delivered word's y2 at even edges, the chain and
+       the output register step at odd edges, and the centre product enters
+       the register nine steps before the accumulator. Products feed the
+       chain straight from the hold register, so HB3 keeps four edges.
+     - Tile bench (every run, bit-exact against the model), top bench
+       ``+test=latency`` (19 cycles). A copy with the two enables swapped
+       fails the tile's tone run from cycle 72.
+   * - H2
+     - One gate per rail cannot clock registers of both phases. Either a
+       two-clock path is timed in one clock with a written multicycle, or
+       registers of one phase run on the full-rate gate for data that
+       changes every second edge.
+     - medium
+     - Two gates per rail, one for each phase. Every path stays a
+       single-cycle path, and no multicycle is written.
+     - Sign-off timing of the tile at SS and FF.
+   * - H3
+     - The centre register now adds three operands in one clock, one
+       carry-save level more than any other chain register.
+     - low
+     - None needed while it meets timing with margin.
+     - Sign-off setup of the tile at SS (the register ends at +39.6 ps in
+       run r11).
+   * - H4
+     - ``out_valid`` frozen high through a run pause would let the transport
+       take one word several times.
+     - medium
+     - None in HB3: ``jesd_valid`` loads the run state and ``out_valid``
+       (finding S1), so each word is presented for one cycle.
+     - Top bench ``+test=stops`` and ``+test=pause``.
+   * - H5
+     - The output phase and the pairing rest on ``rst_n`` alone. A tile whose
+       reset released one clock late would deliver the other parity.
+     - high unless distributed
+     - None needed: ``rst_n`` passes the same three-register control tree as
+       ``run_en`` and ``nco_sync`` and acts at the same edge in every tile
+       (specification, section 4.1).
+     - Top bench ``+test=resets`` and ``+test=hop``, flat timing of the top.
+   * - H6
+     - After scan shift, the output phase and the fill count hold scan data.
+       Without a reset, ``out_valid`` could rise over unfilled windows.
+     - low
+     - Functional operation after scan begins with a reset (specification,
+       section 4.4).
+     - Scan shift simulation of both levels.
+   * - H7
+     - Full-load power falls much more than run-low power, so the
+       idle-to-full ratio rises.
+     - low
+     - None needed if the ratio stays inside 15%.
+     - Idle power check on the routed top, both run-low cases.
+   * - H8
+     - The centre product passes from branch B into branch A but no partial
+       sum passes back, so "to one another" holds in one direction.
+     - low
+     - The centre adder is read as branch B's: the partial sum of the
+       register before it enters branch B, takes the centre product and
+       returns to branch A. The cells are the same.
+     - Specification, section 2.5. Tile bench.
+
+The cases that showed no fault were the index arithmetic of both branches
+(the sum equals z[w] exactly and fits 32 bits), run pauses of odd and even
+length between the hold and the chain step, resets with run high and low
+against the fill count (the chain is clean from edge 38, the output from
+40, against 64), the hop bound of 29 words, scan shift with every gate open,
+and the latency of 19 cycles.
+
+4  Review of the first implementation
+=====================================
+
+After run r10 signed off both levels, the implementation was reviewed
+against the requirements from its documents, constraints, RTL and layout
+pictures, without running the flow. Each finding below was the written
+reason for the change that it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - HB3 computed every word, and half its chain registers were plain
+       delays at the zero taps. The words of the other parity were never
+       delivered, so half the chain's activity and area in all 32 rails
+       served no function, and requirement 2 asks for a polyphase structure.
+     - medium
+     - HB3 is a two-branch polyphase decimator at the output rate behind
+       its own gates (section 3). The tile went from 23,597 to 21,487
+       synthesized cells, its die from 7,164.6 to 6,332.7 um2 and its
+       workload power from 22.5 to 17.1 mW.
+     - Run r11. Both benches with coverage and mutants. Release run.
+   * - L2
+     - The ADC inputs signed off at +0.3 ps setup (SS) and +2.8 ps hold
+       (FF), a window set by hold cells that an ECO tuned. The cause is the
+       5% derate on about 580 ps of clock to the ingress registers, which
+       the reference register of the port budget does not share.
+     - high
+     - ``clk`` enters on the south edge between the ADC buses and its trunk
+       rises up the middle channel to the spine, so the farthest tile is
+       half as far from the root. The routed ECO aims the ADC setup past
+       the repair margin.
+     - Run r12 (each attempt with its paths and tree report). Release run.
+   * - L3
+     - 2,291 hold cells at the tree stage and 2,907 at global route, about
+       a quarter of the top's placed cells.
+     - medium
+     - The hold cells were classed by path (``make report-hold-cells``). Most
+       of those added at global route padded ends that already met the
+       margin, so that repair now pads only the ends below its margin.
+     - Run r12. Release run.
+   * - L4
+     - The skew split of the specification (40 ps in the top's tree, 20 ps
+       of mismatch) was exceeded: 63.3 ps and 55.2 ps in run r10, within
+       the 100 ps total.
+     - low
+     - Measured again after L2 and the split derived from the layout
+       (specification, section 6).
+     - Flat timing check of the release run.
+   * - L5
+     - The run-low power case held run low from power-up, so the datapath
+       registers were unknown and the ratio rested on X values.
+     - medium
+     - New top bench run ``runlow``: the workload fills every pipeline, then
+       run drops on a delivered word while the ADC inputs keep changing. The
+       idle power check judges the larger of the two ratios.
+     - Idle power check (both cases). Top bench ``+test=runlow``.
+   * - L6
+     - The integration notes required a 48-um bump pitch per rail, tighter
+       than the design needs, which is a cost to the transceiver.
+     - low
+     - The top's IR check was run on the final grid at coarser pitches, and
+       the coarsest pitch that meets the 2.5% share is the condition.
+     - Run r13. Release run.

@@ -351,8 +351,9 @@ output register loads at every datapath edge. ``out_valid`` loaded at edge
 *n* is 1 if and only if *n* ≥ 64 and *n* is even. ``out_data`` loaded at edge
 *n* with ``out_valid`` high is z[*w*] for the word *w* captured by the tile's
 input register at datapath edge *n* − 14, which is the word accepted by the
-top's ingress at datapath edge *n* − 17. Words of the other parity are
-computed but never delivered. The count of 64 places the whole window of the
+top's ingress at datapath edge *n* − 17. HB3 computes only the words of
+this parity, and ``out_data`` loaded at the odd edge *n* + 1 repeats the
+word loaded at *n*. The count of 64 places the whole window of the
 first delivered word after the reset. With run held high, the first
 ``jesd_valid`` after a reset is high just after edge *H* + 67.
 

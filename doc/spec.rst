@@ -166,7 +166,7 @@ the single rounding.
 - HB2: y2[w] = sat16(round_15(sum over t = 0 to 10 of h2[t] * y1[2w + 1 - t])),
   one per word.
 - HB3: z[w] = sat16(round_15(sum over t = 0 to 34 of h3[t] * y2[w - t])),
-  computed for every word and delivered for one parity (section 4.5).
+  computed only for the words of the delivered parity (section 4.5).
 
 So every stage's newest input is sample 3 of the newest word. The cascade
 spans 163 samples (words w - 40 to w, 41 words), and its centre lies 81
@@ -206,10 +206,34 @@ frequency.
 The decimators are polyphase, and their parallel branches pass partial sums
 to one another in transposed form. In HB1 and HB2 each lane of the word
 multiplies its own sample by the taps it meets, and the sum over the lanes of
-word w - 1 is registered and added to the sum over the lanes of word w. HB3
-takes one sample per clock into a transposed chain whose registered partial
-sums move one step per word, with each symmetric pair of taps formed from one
-product.
+word w - 1 is registered and added to the sum over the lanes of word w.
+
+HB3 has two branches that take one word each per step, and it steps once
+per delivered word, at every second datapath edge. For a delivered word w,
+branch A meets the words of w's parity (y2[w], y2[w - 2] to y2[w - 34]) at
+the 18 taps of odd offset, in a transposed chain in which each symmetric
+pair of taps is formed from one product. Branch B meets the words of the
+other parity at the centre tap alone. Nine steps before the accumulator,
+branch A's partial sum passes through branch B, which adds its centre
+product and returns the sum to the chain. Branch B's word is then
+y2[w - 17]. The two additions at that register share one adder. Sums of the
+other parity are never formed. The registers of the stage in each rail are
+listed below.
+
+========  ============  ===================  ======================================
+Register  Width (bits)  Loads at             Contents
+========  ============  ===================  ======================================
+Hold      16            even datapath edges  y2 of the delivered parity (branch A)
+Chain     21 to 32      odd datapath edges   17 partial sums and the accumulator
+Output    16            odd datapath edges   rounded and saturated sum
+========  ============  ===================  ======================================
+
+A datapath edge is even or odd by its count n after the reset (section 4.5).
+Each rail has a clock gate for the hold register, enabled by run with the
+output phase high, and one for the chain and the output register, enabled
+by run with the output phase low. At an odd edge the chain takes the held
+word into branch A and HB2's output, the next word of the other parity,
+into branch B.
 
 3  Pipeline and latency
 =======================
@@ -228,8 +252,9 @@ Tile input register       tile   D+3             word with invalid samples zeroe
 Mixer 1 to 3              tile   D+4 to D+6      products, rounding, saturation
 HB1 1 to 3                tile   D+7 to D+9      products, partial sums, rounding
 HB2 1 to 3                tile   D+10 to D+12    products, partial sums, rounding
-HB3 1 to 4                tile   D+13 to D+16    products, transposed chain,
-                                                 rounding, saturation
+HB3 1 to 4                tile   D+13 to D+16    hold (D+13), products and
+                                                 chain (D+14), rounding and
+                                                 saturation (D+16)
 Tile output register      tile   D+17            out_data, out_valid
 JESD egress               top    D+18            jesd_data, jesd_valid
 ========================  =====  ==============  ===================================
@@ -237,6 +262,13 @@ JESD egress               top    D+18            jesd_data, jesd_valid
 Inside the tile, 14 datapath edges separate the tile input register from the
 tile output register. A different split between the units is allowed if this
 total stays the same.
+
+The HB3 edges in the table are those of a delivered word. Such a word is
+loaded into the hold register at its edge D+13, and its sum is completed in
+the accumulator at D+14. The output register takes the rounded sum at the
+next step of the chain, D+16, and holds it for two datapath edges, so the
+tile output register loads it at D+17 and again at D+18. A word of the other
+parity enters the chain at its own edge D+13, at the centre tap only.
 
 The NCO has four stages, gated like the datapath: the phase sums
 phi_k = P + k * FREQ, the table look-up, the interpolation, and the rounding
@@ -287,14 +319,16 @@ and act at the next edge.
 --------
 
 A datapath edge is a clk edge at which the run clock gates are open. Edge t
-is a datapath edge if and only if the pin register sampled ``run_en`` high at
-edge t - 3. Every datapath register, and nothing else, advances only on
+is a datapath edge if and only if the pin register sampled ``run_en`` high
+at edge t - 3. Every datapath register, and nothing else, advances only on
 datapath edges, so the whole pipeline stops at one edge and resumes at one
-edge and no sample is lost or repeated. The staged and active settings, the
-accumulator's load, the valid logic, the register file, the configuration
-bus and the control tree run on the free clock, or behind a gate whose
-enable includes their write, their load and the reset. ``run_en`` therefore
-reaches the stopped or resumed state at edge 4 (run_latency_cycles = 4).
+edge and no sample is lost or repeated. HB3's registers advance at every
+second datapath edge, chosen by the output phase (section 4.5), which stops
+with run as well. The staged and active settings, the accumulator's load,
+the valid logic, the register file, the configuration bus and the control
+tree run on the free clock, or behind a gate whose enable includes their
+write, their load and the reset. ``run_en`` therefore reaches the stopped or
+resumed state at edge 4 (run_latency_cycles = 4).
 
 4.3  Sync
 ---------
@@ -325,23 +359,34 @@ reset to 0, and so do the output phase, the fill counter and ``out_valid``.
 reset acts and otherwise loaded only at datapath edges. The register file
 resets on ``rst_n`` as well, at the depth given in the DDC interface. The
 datapath has no reset and keeps running through a reset if run is high,
-with valid held low.
+with valid held low. While the reset acts the output phase stays low, so
+HB3's chain steps at every datapath edge and its hold register stands still.
+The chain then holds pairs of words from before the reset for up to 18
+steps, and the accumulator is a correct z[w] from datapath edge 37 after R
+on, which the tile output register shows from edge 40, well inside the fill
+count.
 
 R is the last edge at which the tiles' reset acts. A configuration write in
 the first cycle after ``rst_n`` rises is never lost, because the AXI slave
 accepts no address while the core is in reset (DDC interface, reset of the
 core domain).
 
+A scan shift leaves shifted data in every register, the output phase and
+the fill counter included, so functional operation after scan must begin
+with a reset.
+
 4.5  Output cadence and fill count
 ----------------------------------
 
-The datapath edges after R are numbered n = 1, 2, 3 and so on. ``out_valid``
+The datapath edges after R are numbered n = 1, 2, 3 and so on, and the
+output phase register holds (n - 1) mod 2 just before edge n. ``out_valid``
 loaded at datapath edge n is 1 if and only if n >= 64 and n is even.
 ``out_data`` loaded at n is z[w] for the word w accepted by the ingress at
-datapath edge n - 17. Words of the other parity are computed but never
-delivered. The output phase is set only by ``rst_n`` and stops with run, so
-neither a sync nor a run pause can change the cadence, and every tile
-delivers at the same edges.
+datapath edge n - 17. HB3 computes only the words of this parity, and
+``out_data`` loaded at an odd edge n + 1 repeats the word loaded at n. The
+output phase is set only by ``rst_n`` and stops with run, so neither a sync
+nor a run pause can change the cadence, and every tile delivers at the same
+edges.
 
 The fill count makes the whole window of the first delivered word lie after
 the reset. The oldest word in the window of the output at n was accepted at
@@ -470,7 +515,8 @@ of its spine edge, and the top's register groups, which are balanced to the
 tile's internal insertion delay. ``axi_aclk`` has its own tree in the west
 block, balanced to ``clk`` at the register file. Inside the tile the root is
 at the pin edge, and the datapath sits behind clock gates enabled by the
-registered run.
+registered run. HB3's gates take the output phase as well, so its registers
+see every second datapath edge.
 
 The skew budget of 100 ps between any two communicating registers, across
 both levels, is shared as listed below.

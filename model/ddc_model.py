@@ -138,6 +138,8 @@ def hb2(first):
 
 
 def hb3(second):
+    # Every word is computed here. The tile computes only the words of the
+    # delivered parity, which are the only ones compared.
     return _stage(H3, second, 1)
 
 

@@ -32,6 +32,7 @@ module ddc_tile (
   logic        accumulator_enable;
   logic [31:0] freq;
   logic [31:0] phase;
+  logic        parity;
 
   ddc_tile_ctrl u_ctrl (
     .clk                (clk),
@@ -48,6 +49,7 @@ module ddc_tile (
     .accumulator_enable (accumulator_enable),
     .freq               (freq),
     .phase              (phase),
+    .parity             (parity),
     .out_valid          (out_valid)
   );
 
@@ -56,7 +58,8 @@ module ddc_tile (
   // ==========================================================================
 
   // One gate for the front end and one for each rail's filters, all on the
-  // registered run_en, so that each gate can sit beside its registers.
+  // registered run_en, so that each gate can sit beside its registers. HB3
+  // has its own gates, which also take the output phase.
   logic front_clk;
   logic rail_i_clk;
   logic rail_q_clk;
@@ -151,7 +154,10 @@ module ddc_tile (
   );
 
   ddc_hb3 u_hb3_i (
-    .clk        (rail_i_clk),
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .run        (run),
+    .parity     (parity),
     .in_sample  (hb2_i),
     .out_sample (hb3_i)
   );
@@ -169,7 +175,10 @@ module ddc_tile (
   );
 
   ddc_hb3 u_hb3_q (
-    .clk        (rail_q_clk),
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .run        (run),
+    .parity     (parity),
     .in_sample  (hb2_q),
     .out_sample (hb3_q)
   );

@@ -17,6 +17,7 @@ module ddc_tile_ctrl (
   output logic        accumulator_enable,
   output logic [31:0] freq,
   output logic [31:0] phase,
+  output logic        parity,
   output logic        out_valid
 );
 
@@ -112,7 +113,6 @@ module ddc_tile_ctrl (
   // register is valid at even n from 64 on. out_valid loads only on
   // datapath edges, like out_data, but the reset clears it at any edge, so a
   // reset taken while run is low leaves no stale or unknown valid behind.
-  logic       parity;
   logic [4:0] fill;
   logic       filled;
 
