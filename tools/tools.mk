@@ -30,9 +30,12 @@ endef
 # ---------------------------------------------------------------- layout options
 # Options of this layout tool's own, which the flow's scripts take from here:
 # an abstract with the shapes as drawn within 1 um of the edges and each used
-# layer closed inside, and port buffers that the repairs keep.
+# layer closed inside, port buffers that the repairs keep, and a hold repair
+# on the global routes that pads only the ends that miss its margin (by
+# default it also padded ends that met it, to 45 to 55 ps).
 export ABSTRACT_OPTIONS    := -bloat_factor 0 -edge_detail 1.0
 export PORT_BUFFER_OPTIONS := -keep_port_buffers 1
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
 # ---------------------------------------------------------------- layout
 # run_layout STAGE: one session of the layout tool on flow/STAGE.tcl
