@@ -60,6 +60,8 @@ $(TILE)/%: export CTS_MAX_SLEW         = 50
 $(TILE)/%: export REPAIR_CORNERS  = SS FF
 $(TILE)/%: export SETUP_MARGIN    = 5
 $(TILE)/%: export HOLD_MARGIN     = 6
+$(TILE)/%: export GRT_HOLD_MARGIN = 6
+$(TILE)/%: export ECO_SETUP_MARGIN = 5
 $(TILE)/%: export ECO_HOLD_MARGIN = 5
 
 # ---------------------------------------------------------------- global route

@@ -87,7 +87,15 @@ $(TOP)/%: export ADC_HOLD_ROWS        = 6
 $(TOP)/%: export REPAIR_CORNERS  = SS FF
 $(TOP)/%: export SETUP_MARGIN    = 5
 $(TOP)/%: export HOLD_MARGIN     = 6
-$(TOP)/%: export ECO_HOLD_MARGIN = 5
+
+# Sign-off's extraction read hold on paths between two of the top's clock
+# branches up to 9 ps worse than the layout's own, so the global-route
+# repair, which pads only the ends below its margin, aims further. The
+# routed ECO aims the ADC inputs' setup past SETUP_MARGIN for the same
+# reason, since sign-off read it 6 ps lower.
+$(TOP)/%: export GRT_HOLD_MARGIN  = 12
+$(TOP)/%: export ECO_SETUP_MARGIN = 12
+$(TOP)/%: export ECO_HOLD_MARGIN  = 5
 
 # ---------------------------------------------------------------- global route
 $(TOP)/%: export MIN_CLOCK_LAYER = M4
@@ -97,7 +105,11 @@ $(TOP)/%: export GRT_NETS_SCRIPT = flow/trunk_routes_top.tcl
 
 # Extraction read the ADC inputs' hold at FF up to 17 ps worse than the
 # global routes, so the repair there takes every input this much earlier.
-$(TOP)/%: export INPUT_HOLD_GUARD = 20
+$(TOP)/%: export INPUT_HOLD_GUARD = 14
+
+# Sign-off read hold from axi_aclk into clk at FF 12 ps worse than the
+# layout's extraction once the trunk rose from the south edge.
+$(TOP)/%: export CROSSING_HOLD_GUARD = 9
 
 # ---------------------------------------------------------------- views
 $(TOP)/%: export VIEW_SOURCE = final
@@ -122,5 +134,5 @@ $(TOP)/%: LEVEL_CTS_SETTINGS = CLOCK_TREE_SCRIPT TRUNK_BUFFER TRUNK_HOP CLOCK_PA
                                CLOCK_PAD_STEP ADC_HOLD_ROWS PORT_BUFFER_OPTIONS \
                                MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                                GRT_ADJUSTMENTS
-$(TOP)/%: LEVEL_GRT_SETTINGS = GRT_NETS_SCRIPT INPUT_HOLD_GUARD
+$(TOP)/%: LEVEL_GRT_SETTINGS = GRT_NETS_SCRIPT INPUT_HOLD_GUARD CROSSING_HOLD_GUARD
 $(TOP)/final.gds: $(TILE)/final.gds

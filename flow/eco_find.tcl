@@ -71,11 +71,11 @@ proc hold_cell_before {pin} {
 # ---------------------------------------------------------------- hold cells on missed setup paths
 # The global-route repair pads every input INPUT_HOLD_GUARD beyond its hold
 # need, so input paths can miss setup by a few ps once extracted. Hold cells
-# are taken out of a path with less than SETUP_MARGIN of setup, last one
-# first, while its hold at every corner stays above ECO_HOLD_MARGIN.
+# are taken out of a path with less than ECO_SETUP_MARGIN of setup, last
+# one first, while its hold at every corner stays above ECO_HOLD_MARGIN.
 set removed {}
 set eco_report [open $reports/eco.rpt w]
-set target $::env(SETUP_MARGIN)
+set target $::env(ECO_SETUP_MARGIN)
 set misses [find_timing_paths -path_delay max -scenes $slow -slack_max $target \
   -group_path_count 10000 -endpoint_path_count 1]
 puts $eco_report "endpoints under $target ps of setup at $slow: [llength $misses]"

@@ -83,9 +83,8 @@ def edge_commands(places, edge, die, layers, blocked):
     return lines
 
 
-# Top pins on the west edge, outwards from the clock at spine height: the
-# write side and the AXI clock to the north, control and the read side to
-# the south.
+# Top pins on the west edge, outwards from spine height: the write side and
+# the AXI clock to the north, control and the read side to the south.
 WEST_NORTH = [r"axi_aclk", r"axi_aresetn", r"s_axi_awaddr\[(\d+)\]", r"s_axi_awprot\[(\d+)\]",
               r"s_axi_awvalid", r"s_axi_awready", r"s_axi_wdata\[(\d+)\]", r"s_axi_wstrb\[(\d+)\]",
               r"s_axi_wvalid", r"s_axi_wready", r"s_axi_bresp\[(\d+)\]", r"s_axi_bvalid",
@@ -98,6 +97,10 @@ ADC = [rf"adc{n}_{field}" for n in range(4) for field in (r"data\[(\d+)\]", "val
 WEST_PITCH = 0.5
 ADC_PITCH = 0.4
 
+# The core clock enters between the ADC buses, where the converters' clock
+# divider lies, so that its trunk starts at the array's middle.
+CLOCK_GAP = 4.0
+
 
 def top_pins(names, plan, layers, blocked):
     die = plan["die"]
@@ -109,18 +112,23 @@ def top_pins(names, plan, layers, blocked):
     spine = plan["spine_y"]
     up = ordered(names, WEST_NORTH)
     down = ordered(names, WEST_SOUTH)
-    places = [(name, spine + WEST_PITCH * (index + 1)) for index, name in enumerate(up)]
-    places += [("clk", spine)]
-    places += [(name, spine - WEST_PITCH * (index + 1)) for index, name in enumerate(down)]
+    places = [(name, spine + WEST_PITCH * (index + 0.5)) for index, name in enumerate(up)]
+    places += [(name, spine - WEST_PITCH * (index + 0.5)) for index, name in enumerate(down)]
     lines += edge_commands(places, "west", die, horizontal, blocked)
-    used = set(up + down + ["clk"])
+    used = set(up + down)
 
-    # ADC buses in the middle of the south edge, under the spine centre
+    # ADC buses in the middle of the south edge, under the spine centre, with
+    # the clock between the second and third bus
+    middle = plan["array_middle"]
     adc = ordered(names, ADC)
-    start = plan["array_middle"] - ADC_PITCH * len(adc) / 2
-    places = [(name, start + ADC_PITCH * (index + 0.5)) for index, name in enumerate(adc)]
+    half = len(adc) // 2
+    start = middle - CLOCK_GAP / 2 - ADC_PITCH * half
+    places = [(name, start + ADC_PITCH * (index + 0.5)) for index, name in enumerate(adc[:half])]
+    start = middle + CLOCK_GAP / 2
+    places += [(name, start + ADC_PITCH * (index + 0.5)) for index, name in enumerate(adc[half:])]
     lines += edge_commands(places, "south", die, vertical, blocked)
-    used |= set(adc)
+    lines += edge_commands([("clk", middle)], "south", die, ["M7", "M5"], blocked)
+    used |= set(adc) | {"clk"}
 
     # JESD words of each column's two tiles above that column
     width = plan["tile_size"][0]

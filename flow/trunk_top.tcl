@@ -120,11 +120,20 @@ puts "trunk: [llength $tile_pins] tile clock pins in [llength $columns] columns,
   [llength $register_pins] register and gate pins, trunk at y $trunk_y"
 
 # ---------------------------------------------------------------- trunk
-# From the west port along the spine to the array's middle, then split in
-# halves down to the eight columns.
-set root_net [clock_buffer $trunk_cell clock_trunk_root [expr {$port_x + 2.0}] $trunk_y $clock_net]
+# From the south port up the middle channel to the spine, then split in
+# halves down to the eight columns. The root sits just above the ADC
+# cluster's hold rows, in the channel.
+set root_y   [expr {$tile_bottom + 2.0}]
+set root_net [clock_buffer $trunk_cell clock_trunk_root $port_x $root_y $clock_net]
 lappend trunk_nets $root_net
-trunk_split $root_net [expr {$port_x + 2.0}] $columns $trunk_y
+set rise [expr {$trunk_y - $root_y}]
+set hops [expr {max(1, int(ceil($rise / $hop_limit)))}]
+for {set hop 1} {$hop < $hops} {incr hop} {
+  set root_net [clock_buffer $trunk_cell clock_trunk_rise$hop $port_x \
+    [expr {$root_y + $rise * $hop / double($hops)}] $root_net]
+  lappend trunk_nets $root_net
+}
+trunk_split $root_net $port_x $columns $trunk_y
 
 # ---------------------------------------------------------------- column taps
 # Each tile pin gets a tap beside it. The top's registers hang from a branch

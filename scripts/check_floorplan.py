@@ -90,7 +90,7 @@ def signal_pins(design):
 
 
 def expected_top_edge(name):
-    if name.startswith("adc"):
+    if name.startswith("adc") or name == "clk":
         return "south"
     if name.startswith("jesd_"):
         return "north"
@@ -113,7 +113,7 @@ def check_pins(report, design, level, target):
         edges = {pin_edge(box, design.die) for _, box in pin.boxes}
         if edges != {want}:
             wrong_side.append(f"{pin.name} on {'/'.join(sorted(str(e) for e in edges))}, not {want}")
-    where = "the spine edge (north)" if level == "tile" else "their edges (ADC south, JESD north, rest west)"
+    where = "the spine edge (north)" if level == "tile" else "their edges (ADC and clk south, JESD north, rest west)"
     report.check(not wrong_side, f"signal pins on {where}"
                  + (f" ({len(wrong_side)} wrong: {wrong_side[0]} first)" if wrong_side else ""))
 
