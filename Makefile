@@ -47,7 +47,7 @@ CTS_SCRIPTS       = flow/cts.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.
 GRT_SCRIPTS       = flow/grt.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl flow/vt_cap.tcl
 ROUTE_SCRIPTS     = flow/route.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl
-ECO_SCRIPTS       = flow/eco_find.tcl flow/eco.tcl flow/load.tcl flow/timing.tcl \
+ECO_SCRIPTS       = flow/eco_find.tcl flow/eco_slow.tcl flow/eco_fast.tcl flow/eco.tcl flow/load.tcl flow/timing.tcl \
                     flow/tree_timing.tcl flow/reports.tcl
 FINAL_SCRIPTS     = flow/final.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl
@@ -139,14 +139,15 @@ build/%/route.odb: build/%/route.stamp
 	$(call run_layout,route)
 
 # ---------------------------------------------------------------- ECO
-# Setup misses left after routing are mended on the routed database: the
-# first session lists the hold cells that can go, the second takes them
-# out and routes their nets again.
+# Setup misses left after routing are mended on the routed database: two
+# sessions, one for each corner, list the hold cells that can go, and a
+# third takes them out and routes their nets again.
 build/%/eco.stamp: build/%/route.odb $(ECO_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(ECO_SETTINGS))
 
 build/%/eco.odb: build/%/eco.stamp
-	$(call run_layout,eco_find)
+	$(call run_layout,eco_slow)
+	$(call run_layout,eco_fast)
 	@cat $(@D)/reports/eco.rpt
 	$(call run_layout,eco)
 

@@ -12,8 +12,9 @@ source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------- cells to take out
-# The list comes from the extracted timing of eco_find.tcl, in a session of
-# its own, since extraction drops the router's patches from the database.
+# The list comes from the extracted timing of eco_slow.tcl and eco_fast.tcl,
+# sessions of their own, since extraction drops the router's patches from
+# the database.
 set file [open $level_dir/eco_cells.txt]
 set names [lsearch -all -inline -not [split [read $file] \n] ""]
 close $file

@@ -1,7 +1,13 @@
 # ============================================================================
 # eco_find.tcl : hold cells that a routed level's setup misses can spare
 # ============================================================================
-set corners $::env(REPAIR_CORNERS)
+# Sourced by eco_slow.tcl and eco_fast.tcl, each with one corner loaded. The
+# port budgets count from the register nearest the mean clock arrival, which
+# with both corners in one session was a register 22 ps off the slow
+# corner's mean, so the sessions load one corner each, as sign-off does.
+set slow [lindex $::env(REPAIR_CORNERS) 0]
+set fast [lindex $::env(REPAIR_CORNERS) end]
+set corners [expr {$eco_pass eq "slow" ? $slow : $fast}]
 source flow/load.tcl
 source flow/reports.tcl
 
@@ -12,12 +18,14 @@ set block [ord::get_db_block]
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
 
-set slow [lindex $corners 0]
+set target $::env(ECO_SETUP_MARGIN)
 set margin $::env(ECO_HOLD_MARGIN)
 
 # ---------------------------------------------------------------- extracted timing
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $level_dir/eco.spef
+if {$eco_pass eq "slow"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $level_dir/eco.spef
+}
 read_spef $level_dir/eco.spef
 
 # Delay of a cell on the worst hold path through it at one corner, so that
@@ -68,59 +76,77 @@ proc hold_cell_before {pin} {
   return ""
 }
 
-# ---------------------------------------------------------------- hold cells on missed setup paths
-# The global-route repair pads every input INPUT_HOLD_GUARD beyond its hold
-# need, so input paths can miss setup by a few ps once extracted. Hold cells
-# are taken out of a path with less than ECO_SETUP_MARGIN of setup, last
-# one first, while its hold at every corner stays above ECO_HOLD_MARGIN.
-set removed {}
-set eco_report [open $reports/eco.rpt w]
-set target $::env(ECO_SETUP_MARGIN)
-set misses [find_timing_paths -path_delay max -scenes $slow -slack_max $target \
-  -group_path_count 10000 -endpoint_path_count 1]
-puts $eco_report "endpoints under $target ps of setup at $slow: [llength $misses]"
-foreach path $misses {
-  set endpoint [get_full_name [get_property $path endpoint]]
-  set setup [get_property $path slack]
-  set hold {}
-  foreach corner $corners {
-    set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
-    dict set hold $corner [expr {$hold_path eq "" ? 1e9 : [get_property $hold_path slack]}]
-  }
-  set pin $endpoint
-  set taken {}
-  while {$setup < $target} {
-    set cell [hold_cell_before $pin]
-    if {$cell eq "" || $cell in $removed} {
-      break
-    }
-    set gain [cell_delay $path $cell]
-    if {$gain eq ""} {
-      break
-    }
+proc hold_slack {endpoint} {
+  set path [lindex [find_timing_paths -path_delay min -to $endpoint] 0]
+  return [expr {$path eq "" ? [list 1e9 ""] : [list [get_property $path slack] $path]}]
+}
 
-    # Hold must keep the margin at every corner without the cell.
-    set after {}
-    foreach corner $corners {
-      set hold_path [lindex [find_timing_paths -path_delay min -to $endpoint -scenes $corner] 0]
-      set delay [expr {$hold_path eq "" ? "" : [cell_delay $hold_path $cell]}]
-      if {$delay eq ""} {
-        set after {}
+# ---------------------------------------------------------------- slow corner: setup misses
+# The global-route repair pads every input INPUT_HOLD_GUARD beyond its hold
+# need, so input paths can miss setup by a few ps once extracted. Each path
+# under ECO_SETUP_MARGIN is listed with its hold cells, nearest the end
+# first, and with their delays on its setup and hold paths.
+if {$eco_pass eq "slow"} {
+  set misses [find_timing_paths -path_delay max -slack_max $target \
+    -group_path_count 10000 -endpoint_path_count 1]
+  set table [open $level_dir/eco_slow.txt w]
+  foreach path $misses {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    lassign [hold_slack $endpoint] hold hold_path
+    set chain {}
+    set pin $endpoint
+    while {$hold_path ne ""} {
+      set cell [hold_cell_before $pin]
+      if {$cell eq "" || [dict exists $chain $cell]} {
         break
       }
-      dict set after $corner [expr {[dict get $hold $corner] - $delay}]
+      set gain [cell_delay $path $cell]
+      set delay [cell_delay $hold_path $cell]
+      if {$gain eq "" || $delay eq ""} {
+        break
+      }
+      dict set chain $cell [list $gain $delay]
+      set pin [get_full_name [get_pins -of_objects [get_cells $cell] -filter "direction == input"]]
     }
-    if {$after eq "" || [tcl::mathfunc::min {*}[dict values $after]] < $margin} {
+    puts $table [list $endpoint [get_property $path slack] $hold $chain]
+  }
+  close $table
+  return
+}
+
+# ---------------------------------------------------------------- fast corner: what can go
+# Hold cells are taken out of a path under ECO_SETUP_MARGIN, nearest the end
+# first, while its hold at both corners stays above ECO_HOLD_MARGIN.
+set removed {}
+set file [open $level_dir/eco_slow.txt]
+set rows [lsearch -all -inline -not [split [read $file] \n] ""]
+close $file
+set eco_report [open $reports/eco.rpt w]
+puts $eco_report "endpoints under $target ps of setup at $slow: [llength $rows]"
+foreach row $rows {
+  lassign $row endpoint setup slow_hold chain
+  lassign [hold_slack $endpoint] fast_hold hold_path
+  set taken {}
+  dict for {cell delays} $chain {
+    lassign $delays gain slow_delay
+    if {$setup >= $target || $cell in $removed || $hold_path eq ""} {
+      break
+    }
+    set fast_delay [cell_delay $hold_path $cell]
+    if {$fast_delay eq ""} {
+      break
+    }
+    if {min($slow_hold - $slow_delay, $fast_hold - $fast_delay) < $margin} {
       break
     }
     lappend taken $cell
     lappend removed $cell
     set setup [expr {$setup + $gain}]
-    set hold $after
-    set pin [get_full_name [get_pins -of_objects [get_cells $cell] -filter "direction == input"]]
+    set slow_hold [expr {$slow_hold - $slow_delay}]
+    set fast_hold [expr {$fast_hold - $fast_delay}]
   }
   puts $eco_report [format "%-60s setup %7.1f  hold %7.1f  taken %s" $endpoint \
-    [get_property $path slack] [tcl::mathfunc::min {*}[dict values $hold]] \
+    [lindex $row 1] [expr {min($slow_hold, $fast_hold)}] \
     [expr {[llength $taken] ? $taken : "none"}]]
 }
 puts $eco_report "hold cells taken out: [llength $removed]"
