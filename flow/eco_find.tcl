@@ -116,7 +116,10 @@ if {$eco_pass eq "slow"} {
 
 # ---------------------------------------------------------------- fast corner: what can go
 # Hold cells are taken out of a path under ECO_SETUP_MARGIN, nearest the end
-# first, while its hold at both corners stays above ECO_HOLD_MARGIN.
+# first, while its hold at both corners stays above ECO_HOLD_MARGIN. A cell
+# of about 30 ps at SS can leave a path short of setup with hold to spare
+# below that margin, so a cell also goes where the smaller of setup and hold
+# grows without it.
 set removed {}
 set file [open $level_dir/eco_slow.txt]
 set rows [lsearch -all -inline -not [split [read $file] \n] ""]
@@ -136,7 +139,9 @@ foreach row $rows {
     if {$fast_delay eq ""} {
       break
     }
-    if {min($slow_hold - $slow_delay, $fast_hold - $fast_delay) < $margin} {
+    set hold_after [expr {min($slow_hold - $slow_delay, $fast_hold - $fast_delay)}]
+    set balanced [expr {min($setup + $gain, $hold_after) > min($setup, $slow_hold, $fast_hold)}]
+    if {$hold_after < $margin && !$balanced} {
       break
     }
     lappend taken $cell
