@@ -76,6 +76,8 @@ ci-tile-floorplan: check-floorplan-tile
 ci-top-floorplan: check-floorplan-top
 
 # Each own check must fail on its bad input, for the reason that it prints.
+# The feed-point case was written at 48 um, so it keeps that pitch whatever
+# the top's bump grid is.
 ci-bad-inputs:
 	@mkdir -p $(CI_OUT)
 	! python3 scripts/check_floorplan.py tile tests/cases/layout/bad_tile_floorplan.def \

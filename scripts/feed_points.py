@@ -19,6 +19,8 @@ import os
 import re
 import sys
 
+DEFAULT_PITCH = 60.0
+
 STRIPE = re.compile(r"(?:\+ ROUTED|NEW) M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
 
 
@@ -132,7 +134,8 @@ def write_toml(path, points, bumps, args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--pitch", type=float, required=True, help="bump pitch of each rail, um")
+    parser.add_argument("--pitch", type=float, default=DEFAULT_PITCH,
+                        help=f"bump pitch of each rail, um (default {DEFAULT_PITCH:g})")
     parser.add_argument("--pad", type=float, required=True, help="bump pad size, um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true",

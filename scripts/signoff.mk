@@ -16,7 +16,11 @@ TOP_FINAL_DEF  := build/ddc_top/final.def
 TILE_FINAL_V   := build/ddc_tile/final.v
 TOP_FINAL_V    := build/ddc_top/final.v
 
-FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch 48 --pad 16 \
+# Bump grid that the integration notes give the transceiver
+BUMP_PITCH ?= 60
+BUMP_PAD   ?= 16
+
+FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
                --out signoff/ddc_top_power.toml
 
 .PHONY: signoff signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
