@@ -47,11 +47,46 @@ exec python3 flow/scan_stitch.py $level_dir/scan_cells.txt --chains $::env(SCAN_
 source $level_dir/scan_stitch.tcl
 
 # ---------------------------------------------------------------- repair and legalisation
+# Setup repair can rebuild logic, and its new cells belong to no region. Each
+# one that is not a buffer or an inverter joins the region of a cell on one
+# of its nets, so that legalisation keeps the regions' logic inside them.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  if {[llength [$block getGroups]] == 0} {
+    return
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
+        || [string match BUF* $master] || [string match INV* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set group [[$other getInst] getGroup]
+        if {$group ne "NULL"} {
+          $group addInst $inst
+          puts "join_regions: [$inst getName] joins [$group getName]"
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 if {$::env(REPAIR_TIMING)} {
   repair_timing -setup
 }
+join_regions
 detailed_placement
 
 # Legalising moves the repair buffers of the long spine nets out of the
@@ -59,6 +94,7 @@ detailed_placement
 if {$::env(REPAIR_TIMING)} {
   estimate_parasitics -placement
   repair_timing -setup
+  join_regions
   detailed_placement
 }
 check_placement -verbose
