@@ -3,12 +3,12 @@
 # ============================================================================
 # make signoff builds both levels from the RTL to their hand-off views, runs
 # the sign-off command whole on the tile and then on the top, and runs the
-# own checks on the final layouts. The sign-off runs apply the release bars
-# as well (RELEASE= leaves them out). Every step runs even after a failure, and
-# the verdicts are collected in build/signoff/summary.txt.
+# own checks on the final layouts. Every step runs even after a failure, and
+# the verdicts are collected in build/signoff/summary.txt. make release then
+# runs the sign-off command with the release bars on both levels, which it
+# takes only in a run of its own, after the record is written.
 
-RECORD  ?= --record
-RELEASE ?= --release
+RECORD ?= --record
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
 TILE_FINAL_DEF := build/ddc_tile/final.def
@@ -23,17 +23,17 @@ BUMP_PAD   ?= 16
 FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
                --out signoff/ddc_top_power.toml
 
-.PHONY: signoff signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
+.PHONY: signoff release release-tile release-top signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
         check-scan-top-final check-utilization-final check-slvt-final
 
 # ---------------------------------------------------------------- sign-off runs
 # The tile's run stays under build/signoff, where the top's levels check
 # reads it.
 signoff-tile: tile-handoff
-	signoff run signoff/ddc_tile.toml $(RECORD) $(RELEASE)
+	signoff run signoff/ddc_tile.toml $(RECORD)
 
 signoff-top: top-handoff check-feed-points
-	signoff run signoff/ddc_top.toml $(RECORD) $(RELEASE)
+	signoff run signoff/ddc_top.toml $(RECORD)
 
 # ---------------------------------------------------------------- feed points
 # The committed feed points must be those of the bump grid over the final
@@ -85,4 +85,32 @@ signoff:
 	  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	cat $(SIGNOFF_SUMMARY); \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------- release
+# The release bars compare every figure with runs/signoff.csv, so they run
+# on the commit that holds the record of make signoff, on its build. The
+# tile's run stays where the top's levels check reads it.
+RELEASE_SUMMARY := build/signoff/release_summary.txt
+
+release-tile:
+	signoff run signoff/ddc_tile.toml --release
+
+release-top: check-feed-points
+	signoff run signoff/ddc_top.toml --release
+
+release: SHELL := /bin/bash
+release:
+	@mkdir -p $(dir $(RELEASE_SUMMARY)); : > $(RELEASE_SUMMARY); failed=0; \
+	echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> $(RELEASE_SUMMARY); \
+	for step in release-tile release-top handoff; do \
+	  echo "==== $$step"; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step 2>&1 | tee build/signoff/$$step.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  verdict=$$(grep -h "^SIGNOFF " build/signoff/$$step.log | tail -1); \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); verdict="FAILED $$verdict"; \
+	  else verdict="passed $$verdict"; fi; \
+	  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(RELEASE_SUMMARY); \
+	done; \
+	cat $(RELEASE_SUMMARY); \
 	test $$failed -eq 0
