@@ -23,7 +23,7 @@ BUMP_PAD   ?= 16
 FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
                --out signoff/ddc_top_power.toml
 
-.PHONY: signoff release release-tile release-top signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
+.PHONY: signoff release release-tile release-top release-handoff signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
         check-scan-top-final check-utilization-final check-slvt-final
 
 # ---------------------------------------------------------------- sign-off runs
@@ -89,25 +89,30 @@ signoff:
 
 # ---------------------------------------------------------------- release
 # The release bars compare every figure with runs/signoff.csv, so they run
-# on the commit that holds the record of make signoff, on its build. The
-# tile's run stays where the top's levels check reads it.
-RELEASE_SUMMARY := build/signoff/release_summary.txt
+# on the commit that holds the record of make signoff, on its build. Their
+# reports go to build/signoff/release, and the top's levels check reads the
+# tile's recorded run, which stays in build/signoff/ddc_tile.
+RELEASE_OUT     := build/signoff/release
+RELEASE_SUMMARY := $(RELEASE_OUT)/summary.txt
 
 release-tile:
-	signoff run signoff/ddc_tile.toml --release
+	signoff run signoff/ddc_tile.toml --release --out $(RELEASE_OUT)/ddc_tile
 
 release-top: check-feed-points
-	signoff run signoff/ddc_top.toml --release
+	signoff run signoff/ddc_top.toml --release --out $(RELEASE_OUT)/ddc_top
+
+release-handoff:
+	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) handoff HANDOFF_SIGNOFF=$(RELEASE_OUT)
 
 release: SHELL := /bin/bash
 release:
 	@mkdir -p $(dir $(RELEASE_SUMMARY)); : > $(RELEASE_SUMMARY); failed=0; \
 	echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> $(RELEASE_SUMMARY); \
-	for step in release-tile release-top handoff; do \
+	for step in release-tile release-top release-handoff; do \
 	  echo "==== $$step"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step 2>&1 | tee build/signoff/$$step.log; \
+	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step 2>&1 | tee $(RELEASE_OUT)/$$step.log; \
 	  status=$${PIPESTATUS[0]}; \
-	  verdict=$$(grep -h "^SIGNOFF " build/signoff/$$step.log | tail -1); \
+	  verdict=$$(grep -h "^SIGNOFF " $(RELEASE_OUT)/$$step.log | tail -1); \
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); verdict="FAILED $$verdict"; \
 	  else verdict="passed $$verdict"; fi; \
 	  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(RELEASE_SUMMARY); \
