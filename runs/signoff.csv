@@ -1,18 +1,18 @@
 name,figure,value
 ddc_tile,bench_cycles,1300
 ddc_tile,bench_output_samples_per_1000_cycles,500
-ddc_tile,cell_area_um2,3757.32
-ddc_tile,core_area_um2,6980.9
-ddc_tile,die_area_um2,7164.61
+ddc_tile,cell_area_um2,3317.18
+ddc_tile,core_area_um2,6160.05
+ddc_tile,die_area_um2,6332.68
 ddc_tile,excepted_endpoints,0
 ddc_tile,exceptions,1
-ddc_tile,hold_slack_ns,0.00692
+ddc_tile,hold_slack_ns,0.00513
 ddc_tile,period_ns,0.90422
-ddc_tile,power_mw,22.5252
-ddc_tile,setup_slack_ns,0.017457
-ddc_tile,synth_cells,23597
-ddc_tile,timed_endpoints,17192
-ddc_tile,wire_length_um,83291.1
+ddc_tile,power_mw,17.0155
+ddc_tile,setup_slack_ns,0.01622
+ddc_tile,synth_cells,21487
+ddc_tile,timed_endpoints,13128
+ddc_tile,wire_length_um,76017.6
 ddc_top,bench_adc_latency_cycles,19
 ddc_top,bench_cycles,2560
 ddc_top,bench_hop_mismatched_words,0
