@@ -34,3 +34,41 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ddc_tile -halo {
 add_pdn_connect -grid tiles -layers {M5 M8} {*}$stack_options
 
 pdngen
+
+# ---------------------------------------------------------------- slivers
+# The M8 pattern's row past the north strip is clipped at the core edge to a
+# sliver of 0.1 um, which breaks M8.S.5 where pdngen cuts it. It carries no
+# current to the tiles or rows, so it goes, with its vias to M9.
+set block [ord::get_db_block]
+set limit [ord::microns_to_dbu [expr {$::env(STRAP_WIDTH) / 2}]]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    set slivers {}
+    set vias {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        lappend vias $sbox
+      } elseif {[[$sbox getTechLayer] getName] eq "M8" && min([$sbox getDX], [$sbox getDY]) < $limit} {
+        lappend slivers [list $sbox [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+    foreach via $vias {
+      set via_type [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+      if {[[$via_type getBottomLayer] getName] ne "M8"} {
+        continue
+      }
+      set box [$via getBox]
+      foreach sliver $slivers {
+        lassign $sliver shape x1 y1 x2 y2
+        if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMin] >= $x1 && [$box xMax] <= $x2} {
+          odb::dbSBox_destroy $via
+          break
+        }
+      }
+    }
+    foreach sliver $slivers {
+      puts "pdn: M8 sliver of [$net getName] removed at y [ord::dbu_to_microns [lindex $sliver 2]]"
+      odb::dbSBox_destroy [lindex $sliver 0]
+    }
+  }
+}
