@@ -45,4 +45,35 @@ if {[llength $names] > 0} {
   check_antennas -report_file $reports/eco_antenna.rpt
 }
 
+# ---------------------------------------------------------------- supply gaps
+# The grid generator cuts a stripe of one net around the other net's vias,
+# and where the stripe is a clipped 0.1-um sliver at the core edge the gap
+# is 40 nm, which breaks the M8 end-to-end spacing (M8.S.5). Pieces of one
+# net in line with a gap under the layer's pitch are joined again.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    set pieces {}
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] in {M8 M9}} {
+        lappend pieces [list [[$sbox getTechLayer] getName] [$sbox yMin] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+      }
+    }
+    foreach piece [lsort -index 3 -integer $pieces] {
+      lassign $piece layer y1 y2 x1 x2
+      foreach other $pieces {
+        lassign $other other_layer other_y1 other_y2 other_x1 other_x2
+        set gap [expr {$other_x1 - $x2}]
+        if {$other_layer eq $layer && $other_y1 == $y1 && $other_y2 == $y2 && $gap > 0
+            && $gap < [[$tech findLayer $layer] getPitch]} {
+          odb::dbSBox_create $swire [$tech findLayer $layer] $x2 $y1 $other_x1 $y2 STRIPE
+          puts "eco: [$net getName] $layer joined across [ord::dbu_to_microns $gap] um at\
+            [ord::dbu_to_microns $x2] [ord::dbu_to_microns $y1]"
+        }
+      }
+    }
+  }
+}
+
 write_db $level_dir/eco.odb
