@@ -291,7 +291,7 @@ reason for the change that it names.
        its own gates (section 3). The tile went from 23,597 to 21,487
        synthesized cells, its die from 7,164.6 to 6,332.7 um2 and its
        workload power from 22.5 to 17.1 mW.
-     - Run r11. Both benches with coverage and mutants. Release run.
+     - Run r11. Both benches with coverage and mutants. Run r14.
    * - L2
      - The ADC inputs signed off at +0.3 ps setup (SS) and +2.8 ps hold
        (FF), a window set by hold cells that an ECO tuned. The cause is the
@@ -300,25 +300,34 @@ reason for the change that it names.
      - high
      - ``clk`` enters on the south edge between the ADC buses and its trunk
        rises up the middle channel to the spine, so the farthest tile is
-       half as far from the root. The routed ECO aims the ADC setup past
-       the repair margin.
-     - Run r12 (each attempt with its paths and tree report). Release run.
+       half as far from the root and the top's insertion fell by about
+       100 ps. The routed ECO loads one corner per session, as sign-off
+       does, since with both corners loaded it took another reference
+       register, and aims the ADC setup at 12 ps.
+     - Run r12 (attempts a to e with their paths and tree reports), run
+       r14.
    * - L3
      - 2,291 hold cells at the tree stage and 2,907 at global route, about
        a quarter of the top's placed cells.
      - medium
      - The hold cells were classed by path (``make report-hold-cells``). Most
        of those added at global route padded ends that already met the
-       margin, so that repair now pads only the ends below its margin.
-     - Run r12. Release run.
+       margin, so that repair now pads only the ends below its margin (12 ps
+       at the top). The top's final hold cells fell from 3,930 to 2,860.
+       Scan links between clock branches and the AXI crossing keep most of
+       the rest.
+     - Run r12, run r14.
    * - L4
      - The skew split of the specification (40 ps in the top's tree, 20 ps
        of mismatch) was exceeded: 63.3 ps and 55.2 ps in run r10, within
        the 100 ps total.
      - low
-     - Measured again after L2 and the split derived from the layout
-       (specification, section 6).
-     - Flat timing check of the release run.
+     - Measured again after L2: 68.1 ps inside the top, 56.5 ps across the
+       boundary, 14.2 ps in a tile. The tree does not meet the first split,
+       so the specification derives the split from the layout (20 ps in
+       the tile, 70 ps for the top's tree, 10 ps of mismatch), with the
+       100-ps total unchanged (section 6).
+     - Flat timing check of run r14.
    * - L5
      - The run-low power case held run low from power-up, so the datapath
        registers were unknown and the ratio rested on X values.
@@ -333,4 +342,4 @@ reason for the change that it names.
      - low
      - The top's IR check was run on the final grid at coarser pitches, and
        the coarsest pitch that meets the 2.5% share is the condition.
-     - Run r13. Release run.
+     - Run r13, run r14.

@@ -443,13 +443,16 @@ response is sent only after the write has reached the staged register.
 5.1  Tile
 ---------
 
-The tile outline follows from its cell count. 29,000 cells at an average of
-0.125 um2 (estimate for the mix of flops, adders and multiplier cells) take
-about 3,630 um2, which at 52% utilization needs 6,980 um2. The outline is
-about 72 x 97 um (6,984 um2), with a height-to-width ratio of 1.35 against
-the limit of 1.5. Its 129 signal pins (92 inputs and 37 outputs) lie on one
-72-um edge, on M3 and M5, at a pitch of about 1.1 um per layer. The tile
-routes on M1 to M5.
+The tile outline was first planned from an estimate of 29,000 cells at an
+average of 0.125 um2, which gave about 72 x 97 um at 52% utilization. It now
+follows from the synthesized cell area, with every flop counted as its scan
+twin. After the HB3 change (design review, finding L1) that is 3,193.5 um2,
+which at 52% needs 6,141 um2. Snapped to rows and sites, the core is
+67.50 x 91.26 um (6,160 um2, 51.8%) at a height-to-width ratio of 1.35
+against the limit of 1.5, and the die with its 0.54-um margin is
+68.58 x 92.34 um (6,332.7 um2, run r11). Its 129 signal pins (92 inputs and
+37 outputs) lie on one 68.6-um edge, on M3 and M5, at a pitch of about
+1.0 um per layer. The tile routes on M1 to M5.
 
 5.2  Top
 --------
@@ -458,20 +461,23 @@ The top places the tiles in two rows of eight. The south row is placed R0
 and the north row MX, so every tile's pins face the 12-um spine between the
 rows. The outline dimensions are derived below.
 
-=======================================  ====================================  ==========
-Dimension                                Sum                                   Value
-=======================================  ====================================  ==========
-Width of a row                           8 x 72 um + 7 x 8 um channels         632 um
-Width of the top                         row, west block and edge margins      about 665 um
-Height of the rows and spine             2 x 97 um + 12 um                     206 um
-Height of the top                        rows, spine, north and south strips   about 216 um
-=======================================  ====================================  ==========
+=======================================  =========================================  ==========
+Dimension                                Sum                                        Value
+=======================================  =========================================  ==========
+Width of a row                           8 x 68.58 um + 7 x 8 um channels           604.6 um
+Width of the top                         row, west block (19.5 um), an 8-um          634.7 um
+                                         channel and 1.08-um margins
+Height of the rows and spine             2 x 92.34 um + 12 um                       196.7 um
+Height of the top                        rows, spine, two strips of about 5.2 um,   211.4 um
+                                         two 1.08-um gaps and the margins
+=======================================  =========================================  ==========
 
-The outline is about 665 x 216 um, an aspect of 3.08:1. The ADC pins and
-their ingress registers sit in the middle of the south edge, the JESD pins
-and egress registers above each tile column on the north edge, and the AXI
-slave, register file, control pin registers and clock entry in the west
-block at spine height. The ADC bus crosses the south row on M7 to the spine
+The outline is 634.7 x 211.4 um (134,185 um2), an aspect of 3.0:1 (run r12,
+from the floorplan of the rebuilt tile). The ADC pins, the ``clk`` pin
+between them and the ingress registers sit in the middle of the south edge,
+the JESD pins and egress registers above each tile column on the north
+edge, and the AXI slave, register file and control pin registers in the
+west block at spine height, where ``axi_aclk`` enters. The ADC bus crosses the south row on M7 to the spine
 centre, and the south row's outputs cross the spine and the north row on M7.
 The top routes on M1 to M7, with M8 and M9 for power.
 
@@ -509,35 +515,48 @@ tolerates is given in the DDC integration notes, and the constraints add it
 to the uncertainty of every path between the two clocks. Both clocks run at
 10 ns in scan shift, with every clock gate open through its test enable.
 
-``clk`` enters at the west edge at spine height and runs as a balanced trunk
-along the spine on M6 and M7. It feeds every tile's clock pin at the middle
-of its spine edge, and the top's register groups, which are balanced to the
-tile's internal insertion delay. ``axi_aclk`` has its own tree in the west
+``clk`` enters on the south edge between the ADC buses, at the array's
+middle channel, beside the converters' clock divider in an RF-sampling
+receiver. Its trunk rises up that channel to the spine and is split there in
+halves down to the eight tile columns, on M6 and M7, so that the farthest
+tile lies half the die's width from the root. It feeds every tile's clock
+pin at the middle of its spine edge, and the top's register groups, which
+are balanced to the latest group, normally a tile's registers or a gated
+group of the top. ``axi_aclk`` has its own tree in the west
 block, balanced to ``clk`` at the register file. Inside the tile the root is
 at the pin edge, and the datapath sits behind clock gates enabled by the
 registered run. HB3's gates take the output phase as well, so its registers
 see every second datapath edge.
 
 The skew budget of 100 ps between any two communicating registers, across
-both levels, is shared as listed below.
+both levels, is shared as listed below. The first plan gave the top's tree
+40 ps and the mismatch 20 ps. The layout measures 68.1 ps between
+communicating registers inside the top (a scan link from a JESD egress
+group in the north strip to a source select in the spine), 56.5 ps across
+the boundary and 14.2 ps inside a tile, at SS (flat timing, run r14). The
+mean arrival at the tiles' registers is 480.3 ps at SS and 297.8 ps at FF,
+against 478.1 ps and 290.3 ps at the top's registers, so the mismatch
+between the tile's insertion and the top's groups is 2 to 8 ps. The shares
+are therefore derived from the layout, with the total unchanged.
 
-===============================================================  ========
-Part                                                             Budget
-===============================================================  ========
-Skew inside the tile                                             40 ps
-Skew of the top's tree at the tile clock pins and top groups     40 ps
-Mismatch between the tile's insertion delay and the top groups   20 ps
+===============================================================  ========  ===========
+Part                                                             Budget    Run r14
+===============================================================  ========  ===========
+Skew inside the tile                                             20 ps     14.2 ps
+Skew of the top's tree at the tile clock pins and top groups     70 ps     68.1 ps
+Mismatch between the tile's insertion delay and the top groups   10 ps     2 to 8 ps
 Total                                                            100 ps
-===============================================================  ========
+===============================================================  ========  ===========
 
 Every port budget counts from the mean arrival of the clock at the port
 registers, not from the clock port. The transceiver must therefore align its
 own launching and capturing clocks to that arrival, which means including
 the block's insertion delay in its clock tree. The insertion delay from the
-``clk`` port to the port registers is an integration condition. Until the
-clock-tree run gives its range at each corner, the planned range is 250 to
-400 ps at SS. This is an estimate, from about four buffer levels inside the
-tile and the trunk from the west edge to the farthest tile.
+``clk`` port to the port registers is an integration condition, given per
+corner in the DDC integration notes. With the trunk from the south edge the
+mean arrival at the top's registers is 478 ps at SS and 290 ps at FF (run
+r14), against 558 ps and 348 ps with the first trunk from the west edge
+(run r10).
 
 7  Power
 ========
