@@ -13,7 +13,7 @@ an AXI4-Lite slave. The ports, registers and control timing are given in DDC
 interface. This document gives the conditions that the transceiver's top
 level must meet and the views it receives.
 
-The top is a rectangle of 669.3 x 223.3 um (run r10) with the tiles
+The top is a rectangle of 634.7 x 211.4 um (run r14) with the tiles
 in two rows. Signals route on M1 to M7 and the top's power mesh is on M8 and
 M9. The top contains no memories and no macros other than the tiles.
 
@@ -51,23 +51,26 @@ Every port budget counts from the mean arrival of the clock at the port
 registers inside the block, not from the clock port. The transceiver must
 therefore align its own launching and capturing registers to that arrival,
 which means balancing its clock tree to include the block's insertion delay.
-The insertion delay range at each corner is an integration condition. The
-recorded run r10 measured it as listed below, midway between the early and
-late arrivals, with the layout tool's extraction of the final layouts
-timed flat across the hierarchy. Sign-off's own extraction puts the mean
-arrival at the top's port registers at 573 ps at SS, 440 ps at TT and 363 ps
-at FF.
+The insertion delay range at each corner is an integration condition. Run
+r14 measured it as listed below, midway between the early and late
+arrivals, with the layout tool's extraction of the final layouts timed flat
+across the hierarchy. Sign-off's own extraction puts the mean arrival at
+the top's ``clk`` port registers at 479 ps, 360 ps and 293 ps at SS, TT and FF, and at its
+``axi_aclk`` port registers at 498 ps, 367 ps and 289 ps (run r14). The arrival at the
+``clk`` port registers spreads by at most 39.9 ps against the sign-off bound of 45.2 ps, at the JESD egress registers (SS).
 
 ================================  ===============  ===============
 Clock arrival from the clk port   SS               FF
 ================================  ===============  ===============
-Tile clock pins                   366 to 400 ps    240 to 258 ps
-Registers inside the tiles        537 to 574 ps    340 to 362 ps
-Top's own registers (mean)        503 to 589 ps    316 to 371 ps
-                                  (558 ps)         (348 ps)
-``axi_aclk`` registers            584 to 585 ps    339 to 341 ps
+Tile clock pins                   295 to 325 ps    185 to 202 ps
+Registers inside the tiles        451 to 500 ps    280 to 310 ps
+Top's own registers (mean)        438 to 521 ps    264 to 320 ps
+                                  (478 ps)         (290 ps)
+``axi_aclk`` registers            499 to 501 ps    289 to 291 ps
 ================================  ===============  ===============
 
+With ``clk`` entering on the south edge these are about 80 ps (SS) and
+55 ps (FF) lower than with the first trunk from the west edge (run r10).
 
 The port budgets are listed below as the delay outside the block, relative
 to that mean arrival.
@@ -91,24 +94,28 @@ rest.
 3  Hand-off views
 =================
 
-``make`` (target ``handoff``) builds both levels from one rebuild and
-collects their views in ``build/handoff/ddc_tile`` and
-``build/handoff/ddc_top``, listed below.
+``make`` (target ``handoff``) builds both levels from one rebuild, collects
+their views in ``build/handoff/ddc_tile`` and ``build/handoff/ddc_top``, and
+writes ``build/handoff/MANIFEST`` last. The views of each level and the
+targets that build them are listed below. ``tile-handoff`` and
+``top-handoff`` collect one level each.
 
-================  ==================================================
-View              Contents
-================  ==================================================
-GDS               the level merged with the kit's cells (the top with
-                  the tile's GDS)
-LEF               abstract of the level, pins on M3 and M5 (tile) or
-                  M4 to M7 (top), supplies on M5 (tile) or M9 (top)
-Liberty           timing views at SS (0.63 V, 100 C), TT (0.70 V,
-                  25 C) and FF (0.77 V, 0 C)
-Netlist           final gate-level Verilog with scan chains
-SPEF              parasitics extracted from the final layout
-SDC               plain constraints of ``func`` and ``shift``, with
-                  the port budgets counted from the built tree
-================  ==================================================
+========  ===============================  ==============================  ==============================================
+View      File in ``build/handoff/LEVEL``  Built by                        Contents
+========  ===============================  ==============================  ==============================================
+GDS       ``LEVEL.gds``                    ``tile-final``, ``top-final``   the level merged with the kit's cells (the top
+                                                                           with the tile's GDS)
+LEF       ``LEVEL.lef``                    ``tile-views``, ``top-views``   abstract of the level, pins on M3 and M5
+                                                                           (tile) or M4 to M7 (top), supplies on M5
+                                                                           (tile) or M9 (top)
+Liberty   ``LEVEL_ss.lib``,                ``tile-views``, ``top-views``   timing views at SS (0.63 V, 100 C), TT
+          ``LEVEL_tt.lib``,                                                (0.70 V, 25 C) and FF (0.77 V, 0 C)
+          ``LEVEL_ff.lib``
+Netlist   ``LEVEL.v``                      ``tile-final``, ``top-final``   final gate-level Verilog with scan chains
+SPEF      ``LEVEL.spef``                   ``tile-final``, ``top-final``   parasitics extracted from the final layout
+SDC       ``LEVEL_func.sdc``,              ``handoff``                     plain constraints of each mode, with the port
+          ``LEVEL_shift.sdc``                                              budgets counted from the built tree
+========  ===============================  ==============================  ==============================================
 
 Each Liberty view is written from the final database in a session of its
 own with one corner loaded, and with no driving cell on the inputs, because
@@ -117,6 +124,20 @@ the view. The transceiver's timing run supplies its own drivers. CI routes
 nothing, so it builds the tile's views from the placed tile for the top's
 early run. Views of the placed tile are planning views and are never
 handed over.
+
+The manifest is generated by ``scripts/handoff_manifest.py`` and never
+committed. It gives the path, size and SHA-256 of every file, the commit
+with the state of the working tree, and for each level the verdict,
+sign-off version and time of the report in ``build/signoff/LEVEL``, or
+"not checked" where there is none. A view that a sign-off run read (the GDS
+of both levels, the tile's LEF and Liberty) is marked as the same file when
+its checksum equals the one in that run's report. The sign-off command
+reads none of the netlists, SPEF or SDC views, nor the top's LEF and
+Liberty, because it writes its own netlist from the DEF and extracts its
+own parasitics. ``make handoff`` fails, and leaves no manifest, when a view
+is missing or empty. The sign-off runs come after the views in
+``make signoff``, so ``make handoff`` is run once more after it, which
+rebuilds nothing and writes the manifest with the sign-off reports.
 
 4  Pins and floorplan
 =====================
@@ -128,9 +149,12 @@ the block so that its own routes reach these edges directly.
 Ports                                                  Edge
 =====================================================  ==========================
 ``adc0`` to ``adc3`` data and valid                    south, centre
+``clk``                                                south, centre, between
+                                                       ``adc1`` and ``adc2``
 ``jesd_data``, ``jesd_valid``                          north, above each tile
                                                        column
-``s_axi_*``, ``run_en``, ``nco_sync``, clocks, resets  west, at spine height
+``s_axi_*``, ``axi_aclk``, ``run_en``, ``nco_sync``,   west, at spine height
+resets
 ``scan_en``, ``scan_in``, ``scan_out``                 west
 =====================================================  ==========================
 
@@ -138,8 +162,31 @@ Inside the top the tiles sit in two rows with a 12-um spine between them.
 Tile *i* sits in column *i* / 2 (rounded down) counted from the west, in the
 south row for even *i* and in the north row for odd *i*, and its JESD pins
 are placed above its column. The south row is placed R0 and the north row
-MX, so every tile's pins lie on its edge facing the spine. The clock enters
-at the west edge at spine height.
+MX, so every tile's pins lie on its edge facing the spine. ``clk`` enters
+on the south edge beside the ADC buses, where an RF-sampling transceiver
+has the converters' clock divider, and its trunk rises up the middle
+channel to the spine. ``axi_aclk`` enters on the west edge, so the 20-ps
+skew condition of section 2.1 holds between two ports on different edges.
+
+The tile is 68.58 x 92.34 um (run r14). All 129 of its signal pins lie on
+its north edge in R0, 0.4 um deep and alternating between M3 and M5, and
+its supplies are its M5 straps. The pins are placed west to east in the
+order in which the data crosses the edge, as listed below with the places
+of run r14.
+
+==========================================================  ======================
+Pins, west to east                                          Place from the west
+                                                            edge (r14)
+==========================================================  ======================
+``adc_data[0]`` to ``adc_data[47]``, ``adc_valid``          1.31 to 28.91 um
+``scan_in[0]`` to ``scan_in[3]``, ``scan_en``               29.49 to 31.76 um
+``rst_n``, ``run_en``, ``nco_sync``                         32.36 to 33.52 um
+``clk``                                                     34.28 um
+``cfg_wr``, ``cfg_addr``, ``cfg_data[0]`` to                35.00 to 50.27 um
+``cfg_data[31]``
+``out_data[0]`` to ``out_data[31]``, ``out_valid``          50.70 to 65.48 um
+``scan_out[0]`` to ``scan_out[3]``                          65.96 to 67.36 um
+==========================================================  ======================
 
 5  Power
 ========
@@ -151,28 +198,61 @@ top 2.5% from its feed points to the tile pins.
 The top is fed from the transceiver's bump grid through its M9 straps,
 which alternate VDD and VSS every 3 um (2 um wide). The feed points that
 sign-off uses are those of the bump map below, and the transceiver must
-place its VDD and VSS bumps at these places or closer together.
+place its VDD and VSS bumps at these places.
 
 ==========================  ==================================================
 Item                        Condition
 ==========================  ==================================================
-VDD bumps                   16-um pads on a 48-um square grid, centred on the
-                            die
-VSS bumps                   the same grid moved by 24 um in x and in y
+VDD bumps                   16-um pads on a 60-um square grid, one of them
+                            15 um left of and 15 um below the die centre
+VSS bumps                   the same grid moved by 30 um in x and in y
 Each bump                   centred on the nearest M9 strap of its net, and
                             joined to every strap of that net under the pad
-Feed points (generated)     ``signoff/ddc_top_power.toml``, 1,554 for VDD and
-                            1,512 for VSS
+Feed points (generated)     ``signoff/ddc_top_power.toml``, 990 for VDD and
+                            957 for VSS
 ==========================  ==================================================
 
-With these bumps the top drops 1.44% on VDD and 1.94% on VSS at 0.38 W
-(run r10), against its 2.5% share. The 150-um feed pitch of the plan
-failed in run r07 (39.2% and 21.7%), because the top draws 2.6 W/mm2
-through thin M8 and M9 layers. In the trials of run r09, bump pitches of
-32, 40 and 48 um gave drops within 0.1 point of each other, because the via
-stacks into the tiles decide the figure below about 50 um. No pitch above
-48 um has been run with the final grid, so 48 um is the condition until a
-run shows more.
+With these bumps the top drops 1.67% on VDD and 2.05% on VSS at 0.29 W,
+against its 2.5% share (run r14). On the layout of run r10, which drew
+0.38 W, the same grid gave 1.98% and 2.13% (run r13). Static drop scales with the load current, and the
+sign-off power leaves out glitches, so the grid must keep at least a tenth of
+the share (0.25 point) in hand. The 60-um grid keeps 0.45 point on VSS in
+run r14, so the top can draw 22% more current before that rail reaches its
+share.
+
+In the feed-pitch runs on the r10 layout, the sign-off IR check ran alone on
+the final top with the feed points of each pitch generated as above. The
+drops are listed below.
+
+=========  ==============  ==========  ==========
+Pitch      Bumps per rail  VDD drop    VSS drop
+=========  ==============  ==========  ==========
+48 um      70              1.44%       1.94%
+52 um      52              1.49%       1.95%
+56 um      48              1.54%       2.02%
+60 um      44              1.98%       2.13%
+62 um      44              1.81%       2.14%
+64 um      30              1.82%       2.59%
+96 um      14              4.27%       4.33%
+144 um     10              6.25%       6.07%
+=========  ==============  ==========  ==========
+
+Sign-off attaches each tile's current to its M5 straps on the tile's middle
+row, so the drop depends on how far the bump rows lie from the middle rows
+of the tiles. Up to 63.8 um at least four rows of each rail fit into the
+223-um height of the r10 die, and above that at most three, so the VSS drop
+steps up between 62 and 64 um. The 62-um grid passes, but its outer rows
+lie 3 um from the die edge, and a shift of the grid by that much would lose
+a row. The 60-um grid keeps its outer rows 6.6 um inside the die. Every
+finer pitch that was run also meets the share. A grid that is placed
+differently from the bump map above needs its own run.
+
+The plan's pitch of about 150 um does not meet the share with the final
+grid (6.25% at 144 um), because the top draws 2.6 W/mm2 through thin M8
+and M9 layers. It also failed with the grid of run r07 (39.2% and 21.7%).
+In the trials of run r09, pitches of 32, 40 and 48 um gave drops within 0.1
+point of each other, because the via stacks into the tiles decide the
+figure at those pitches.
 
 6  Reset and run enable
 =======================
@@ -232,26 +312,156 @@ antennas stay aligned. The run enable and the ADC words of every device that
 takes part must be aligned to the same SYSREF edge for their outputs to
 match.
 
-8  Status
-=========
+8  Hand-off record
+==================
 
-Every item of the hand-off is delivered by run r10. The figures that the
-transceiver depends on are listed below with their state.
+8.1  Conditions on the transceiver
+----------------------------------
 
-=====================================================  ===================================
-Item                                                   State
-=====================================================  ===================================
-GDS, LEF, Liberty, netlists, SPEF and SDC of both      built by ``make`` and signed off
-levels                                                 (run r10)
-Insertion delay range per corner                       measured, run r10 (section 2.2)
-Bump grid for the top's 2.5% share                     48 um with 16-um pads, run r10
-                                                       (section 5)
-``NUM_TILES``                                          16, decided from the first
-                                                       placed tile (run r03)
-Outline of the top                                     669.3 x 223.3 um (run r10)
-Pin places of the top                                  as built (section 4)
-Idle-to-full-load power ratio                          2.90% with run dropped after the
-                                                       fill, 2.72% with run low from
-                                                       power-up (run r10 layout)
-Sign-off of both levels                                SIGNOFF PASS (run r10)
-=====================================================  ===================================
+The conditions that the transceiver's top level must meet are listed below
+with the section that states each, the run that measured it and what no run
+has checked. Figures come from run r14, the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 40 30
+
+   * - Condition
+     - Section
+     - Measured (r14)
+     - Not checked
+   * - Clock ports and their periods
+     - 2.1
+     - Both periods applied in every bench run of the top's sign-off, and
+       timed in ``func`` and ``shift`` at SS, TT and FF
+     - The transceiver's divider and its phase
+   * - Insertion delay from each clock port, per corner
+     - 2.2
+     - ``clk`` in flat timing at SS and FF and in sign-off at SS, TT and
+       FF, ``axi_aclk`` in both
+     - Flat timing at TT (only SS and FF are run). Sign-off times the
+       tiles through their Liberty views
+   * - Skew between ``clk`` and ``axi_aclk`` at the ports
+     - 2.1
+     - Not measurable inside the block. Setup and hold between the two
+       clocks passed in sign-off (SS, TT, FF) and in flat timing (SS, FF)
+       with the 20 ps added to their uncertainty
+     - The transceiver's own skew
+   * - Port budgets against the mean arrival at the port registers
+     - 2.2
+     - Sign-off timing of every port in both modes at SS, TT and FF. The
+       worst margins are setup +10.4 ps at SS on an ADC input and output hold
+       +53.5 ps at FF on a JESD output
+     - The transceiver's launch and capture times, which rest on its own
+       tree
+   * - Bump grid and feed pitch
+     - 5
+     - Sign-off's static IR check with the feed points of the 60-um grid,
+       which ``check-feed-points`` holds to the final M9 straps. Pitches of
+       48 to 144 um on the r10 layout (run r13)
+     - Other pitches on the final layout, a shifted grid, and the tile's
+       drop inside the top's grid
+   * - Reset widths
+     - 6.1
+     - Two-cycle core resets at both ``axi_aclk`` phases, a longer core
+       reset and an AXI reset alone in the ``resets`` run, and a core reset
+       in traffic in ``pause``, on the RTL and the top's netlists. The
+       four-state reset check from an unknown start on the RTL
+     - Shorter resets, which the condition excludes. The ``resets`` run on
+       the final netlists of both levels together
+   * - Order of the resets (none required, each may be asserted alone)
+     - 6.1
+     - The same runs, with the core reset alone and the AXI reset alone
+     - Power-up with ``axi_aresetn`` released after ``rst_n`` (the runs
+       release it before or with ``rst_n``)
+   * - ``run_en``, ``nco_sync`` and the ADC words of every device on one
+       SYSREF-derived edge
+     - 6.2, 7
+     - Run, sync and ADC latencies, equal in every tile (section 8.3)
+     - Alignment across devices, which lies outside the block
+   * - Outline and pin sides of the top
+     - 1, 4
+     - Top floorplan check and sign-off's die figures
+     - Pin sides on the final DEF (the check reads the placed layout)
+   * - Tile rows, channels and orientations
+     - 4
+     - Top floorplan check on the placed layout, where the tiles are
+       already fixed. The final DEF has the same places, N and FS
+     - No check reads the final DEF for them
+   * - Tile pin map
+     - 4
+     - Tile floorplan check on the placed layout, and the tile's LEF
+     - No check compares the LEF's pin places with the placed layout
+
+8.2  Run records
+----------------
+
+The records that go with the views are listed below with the targets that
+write them.
+
+=================================  ==========================  ======================================  ==========================
+Record                             Target                      File                                    Result (r14)
+=================================  ==========================  ======================================  ==========================
+Sign-off of the tile               ``make signoff``            ``build/signoff/ddc_tile/report.json``  SIGNOFF PASS, signoff 1.6d
+Sign-off of the top                ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
+Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``b834c36``
+Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +8.2 ps (SS)
+Idle-to-full-load power            ``make check-idle-power``   ``build/signoff/check-idle-power.log``  3.97%
+Release runs of both levels        ``make release``            ``build/signoff/release/LEVEL``         SIGNOFF PASS, both
+Views, checksums, sign-off runs    ``make handoff``            ``build/handoff/MANIFEST``              18 views, none missing
+Fixed latencies and coherent hop   ``make exit-bench-final``,  ``build/signoff/exit_evidence.txt``     every run passed
+                                   ``make exit-evidence``
+=================================  ==========================  ======================================  ==========================
+
+8.3  Bench records of the fixed latencies and the hop
+-----------------------------------------------------
+
+``make exit-evidence`` collects the bench lines of the ``latency``,
+``stops``, ``workload``, ``pause``, ``hop`` and ``hop_runlow`` runs from the
+top's sign-off run and from ``make exit-bench-final`` (below), each with the
+command line that ran it. It fails if a run or one of its lines is missing, if a run reports
+BENCH FAIL, if a figure is above its limit or differs between runs, or if
+the RTL or bench that the run read differs from the checkout. The bench
+prints the latencies of tile 0 and fails the run if any tile differs.
+
+The sign-off command's gate-level runs of the top simulate the top's
+synthesized and final netlists with the tiles compiled from RTL, and the
+tile's own gate-level runs use the tile bench, which prints none of these
+figures. ``make exit-bench-final`` therefore runs the same six runs of the
+top bench on the final netlists of both levels together, from an unknown
+start in the four-state simulator. On the final netlists of run r14 this
+took 8 minutes. The figures found are listed below with
+their limits, each an upper bound.
+
+====================================  ======  =====  ==============  ==============  ==============
+Figure                                Limit   RTL    Top netlist     Top netlist     Final netlists
+                                                     after           after routing,  of both levels
+                                                     synthesis,      tiles from RTL
+                                                     tiles from RTL
+====================================  ======  =====  ==============  ==============  ==============
+``adc_latency_cycles``                24      19     19              19              19
+``sync_latency_cycles``               4       4      4               4               4
+``run_latency_cycles``                4       4      4               4               4
+``hop_mismatched_words``              0       0      0               0               0
+Runs (starts)                                 6      24 (4)          24 (4)          6 (1)
+====================================  ======  =====  ==============  ==============  ==============
+
+The gate-level runs of the sign-off command start each run from three random
+states and from all ones. ``hop_mismatched_words`` is printed by the
+``workload``, ``pause``, ``hop`` and ``hop_runlow`` runs.
+
+8.4  Not checked
+----------------
+
+Beyond the items of section 8.1, the following were not checked for the
+hand-off.
+
+* The plain SDC views of both levels and the top's LEF and Liberty are read
+  by no check. The netlists and SPEF are read by the project's own checks
+  (flat timing, idle power, scan shift and the runs of section 8.3), but
+  not by the sign-off command (section 3).
+* The ``axi``, ``resets`` and ``meeting`` runs of the top bench have not run
+  on the final netlists of both levels together.
+* DRC ran on 309 of the top's 1,541 windows, and LVS traced metal to the cell
+  pins without extracting devices, as the sign-off command does for this kit
+  (run r14).

@@ -24,16 +24,24 @@ r07    top    d689be1  final, GDS, sign-off  +33.0     0         +0.8    0      
 r08    tile   fc8041a  SIGNOFF PASS          +16.7     0         +7.2    0         0    3,763 (54.4%)
 r09    both   24ae442  final, IR and DRC     +5.5      0         +8.0    0         0    3,608 own cells, tiles aside
 r10    both   b894109  SIGNOFF PASS, both    +0.3      0         +2.8    0         0    3,215 own cells; tile 3,757 (54.3%)
+r11    tile   3c0b928  final, some checks    +14.8     0         +4.4    0         --   3,360 (55%)
+r12    top    0c131fd  final, slack checks   +3.8      0         +6.2    0         --   --
+r13    top    b894109  IR at eight pitches   --        --        --      --        --   --
+r14    both   b834c36  SIGNOFF PASS, both,   +10.4     0         +4.7    0         0    3,168 own cells; tile 3,317 (54.3%)
+                       and release bars
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
 its first value, as its record explains. Runs r04, r07 and r09 were made on
 working trees, which became commits ``945d7d3``, ``1aaf840`` and ``24ae442``.
 Hold is at FF, at the sign-off run where there is one. ``signoff.csv`` is written by the sign-off command's ``--record``
-(run r10, both levels) and holds the figures that later runs are held to.
-Setup in rows r09 and r10 is the top's; r09's is the layout tool's own
-extraction and r10's the sign-off command's, and their areas are the layout
-tool's design area less the tiles (r09) and sign-off's cell area (r10).
+(run r14, both levels) and holds the figures that later runs are held to.
+Setup in rows r09, r10, r12 and r14 is the top's; r09's is the layout
+tool's own extraction and the others' the sign-off command's, and their
+areas are the layout tool's design area less the tiles (r09) and
+sign-off's cell area (r10, r14). Run r13 ran the IR check alone, on the
+layout of r10. Run r14's tile was built and recorded at ``37ef171``, and its
+top at ``b834c36`` in the same clone (see its record).
 
 2  Records
 ----------
@@ -53,6 +61,11 @@ Record                             Subject
 `r08_tile_signoff_pass.rst`_       tile's whole sign-off passed
 `r09_top_power_plan.rst`_          top's supply grid, tile straps, routed ECO
 `r10_signoff_clean.rst`_           make signoff from a clean checkout, both passed
+`r11_hb3_polyphase.rst`_           HB3 as a two-branch polyphase decimator
+`r12_top_clock_hold.rst`_          clock entry, hold cells and the ADC window
+`r13_feed_pitch.rst`_              bump pitch of the top's feed points
+`r14_release.rst`_                 release 1.0: make signoff, release bars,
+                                   exit criteria
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -65,3 +78,7 @@ Record                             Subject
 .. _r08_tile_signoff_pass.rst: r08_tile_signoff_pass.rst
 .. _r09_top_power_plan.rst: r09_top_power_plan.rst
 .. _r10_signoff_clean.rst: r10_signoff_clean.rst
+.. _r11_hb3_polyphase.rst: r11_hb3_polyphase.rst
+.. _r12_top_clock_hold.rst: r12_top_clock_hold.rst
+.. _r13_feed_pitch.rst: r13_feed_pitch.rst
+.. _r14_release.rst: r14_release.rst
