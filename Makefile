@@ -55,9 +55,9 @@ VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl flow/tree_timin
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
         tile-equivalence top-synth top-floorplan top-place top-cts top-route top-final \
-        top-views tile-handoff top-handoff handoff clean FORCE
+        top-views views tile-deliverables top-deliverables tile-handoff top-handoff handoff clean FORCE
 
-.DEFAULT_GOAL := handoff
+.DEFAULT_GOAL := views
 
 # ============================================================================
 # Targets
@@ -164,11 +164,20 @@ build/%/final.odb: build/%/final.stamp
 # asked for in the same call.
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 
-build/%/final.gds: build/%/final.def flow/gds.py
-	$(call run_stream,$<,$@)
+# The stream and the picture follow content like the stages, so that a fresh
+# checkout of the same design does not write them again.
+build/%/gds.stamp: build/%/final.def flow/gds.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  $(SC_GDS) $(MACRO_GDS) -- $(call settings,DESIGN)
 
-build/%/final.png: build/%/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(run_picture)
+build/%/final.gds: build/%/gds.stamp
+	$(call run_stream,$(@D)/final.def,$@)
+
+build/%/picture.stamp: build/%/final.def flow/picture.tcl FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+build/%/final.png: build/%/picture.stamp
+	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ $(run_picture)
 
 # ---------------------------------------------------------------- tile views
 $(TILE)/views.stamp: $(TILE)/$(TILE_VIEW_SOURCE).odb $(VIEW_SCRIPTS) FORCE
@@ -209,22 +218,30 @@ $(TOP)/views/ddc_top_%.sdc: $(TOP)/views/sdc.stamp
 # Hand-off
 # ============================================================================
 # GDS, LEF, Liberty at each corner, netlist, SPEF and plain SDC of each mode,
-# collected in build/handoff/LEVEL, with a manifest of sizes, checksums, the
-# commit and the sign-off run of each level.
+# collected in build/handoff/LEVEL once the sign-off runs have been made. The
+# SPEF is the extraction that the level's sign-off run timed (its SS, TT and
+# FF files differ only in the date). The layout's own extraction read the top's
+# hold at SS 3.6 ps apart from it in run r14.
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
 
-handoff_files = $(addprefix build/$(1)/,final.gds final.v final.spef) \
+handoff_files = $(addprefix build/$(1)/,final.gds final.v) \
                 $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 define collect_handoff
+test -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
+  { echo "FAIL  no $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef: the level's sign-off run has not been made"; exit 1; }
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-cp build/$(1)/final.spef $(HANDOFF)/$(1)/$(1).spef
+cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
 cp $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) $(HANDOFF)/$(1)/
 ls -l $(HANDOFF)/$(1)
 endef
+
+tile-deliverables: $(call handoff_files,ddc_tile)
+top-deliverables: $(call handoff_files,ddc_top)
+views: tile-deliverables top-deliverables
 
 tile-handoff: $(call handoff_files,ddc_tile)
 	$(call collect_handoff,ddc_tile)
@@ -233,7 +250,6 @@ top-handoff: $(call handoff_files,ddc_top)
 	$(call collect_handoff,ddc_top)
 
 handoff: tile-handoff top-handoff
-	python3 scripts/handoff_manifest.py $(HANDOFF) --levels ddc_tile ddc_top --signoff $(HANDOFF_SIGNOFF)
 
 # ---------------------------------------------------------------- equivalence
 $(TILE)/equivalence.pass: $(TILE)/place.v $(TILE)/synth.v $(TILE_SOURCES)

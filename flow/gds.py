@@ -67,7 +67,12 @@ def main():
             copied += pins.count()
     print(f"gds: {copied} pin shapes drawn on their metal")
 
-    streamed.write(os.environ["STREAM_GDS"])
+    # No time in the library header, so that one DEF always streams to the
+    # same bytes.
+    save_options = pya.SaveLayoutOptions()
+    save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
+    streamed.write(os.environ["STREAM_GDS"], save_options)
     return 1 if errors else 0
 
 
