@@ -13,6 +13,7 @@ include scripts/flat_timing.mk
 include scripts/idle_power.mk
 include scripts/exit_evidence.mk
 include scripts/hold_cells.mk
+include scripts/lef_view.mk
 include scripts/signoff.mk
 
 STAMP    := flow/stamp.py

@@ -99,7 +99,7 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
             check-scan-tile check-scan-bad check-reset-x check-reset-x-bad \
             check-flat-timing-bad check-idle-power-bad check-handoff-manifest-bad \
-            check-hold-cells-bad
+            check-hold-cells-bad check-lef-views-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
