@@ -10,6 +10,7 @@ include flow/ddc_tile.mk
 include flow/ddc_top.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
+include scripts/sdc_view.mk
 include scripts/idle_power.mk
 include scripts/exit_evidence.mk
 include scripts/hold_cells.mk
