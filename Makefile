@@ -11,6 +11,7 @@ include flow/ddc_top.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/sdc_view.mk
+include scripts/liberty_view.mk
 include scripts/idle_power.mk
 include scripts/exit_evidence.mk
 include scripts/hold_cells.mk
