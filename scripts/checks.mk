@@ -98,8 +98,8 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             ci-tile-early ci-top-early ci-tile-floorplan \
             $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
             check-scan-tile check-scan-bad check-reset-x check-reset-x-bad \
-            check-flat-timing-bad check-idle-power-bad check-handoff-manifest-bad \
-            check-hold-cells-bad check-lef-views-bad
+            check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-idle-power-bad check-handoff-manifest-bad \
+            check-hold-cells-bad check-lef-views-bad check-stream-repeat-bad check-release-commits-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
@@ -167,9 +167,11 @@ check-reset-x-bad:
 	@echo "reset check failed on the copy without the out_valid reset"
 
 # ---------------------------------------------------------------- hand-off manifest
-# A hand-off with one view missing and one empty; the manifest must fail on
-# both and leave no manifest behind.
-HANDOFF_BAD := tests/cases/handoff/missing_view
+# A hand-off with one view missing and one empty must fail and leave no
+# manifest. One whose tile GDS differs from what a run read, and whose top
+# netlist nothing read, must fail on both.
+HANDOFF_BAD       := tests/cases/handoff/missing_view
+HANDOFF_DIFFERING := tests/cases/handoff/differing_view
 
 .PHONY: check-handoff-manifest-bad
 
@@ -180,4 +182,45 @@ check-handoff-manifest-bad:
 	grep -q "^FAIL  .*ddc_top/ddc_top_shift.sdc is missing" $(CI_OUT)/handoff_bad/check.log
 	grep -q "^FAIL  .*ddc_tile/ddc_tile_ff.lib is empty" $(CI_OUT)/handoff_bad/check.log
 	test ! -e $(CI_OUT)/handoff_bad/MANIFEST
-	@echo "hand-off manifest failed on the missing and the empty view"
+	! python3 scripts/handoff_manifest.py $(HANDOFF_DIFFERING) --levels ddc_tile ddc_top \
+	  --signoff $(HANDOFF_DIFFERING)/signoff --checks $(HANDOFF_DIFFERING)/checks/read.json \
+	  --out $(CI_OUT)/handoff_bad/MANIFEST.differing > $(CI_OUT)/handoff_bad/differing.log
+	grep -q "^FAIL  .*ddc_tile/ddc_tile.gds differs from the file read by ddc_tile sign-off run" \
+	  $(CI_OUT)/handoff_bad/MANIFEST.differing
+	grep -q "^FAIL  .*ddc_top/ddc_top.v is read by no sign-off run and no view check" \
+	  $(CI_OUT)/handoff_bad/MANIFEST.differing
+	@echo "hand-off manifest failed on the missing, empty, differing and unread views"
+
+# ---------------------------------------------------------------- release commits
+# A design commit that differs from HEAD in more than the record must stop
+# make release. The first commit of the checkout's history stands for it (in
+# a shallow clone that is HEAD, where the record is then unchanged).
+.PHONY: check-release-commits-bad
+
+check-release-commits-bad:
+	@mkdir -p $(CI_OUT)/release_bad
+	printf "commit %s\ntree clean\n" $$(git rev-list --max-parents=0 HEAD | tail -1) > $(CI_OUT)/release_bad/summary.txt
+	! python3 scripts/release_commits.py $(CI_OUT)/release_bad/summary.txt > $(CI_OUT)/release_bad/check.log
+	grep -qE "^FAIL  .* (differs between the design commit and HEAD|is the same at HEAD as at the design commit)" \
+	  $(CI_OUT)/release_bad/check.log
+	@echo "release commit check failed on a design commit with other changes"
+
+# ---------------------------------------------------------------- stream repeat
+# The placed tile is streamed twice and must give the same bytes both times,
+# and a copy with one byte changed must fail the comparison.
+STREAM_BAD := $(TILE)/stream_bad
+
+.PHONY: check-stream-repeat-bad
+
+$(STREAM_BAD)/check.log: $(TILE)/place.def FORCE
+	rm -rf $(@D) && mkdir -p $(@D)/logs
+	$(call run_stream,$<,$(@D)/first.gds)
+	$(call run_stream,$<,$(@D)/second.gds)
+	python3 scripts/same_bytes.py $(@D)/first.gds $(@D)/second.gds
+	python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[-100] ^= 1; \
+	  open(sys.argv[2], 'wb').write(data)" $(@D)/first.gds $(@D)/changed.gds
+	! python3 scripts/same_bytes.py $(@D)/first.gds $(@D)/changed.gds > $@
+	grep -q "^same_bytes: FAIL, the two files differ" $@
+
+check-stream-repeat-bad: $(STREAM_BAD)/check.log
+	@echo "two streams of the placed tile were equal, and the changed copy failed"

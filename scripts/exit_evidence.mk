@@ -14,8 +14,8 @@ EXIT_EVIDENCE := python3 scripts/exit_evidence.py
 
 # ---------------------------------------------------------------- final netlists of both levels
 # The sign-off command's gate-level runs of the top take the tiles from RTL,
-# so the top bench's latency, stops and replay runs are repeated here on the
-# final netlists of the top and the tile together.
+# so the top bench's latency, stops, replay, register, reset and meeting runs
+# are repeated here on the final netlists of the top and the tile together.
 exit-bench-final:
 	$(EXIT_EVIDENCE) simulate --top-netlist $(EVIDENCE_TOP_NETLIST) --tile-netlist $(EVIDENCE_TILE_NETLIST) \
 	  --liberty $(LIBS_SS) --bench tb/ddc_top_tb.sv --simulator '$(SIMULATE)' --out $(EVIDENCE_BENCH_OUT)

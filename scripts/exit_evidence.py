@@ -29,6 +29,9 @@ RUNS = {
     "pause":      [HOP],
     "hop":        [HOP],
     "hop_runlow": [HOP],
+    "axi":        [],
+    "resets":     [],
+    "meeting":    [],
 }
 FIGURES = ("adc_latency_cycles", "sync_latency_cycles", "run_latency_cycles", "hop_mismatched_words")
 

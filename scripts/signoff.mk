@@ -23,16 +23,17 @@ BUMP_PAD   ?= 16
 FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
                --out signoff/ddc_top_power.toml
 
-.PHONY: signoff release release-tile release-top release-handoff signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
+.PHONY: signoff release release-tile release-top release-manifest check-release-commits check-stream-repeat \
+        handoff-manifest signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
         check-scan-top-final check-utilization-final check-slvt-final
 
 # ---------------------------------------------------------------- sign-off runs
 # The tile's run stays under build/signoff, where the top's levels check
 # reads it.
-signoff-tile: tile-handoff
+signoff-tile: tile-deliverables
 	signoff run signoff/ddc_tile.toml $(RECORD)
 
-signoff-top: top-handoff check-feed-points
+signoff-top: top-deliverables check-feed-points
 	signoff run signoff/ddc_top.toml $(RECORD)
 
 # ---------------------------------------------------------------- feed points
@@ -63,37 +64,77 @@ check-slvt-final: $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
 	python3 scripts/slvt_share.py $(TILE_FINAL_DEF)
 	python3 scripts/slvt_share.py $(TOP_FINAL_DEF)
 
+# ---------------------------------------------------------------- stream repeat
+# A second stream of the final DEF must give the bytes of the first.
+STREAM_REPEAT := build/stream_repeat
+
+build/%/stream_repeat.txt: build/%/final.gds FORCE
+	rm -f $@ && mkdir -p $(STREAM_REPEAT)
+	$(call run_stream,$(@D)/final.def,$(STREAM_REPEAT)/$*.gds)
+	python3 scripts/same_bytes.py $(@D)/final.gds $(STREAM_REPEAT)/$*.gds > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@ && cat $@
+
+check-stream-repeat: build/ddc_tile/stream_repeat.txt build/ddc_top/stream_repeat.txt
+
+# ---------------------------------------------------------------- hand-off manifest
+VIEW_CHECK_RECORDS = build/view_checks/lef/read.json build/view_checks/sdc/read.json \
+                     build/view_checks/liberty/read.json
+
+handoff-manifest:
+	python3 scripts/handoff_manifest.py $(HANDOFF) --levels ddc_tile ddc_top --signoff $(HANDOFF_SIGNOFF) \
+	  $(MANIFEST_RELEASE) --checks $(VIEW_CHECK_RECORDS)
+
 # ---------------------------------------------------------------- whole sequence
-# The hand-off is collected again after the runs, so that its manifest names
-# them, and the bench evidence of the final netlists closes the sequence.
-SIGNOFF_STEPS := signoff-tile signoff-top handoff check-floorplan-tile check-floorplan-top \
+# The hand-off is collected after the runs, since its SPEF is the one that
+# sign-off timed, and each view is then read by the sign-off runs or by a view
+# check before the manifest is written. The bench evidence of the final
+# netlists closes the sequence.
+SIGNOFF_STEPS := signoff-tile signoff-top handoff check-stream-repeat check-lef-views check-sdc-views \
+                 check-liberty-views handoff-manifest check-floorplan-tile check-floorplan-top \
                  check-utilization-final check-slvt-final check-scan-tile-final \
                  check-scan-top-final check-reset-x check-flat-timing check-idle-power \
                  exit-bench-final exit-evidence
 
+# run_steps SUMMARY,FOLDER,STEPS: every step runs even after a failure, with
+# its verdict in the summary, which starts with the commit and its state.
+define run_steps
+@mkdir -p $(2); : > $(1); failed=0; \
+echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)" >> $(1); \
+if [ -z "$$(git status --porcelain --untracked-files=no 2>/dev/null)" ]; then echo "tree clean" >> $(1); \
+else echo "tree dirty" >> $(1); fi; \
+for step in $(3); do \
+  echo "==== $$step"; start=$$(date +%s); \
+  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step 2>&1 | tee $(2)/$$step.log; \
+  status=$${PIPESTATUS[0]}; \
+  verdict=$$(grep -h "^SIGNOFF " $(2)/$$step.log | tail -1); \
+  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); verdict="FAILED $$verdict"; \
+  else verdict="passed $$verdict"; fi; \
+  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(1); \
+done; \
+cat $(1); \
+test $$failed -eq 0
+endef
+
 signoff: SHELL := /bin/bash
 signoff:
-	@mkdir -p $(dir $(SIGNOFF_SUMMARY)); : > $(SIGNOFF_SUMMARY); failed=0; \
-	echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> $(SIGNOFF_SUMMARY); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "==== $$step"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step 2>&1 | tee build/signoff/$$step.log; \
-	  status=$${PIPESTATUS[0]}; \
-	  verdict=$$(grep -h "^SIGNOFF " build/signoff/$$step.log | tail -1); \
-	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); verdict="FAILED $$verdict"; \
-	  else verdict="passed $$verdict"; fi; \
-	  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(SIGNOFF_SUMMARY); \
-	done; \
-	cat $(SIGNOFF_SUMMARY); \
-	test $$failed -eq 0
+	$(call run_steps,$(SIGNOFF_SUMMARY),build/signoff,$(SIGNOFF_STEPS))
 
 # ---------------------------------------------------------------- release
-# The release bars compare every figure with runs/signoff.csv, so they run
-# on the commit that holds the record of make signoff, on its build. Their
-# reports go to build/signoff/release, and the top's levels check reads the
-# tile's recorded run, which stays in build/signoff/ddc_tile.
+# The release procedure, on a clean clone of one design commit:
+#   make signoff                     record runs, hand-off, view checks, own checks
+#   git commit runs/signoff.csv      the record commit, which holds nothing else
+#   make release                     release bars on the same build
+# The release bars compare every figure with runs/signoff.csv. Their reports go
+# to build/signoff/release, and the top's levels check reads the tile's
+# recorded run, which stays in build/signoff/ddc_tile. make release stops
+# before the runs if HEAD differs from the design commit in anything but the
+# record, and fails if any view differs from what the runs and checks read.
 RELEASE_OUT     := build/signoff/release
 RELEASE_SUMMARY := $(RELEASE_OUT)/summary.txt
+RELEASE_STEPS   := release-tile release-top release-manifest
+
+check-release-commits:
+	python3 scripts/release_commits.py $(SIGNOFF_SUMMARY)
 
 release-tile:
 	signoff run signoff/ddc_tile.toml --release --out $(RELEASE_OUT)/ddc_tile
@@ -101,21 +142,9 @@ release-tile:
 release-top: check-feed-points
 	signoff run signoff/ddc_top.toml --release --out $(RELEASE_OUT)/ddc_top
 
-release-handoff:
-	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) handoff HANDOFF_SIGNOFF=$(RELEASE_OUT)
+release-manifest:
+	$(MAKE) --no-print-directory -f $(CI_MAKEFILE) handoff-manifest MANIFEST_RELEASE="--release $(RELEASE_OUT)"
 
 release: SHELL := /bin/bash
-release:
-	@mkdir -p $(dir $(RELEASE_SUMMARY)); : > $(RELEASE_SUMMARY); failed=0; \
-	echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)" >> $(RELEASE_SUMMARY); \
-	for step in release-tile release-top release-handoff; do \
-	  echo "==== $$step"; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step 2>&1 | tee $(RELEASE_OUT)/$$step.log; \
-	  status=$${PIPESTATUS[0]}; \
-	  verdict=$$(grep -h "^SIGNOFF " $(RELEASE_OUT)/$$step.log | tail -1); \
-	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); verdict="FAILED $$verdict"; \
-	  else verdict="passed $$verdict"; fi; \
-	  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(RELEASE_SUMMARY); \
-	done; \
-	cat $(RELEASE_SUMMARY); \
-	test $$failed -eq 0
+release: check-release-commits
+	$(call run_steps,$(RELEASE_SUMMARY),$(RELEASE_OUT),$(RELEASE_STEPS))

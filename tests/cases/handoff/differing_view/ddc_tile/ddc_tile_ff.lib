@@ -1,0 +1,1 @@
+stand-in view of ddc_tile for the manifest check

@@ -1,0 +1,1 @@
+stand-in view of ddc_top for the manifest check
