@@ -192,18 +192,28 @@ check-handoff-manifest-bad:
 	@echo "hand-off manifest failed on the missing, empty, differing and unread views"
 
 # ---------------------------------------------------------------- release commits
-# A design commit that differs from HEAD in more than the record must stop
-# make release. The first commit of the checkout's history stands for it (in
-# a shallow clone that is HEAD, where the record is then unchanged).
+# A scratch repository with a design commit and three record commits: one
+# that changes the record alone and an empty one must pass, and one that also
+# changes design.json must fail.
+RELEASE_BAD := $(CI_OUT)/release_bad
+RELEASE_GIT := git -c user.name=ci -c user.email=ci@localhost -c commit.gpgsign=false
+RELEASE_RUN  = (cd $(RELEASE_BAD)/repo && python3 $(abspath scripts/release_commits.py) ../summary.txt) >
+
 .PHONY: check-release-commits-bad
 
 check-release-commits-bad:
-	@mkdir -p $(CI_OUT)/release_bad
-	printf "commit %s\ntree clean\n" $$(git rev-list --max-parents=0 HEAD | tail -1) > $(CI_OUT)/release_bad/summary.txt
-	! python3 scripts/release_commits.py $(CI_OUT)/release_bad/summary.txt > $(CI_OUT)/release_bad/check.log
-	grep -qE "^FAIL  .* (differs between the design commit and HEAD|is the same at HEAD as at the design commit)" \
-	  $(CI_OUT)/release_bad/check.log
-	@echo "release commit check failed on a design commit with other changes"
+	rm -rf $(RELEASE_BAD) && mkdir -p $(RELEASE_BAD)/repo/runs
+	cd $(RELEASE_BAD)/repo && git init -q && echo 1 > runs/signoff.csv && echo 1 > design.json && \
+	  $(RELEASE_GIT) add runs/signoff.csv design.json && $(RELEASE_GIT) commit -qm design && \
+	  printf "commit %s\ntree clean\n" $$(git rev-parse HEAD) > ../summary.txt
+	cd $(RELEASE_BAD)/repo && $(RELEASE_GIT) commit -q --allow-empty -m "record, unchanged"
+	$(RELEASE_RUN) $(abspath $(RELEASE_BAD))/empty.log
+	cd $(RELEASE_BAD)/repo && echo 2 > runs/signoff.csv && $(RELEASE_GIT) commit -qam record
+	$(RELEASE_RUN) $(abspath $(RELEASE_BAD))/record.log
+	cd $(RELEASE_BAD)/repo && echo 2 > design.json && $(RELEASE_GIT) commit -qam "record and design"
+	! $(RELEASE_RUN) $(abspath $(RELEASE_BAD))/check.log
+	grep -q "^FAIL  design.json differs between the design commit and HEAD" $(RELEASE_BAD)/check.log
+	@echo "release commit check passed the record commits and failed on a changed design file"
 
 # ---------------------------------------------------------------- stream repeat
 # The placed tile is streamed twice and must give the same bytes both times,

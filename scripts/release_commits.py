@@ -22,6 +22,7 @@ def main():
     arguments = parser.parse_args()
 
     failures = []
+    notes = []
     found = {}
     if not arguments.summary.is_file():
         failures.append(f"no {arguments.summary}: make signoff has not run on this build")
@@ -48,7 +49,8 @@ def main():
             names = git("diff", "--name-only", design, head).splitlines()
             others = [name for name in names if name != arguments.record]
             if arguments.record not in names:
-                failures.append(f"{arguments.record} is the same at HEAD as at the design commit")
+                notes.append(f"{arguments.record} is the same at HEAD as at the design commit, "
+                             f"so the record runs wrote the committed figures again")
             for name in others:
                 failures.append(f"{name} differs between the design commit and HEAD")
     except RuntimeError as error:
@@ -57,6 +59,8 @@ def main():
 
     print(f"design commit  {design or 'unknown'}")
     print(f"record commit  {head}")
+    for note in notes:
+        print(f"note: {note}")
     for failure in failures[:20]:
         print(f"FAIL  {failure}")
     if len(failures) > 20:

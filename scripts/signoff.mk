@@ -123,6 +123,7 @@ signoff:
 # The release procedure, on a clean clone of one design commit:
 #   make signoff                     record runs, hand-off, view checks, own checks
 #   git commit runs/signoff.csv      the record commit, which holds nothing else
+#                                    (empty where the record is unchanged)
 #   make release                     release bars on the same build
 # The release bars compare every figure with runs/signoff.csv. Their reports go
 # to build/signoff/release, and the top's levels check reads the tile's
