@@ -15,23 +15,22 @@ configuration bus, the run and sync control tree and the JESD egress.
 ## Release 1.0.1
 
 Release 1.0.1 is the design of commit `bc5ec30`, recorded in commit
-`4a88253`, an empty commit because the record runs wrote the committed
-`runs/signoff.csv` again. Run r15 followed the
-release procedure below on a clean clone: `make signoff` rebuilt both levels
-from the RTL with an empty build folder and ran the sign-off command whole
-on each with `--record`, and `make release` then ran it on both with the
-release bars on the same build. The RTL is frozen at commit `3c0b928`, the
+`4a88253`, which is empty because the record runs wrote the committed
+`runs/signoff.csv` again. Run r15 followed the release procedure below on a
+clean clone with an empty build folder: `make signoff` rebuilt both levels
+from the RTL and ran the sign-off command whole on each with `--record`
+(96 minutes), and `make release` then ran it on both with the release bars
+on the same build (45 minutes). The RTL is frozen at commit `3c0b928`, the
 HB3 rebuild, and no RTL, constraint or layout script changed since release
 1.0.
 
 Both levels are **signed off**: SIGNOFF PASS on the tile and on the top in
-the recorded runs of `make signoff` at `bc5ec30` and again with the release
-bars in `make release` at `4a88253`, with nothing open. The tag `v1.0.1` is
-on the record commit; the commits after it change documents and run records
-only. Every
-own check and every view check passed on the same layouts, the hand-off
-manifest marks every view as a file that a sign-off run or a view check
-read, and `signoff/pending` holds no row. The run is recorded in
+the recorded runs at `bc5ec30` and again with the release bars at
+`4a88253`, with nothing open. Every own check and every view check passed on
+the same layouts, the hand-off manifest marks every view as a file that a
+sign-off run or a view check read, and `signoff/pending` holds no row. The
+tag `v1.0.1` is on the record commit, and the commits after it change
+documents and run records only. The run is recorded in
 [runs/r15_release.rst](runs/r15_release.rst).
 
 Changes since release 1.0 (design commit `b834c36`), each for a fault that
@@ -60,8 +59,8 @@ A release is made on a clean clone of one design commit, with an empty
    figures again, it is an empty commit (`git commit --allow-empty`).
 3. `make release` on the same build first checks that the record commit
    differs from the design commit in nothing but `runs/signoff.csv` and that
-   the tree is clean, and stops otherwise. It then runs the sign-off command with
-   `--release` on both levels into `build/signoff/release` and writes
+   the tree is clean, and stops otherwise. It then runs the sign-off command
+   with `--release` on both levels into `build/signoff/release` and writes
    `build/handoff/MANIFEST`, naming both commits, each level's record and
    release runs with their verdicts, and the view checks. It fails if any of
    them failed or if any view differs from the files that they read.
@@ -168,7 +167,7 @@ Known weaknesses, listed until they are answered:
 - The Liberty views are characterised on the layout tool's extraction,
   while the delivered SPEF is sign-off's, with via resistances. On the
   delivered SPEF the top's port groups time up to 6.7 ps away from its
-  Liberty view at SS (run r14), within the view check's 10-ps tolerance.
+  Liberty view at SS (run r15), within the view check's 10-ps tolerance.
   Flat timing also still reads the layout tool's SPEF.
 - The SDC view check accepts a worst setup slack up to 30 ps below
   sign-off's, because the layout tool's timer reads output delays against a
