@@ -11,7 +11,8 @@ The DDC is delivered as one hard partition, ``ddc_top``, which contains
 with valid per tile to the JESD204C transport layer, and is programmed over
 an AXI4-Lite slave. The ports, registers and control timing are given in DDC
 interface. This document gives the conditions that the transceiver's top
-level must meet and the views it receives.
+level must meet, the views it receives, the releases and their known
+weaknesses.
 
 The top is a rectangle of 634.7 x 211.4 um (run r14) with the tiles
 in two rows. Signals route on M1 to M7 and the top's power mesh is on M8 and
@@ -533,3 +534,188 @@ hand-off.
 * DRC ran on 36 of the tile's 70 windows and on 282 of the top's 1,408, and
   LVS traced metal to the cell pins without extracting devices, as the
   sign-off command does for this kit (run r15).
+
+9  Releases
+===========
+
+9.1  Release procedure
+----------------------
+
+A release is made on a clean clone of one design commit, with an empty
+``build/``, in the three steps below. A checkout of the design commit
+therefore rebuilds the release.
+
+1. ``make signoff`` rebuilds both levels, runs the sign-off command whole on
+   the tile and on the top with ``--record``, collects the hand-off, runs
+   the view checks and the own checks, and writes
+   ``build/signoff/summary.txt``, which starts with the design commit and
+   the state of the tree.
+2. A commit that holds only the new ``runs/signoff.csv`` is made on top of
+   the design commit. This is the record commit. Where the record runs
+   wrote the committed figures again, it is an empty commit
+   (``git commit --allow-empty``).
+3. ``make release`` on the same build first checks that the record commit
+   differs from the design commit in nothing but ``runs/signoff.csv`` and
+   that the tree is clean, and stops otherwise. It then runs the sign-off
+   command with ``--release`` on both levels into
+   ``build/signoff/release`` and writes the manifest (section 3.2), naming
+   both commits, each level's record and release runs with their verdicts,
+   and the view checks. It fails if any of them failed or if any view
+   differs from the files that they read.
+
+Documents and run records that report the release are committed after the
+record commit.
+
+9.2  Release 1.0
+----------------
+
+Release 1.0 is the design of commit ``b834c36``, built and signed off in
+run r14 before the procedure of section 9.1 was in place. The tile was
+built and recorded on a clean clone at ``37ef171``, and the top in the same
+clone at ``b834c36``, after the routed ECO had been made to join the north
+strip's cut VSS stripe. Only the release make target and that joint
+separate the two commits' flows, and the tile's ECO wrote the same
+database again, so the tile was not rebuilt. Each level's record went into
+a commit of its own (``29c6c24`` for the tile, ``e6c74d3`` for the top), and
+each level's release run ran on a clone of its record commit
+(``make release-tile``, ``make release-top``). Both levels gave SIGNOFF
+PASS in the record runs and with the release bars.
+
+9.3  Release 1.0.1
+------------------
+
+Release 1.0.1 is the design of commit ``bc5ec30`` with the record commit
+``4a88253``. The record commit is empty because the record runs wrote the
+committed ``runs/signoff.csv`` again. Run r15 followed the procedure of
+section 9.1 on a clean clone with an empty build folder. ``make signoff``
+took 96 minutes and ``make release`` took 45 minutes on the same build. The
+RTL is frozen at commit ``3c0b928``, the HB3 rebuild, and no RTL,
+constraint or layout script changed since release 1.0.
+
+Both levels are signed off. The tile and the top gave SIGNOFF PASS in the
+record runs at ``bc5ec30`` and again with the release bars at ``4a88253``,
+with nothing open. Every own check and every view check passed on the same
+layouts, the manifest marks every view as a file that a sign-off run or a
+view check read, and ``signoff/pending`` holds no row. The release is
+tagged ``v1.0.1`` on the record commit where tags are kept, and the commits
+that report it change documents and run records only.
+
+The changes since release 1.0 are listed below. Each answers a fault that
+the transceiver's intake would have found in the 1.0 hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The GDS stream follows content like the stages, and writes no time
+       into the library header
+     - A fresh clone streamed both GDS files again, and two streams of one
+       DEF never gave the same bytes, so the 1.0 manifest marked both GDS
+       views as differing from what sign-off read
+   * - One release procedure, run by ``make signoff`` and ``make release``
+       at one design commit (section 9.1)
+     - 1.0 was signed off at two commits after partial reruns, and its
+       manifest named no sign-off commit
+   * - The delivered SPEF is the sign-off run's own extraction
+     - The layout tool's SPEF timed the top up to 4.0 ps away from what was
+       signed off (run r14)
+   * - Checks read the LEF, SDC and Liberty views, the netlists and the SPEF
+       (section 3.1)
+     - No check read the plain SDC views or the top's LEF and Liberty
+   * - The manifest fails on a view that differs from what a run or check
+       read, or that nothing read
+     - The 1.0 manifest only noted such views
+   * - The ``axi``, ``resets`` and ``meeting`` runs of the top bench run on
+       the final netlists of both levels
+     - They had run only on the RTL and the top's netlists with RTL tiles
+
+10  Known weaknesses
+====================
+
+The weaknesses below remain in release 1.0.1. None of them is open in
+sign-off or the hand-off, and each stays listed until it is answered.
+
+10.1  Verification
+------------------
+
+The tile's one surviving mutant, the mixer's saturation constant, cannot
+be reached by any legal input, because the mixer's rounded product never
+exceeds 32,752 in magnitude. The top's bench catches all 30 and 20 of its
+draw.
+
+The power-up idle case of the power ratio still starts the datapath from
+unknown state. The ratio that is judged is the larger of it and the
+run-low case with every pipeline filled.
+
+10.2  Scan and reset
+--------------------
+
+The registers on ``axi_aclk`` share scan chain 0 behind a lockup latch,
+because every ``scan_in`` port enters a tile.
+
+After a two-cycle core reset whose first edge falls on an ``axi_aclk``
+edge, an access in the first cycle after the reset is answered with SLVERR
+(DDC interface, section 5.4).
+
+10.3  Timing and clock
+----------------------
+
+The window of the ADC inputs widened from 3.1 to 25.7 ps (setup +10.4 ps at
+SS, hold +15.3 ps at FF, runs r10 and r14). Their setup at SS is still the
+top's tightest path (+8.2 ps in flat timing), because their hold cells come
+in steps of about 30 ps at SS.
+
+The top still holds 2,624 hold cells (r10: 3,930), mostly on the ADC inputs
+(1,025), on scan links between two clock branches (714 on scan links in
+all) and on the AXI crossing (413). Stitching the chains by clock branch,
+and a proven hold exception on the crossing's command fields, were not
+tried.
+
+The spread of the clock arrival at the top's ``clk`` port registers is
+39.9 ps at SS against the sign-off bound of 45.2 ps (5% of the period), and
+it is set by the JESD egress registers of the north strip (run r14).
+
+The routed ECO only takes hold cells out, so a hold miss that appears after
+extraction has no routed repair. The global-route repair aims 12 ps beyond
+the constraints at the top for that reason.
+
+The skew shares of the DDC specification, section 6, were derived again
+from the layout (20 ps tile, 70 ps top tree, 10 ps mismatch), because the
+top's tree does not meet the first split of 40 and 20 ps.
+
+10.4  Power grid
+----------------
+
+Sign-off's IR solver loads each tile's current at one node on each of its
+M5 supply straps, on the tile's middle row. The top's figure is therefore
+pessimistic at the tiles and depends on the distance of the bump rows from
+those rows (runs r09, r13). The 60-um bump pitch of section 5 is the
+condition, and 62 um passed on the r10 layout while 64 um failed.
+
+The north strip's VSS stripe is a clipped 0.1-um sliver, which the routed
+ECO joins where the grid generator cut it (run r14). The grid's pattern
+itself was not changed.
+
+10.5  Sign-off and views
+------------------------
+
+DRC runs on the windows that the sign-off command draws, and LVS traces
+metal to the cell pins without extracting devices (section 8.4).
+
+The Liberty views are characterised on the layout tool's extraction, while
+the delivered SPEF is sign-off's, with via resistances. On the delivered
+SPEF the top's port groups time up to 6.7 ps away from its Liberty view at
+SS (run r15), within the view check's 10-ps tolerance. Flat timing also
+still reads the layout tool's SPEF.
+
+The SDC view check accepts a worst setup slack up to 30 ps below
+sign-off's, because the layout tool's timer reads output delays against a
+reference pin and some coupled nets more pessimistically than sign-off's
+timer (section 3.1). A setup budget that is too large by less than that is
+not seen.
+
+The layout tool's abstract writer keeps a DEF's absolute coordinates when
+the die does not start at the origin. Both levels start at the origin, and
+the LEF view check would fail such an abstract.
