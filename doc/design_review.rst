@@ -343,3 +343,69 @@ reason for the change that it names.
      - The top's IR check was run on the final grid at coarser pitches, and
        the coarsest pitch that meets the 2.5% share is the condition.
      - Run r13, run r14.
+
+5  Review of the revised clocking plan
+======================================
+
+Before the top's clock structure was rebuilt for release 1.1, the revised
+clocking section of the specification was reviewed against the
+requirements by a reviewer who had no part in it, working concrete cases
+through the plan. The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The skew table gave 20, 40 and 20 ps with a total of 100 ps, so the
+       parts did not add up, and it did not say which parts a path between
+       a top register and a tile register is held to.
+     - medium
+     - The table has a reserve of 20 ps, and the text states the share for
+       each kind of pair (40 ps in the top, 60 ps across the boundary,
+       20 ps in a tile), measured over communicating pairs only at SS and
+       FF.
+     - Flat timing check, which judges each share (run r16).
+   * - C2
+     - The plan claimed a spread of at most 20 ps at the port registers at
+       every corner, while the balance is done at SS only, and the JESD
+       valid registers are free registers on a branch apart from the
+       egress gates.
+     - medium
+     - The specification states sign-off's bound (45.2 ps), aims at
+       20 ps, and leaves the FF figure to measurement. The sign-off
+       figures at SS, TT and FF are recorded.
+     - Sign-off clocks check at SS, TT and FF (run r16).
+   * - C3
+     - Nothing bounded the target arrival T. A top group far later than
+       the tiles pads every other group, and each picosecond costs each
+       port path 0.05 ps through the 5% derate. The ADC inputs had 8.2 ps
+       of setup in flat timing.
+     - medium
+     - Each clock gate moves to the middle of its registers before its
+       leaf tree is built, which took T from 511 to 488 ps at the tree
+       stage and the mean arrival at the top's registers from 459 to
+       439 ps (flat, SS). Each run record gives T against the latest
+       tile.
+     - Tree stage report and flat timing (run r16, attempts a and b).
+   * - C4
+     - The interface document said the ``axi_aclk`` registers are on chains
+       of their own, while every ``scan_in`` port enters a tile and they
+       end chain 0 behind a lockup latch.
+     - low
+     - The interface document now states chain 0 and its lockup latch.
+     - Scan shift simulation of the top (run r16).
+   * - C5
+     - The plan claimed that the two clocks track each other at every
+       corner at the crossing registers, but no per-corner figure existed,
+       and the leaf trees and pads of the two branches still differ.
+     - low
+     - The claim is narrowed to the trunk copy, and the residual skew at
+       the crossing registers is given at SS, TT and FF in the
+       integration notes.
+     - Flat timing of run r16.

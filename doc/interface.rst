@@ -106,8 +106,9 @@ Port                 Dir.   Width   Clock       Function
 ===================  =====  ======  ==========  ==============================================
 
 The scan chains are stitched after placement. In the RTL ``scan_in`` is not
-read and ``scan_out`` is tied low. Registers on ``axi_aclk`` are on chains of
-their own.
+read and ``scan_out`` is tied low. Every ``scan_in`` port enters a tile, so
+the registers on ``axi_aclk`` end chain 0, behind a lockup latch clocked by
+``clk``.
 
 3.2  Tile
 ---------

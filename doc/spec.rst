@@ -518,45 +518,111 @@ to the uncertainty of every path between the two clocks. Both clocks run at
 ``clk`` enters on the south edge between the ADC buses, at the array's
 middle channel, beside the converters' clock divider in an RF-sampling
 receiver. Its trunk rises up that channel to the spine and is split there in
-halves down to the eight tile columns, on M6 and M7, so that the farthest
-tile lies half the die's width from the root. It feeds every tile's clock
-pin at the middle of its spine edge, and the top's register groups, which
-are balanced to the latest group, normally a tile's registers or a gated
-group of the top. ``axi_aclk`` has its own tree in the west
-block, balanced to ``clk`` at the register file. Inside the tile the root is
-at the pin edge, and the datapath sits behind clock gates enabled by the
-registered run. HB3's gates take the output phase as well, so its registers
-see every second datapath edge.
+halves down to the eight tile columns, on M6 and M7 at double width and
+spacing, so that every column is reached through the same number of buffers
+and the farthest tile lies half the die's width from the root. Each column's
+trunk end feeds three taps: one beside each of the column's two tile clock
+pins, at the middle of the tile's spine edge, and one register tap for the
+top's own registers of that column.
+
+The top's registers are grouped into clock branches, and each branch has a
+root of its own that hangs from its column's register tap. The branches are
+listed below.
+
+=====================  ==================================================  ========
+Branch                 Registers                                           Count
+=====================  ==================================================  ========
+Gate                   the registers behind one clock gate (source          44
+                       select, ADC ingress, spine broadcast or JESD
+                       egress); the root drives the gate
+Free                   the ungated ``clk`` registers of one band (south     up to 24
+                       strip, spine with the west block, north strip) in
+                       one tile column, the column nearest the register
+``axi_aclk``           every register of the AXI slave                      1
+=====================  ==================================================  ========
+
+A branch root drives a leaf tree built by the tree builder over its
+registers, or a gate whose output drives that leaf tree. Before the leaf
+trees are built, each gate is moved to the middle of its registers, which
+shortens the leaf trees of groups spread along the spine. At the tree stage
+every group is padded towards T, the latest tile's register arrival on
+global routes, taken as the arrival at its clock pin plus the tile's
+insertion delay from the tile's timing view at that pin's slew. A top group
+that is later than T gets no pads and stays late, since padding every other
+group to it would raise the insertion of the whole block, and each
+picosecond of insertion costs each port path 0.05 ps of its window through
+the 5% derate. The global routes read a group's leaf wires up to 78 ps slow
+against extraction, so each group is balanced again on the routed top,
+from extracted wires: pads are added or taken out next to its root, and the
+drive of its root or one pad trims the rest, until its mean register
+arrival equals the tiles' mean. The ADC ingress groups are aimed 12 ps
+earlier, because a later capture edge needs more hold delay at FF on the
+ADC inputs, which costs 1.6 times as much setup at SS. Hold is repaired
+only after this balance, on extracted wires.
+
+``axi_aclk`` enters on the west edge at spine height and runs through a copy
+of the path that ``clk`` takes to column 0: the same trunk buffers at the
+same spacing, at double width on M6 and M7, laid out along the north edge of
+the spine and back. A register tap and a branch root follow, as in the west
+block's ``clk`` branch, and the branch is balanced at SS like the
+others. Both paths then hold the same trunk cells and about the same trunk
+wire, so their arrivals at the crossing registers move together between
+corners far more closely than a branch made of pad buffers does. The leaf
+trees and pads still differ, and the residual skew between the crossing
+registers of the two clocks is given at SS, TT and FF in the DDC
+integration notes. The largest skew between
+the two ports that the design tolerates is added to the uncertainty of every
+path between the two clocks.
+
+The scan chains follow the branches. At the top each chain leaves its tile
+at a scan output and then passes through the top's own registers. Whole
+branches are assigned to chains, near the chain's tile where possible, and a
+branch is split over several chains only where it holds more registers than
+one chain's share. A chain changes branch only behind a negative-level
+lockup latch clocked with the register that feeds it, and the link from a
+tile's scan output into the top's first register has one too, clocked by
+the tile's tap. That latch opens half a period after the tap, and the
+tile's registers arrive 126 to 205 ps after it (run r15, SS), so the link
+stays safe while the tile's insertion delay is under half the period. The registers on ``axi_aclk`` end chain 0 behind a lockup
+latch. The top keeps its 16 chains and the tile its four, whose lengths lie
+within 10% of each other. The top's own parts of the chains are kept within
+10% of each other too, apart from chain 0, which also carries the
+``axi_aclk`` registers. The scan shift simulation passes through every chain
+at both levels.
 
 The skew budget of 100 ps between any two communicating registers, across
-both levels, is shared as listed below. The first plan gave the top's tree
-40 ps and the mismatch 20 ps. The layout measures 68.1 ps between
-communicating registers inside the top (a scan link from a JESD egress
-group in the north strip to a source select in the spine), 56.5 ps across
-the boundary and 14.2 ps inside a tile, at SS (flat timing, run r14). The
-mean arrival at the tiles' registers is 480.3 ps at SS and 297.8 ps at FF,
-against 478.1 ps and 290.3 ps at the top's registers, so the mismatch
-between the tile's insertion and the top's groups is 2 to 8 ps. The shares
-are therefore derived from the layout, with the total unchanged.
+both levels, is shared as listed below. The layout measures each part with
+the project's flat timing at SS and FF, midway between the early and late
+arrivals, over pairs of registers that communicate.
 
-===============================================================  ========  ===========
-Part                                                             Budget    Run r14
-===============================================================  ========  ===========
-Skew inside the tile                                             20 ps     14.2 ps
-Skew of the top's tree at the tile clock pins and top groups     70 ps     68.1 ps
-Mismatch between the tile's insertion delay and the top groups   10 ps     2 to 8 ps
+===============================================================  ========
+Part                                                             Budget
+===============================================================  ========
+Skew inside the tile                                             20 ps
+Skew of the top's tree at the tile clock pins and top groups     40 ps
+Mismatch between the tile's insertion delay and the top groups   20 ps
+Reserve                                                          20 ps
 Total                                                            100 ps
-===============================================================  ========  ===========
+===============================================================  ========
+
+A pair of the top's registers is held to the tree's part (40 ps), a top
+register and a tile register to the tree's part and the mismatch (60 ps),
+and a pair inside a tile to the tile's part (20 ps). A pair in two
+different tiles sees the tree at the two tile pins and the two tiles'
+own spread, within the same 100 ps.
 
 Every port budget counts from the mean arrival of the clock at the port
 registers, not from the clock port. The transceiver must therefore align its
 own launching and capturing clocks to that arrival, which means including
 the block's insertion delay in its clock tree. The insertion delay from the
 ``clk`` port to the port registers is an integration condition, given per
-corner in the DDC integration notes. With the trunk from the south edge the
-mean arrival at the top's registers is 478 ps at SS and 290 ps at FF (run
-r14), against 558 ps and 348 ps with the first trunk from the west edge
-(run r10).
+corner in the DDC integration notes. Sign-off holds each port register to
+5% of the period (45.2 ps) from the mean arrival at the top's registers of
+its clock. The plan aims at 20 ps at SS, TT and FF, since the port
+registers of each interface sit in branches balanced to the tiles. The balance is
+done at SS, so the spread at FF is measured, not derived. The JESD valid
+registers are free registers of the north strip, on a branch of their own
+beside the egress gates of their column.
 
 7  Power
 ========
