@@ -32,11 +32,15 @@ PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_TIMING SCAN_CHAINS \
                      SCAN_TAIL_CLOCKS SLVT_CAP LAYOUT_DONT_USE THREADS
 CTS_SETTINGS       = REPAIR_CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
-                     HOLD_MARGIN SLVT_CAP LAYOUT_DONT_USE THREADS $(LEVEL_CTS_SETTINGS)
+                     HOLD_MARGIN HOLD_REPAIR_STAGES SLVT_CAP LAYOUT_DONT_USE THREADS \
+                     $(LEVEL_CTS_SETTINGS)
 GRT_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
-                     GRT_ADJUSTMENTS GRT_SLACK_LIMIT SETUP_MARGIN GRT_HOLD_MARGIN HOLD_REPAIR_OPTIONS \
-                     SLVT_CAP LAYOUT_DONT_USE THREADS $(LEVEL_GRT_SETTINGS)
+                     GRT_ADJUSTMENTS GRT_SLACK_LIMIT SETUP_MARGIN GRT_HOLD_MARGIN HOLD_REPAIR_STAGES \
+                     HOLD_REPAIR_OPTIONS SLVT_CAP LAYOUT_DONT_USE THREADS $(LEVEL_GRT_SETTINGS)
 ROUTE_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE THREADS
+CLOCK_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRIM_BUFFERS \
+                     CLOCK_PAD_BUFFER CLOCK_PAD_STEP CLOCK_GROUP_OFFSETS CTS_MAX_SLEW ECO_HOLD_REPAIR \
+                     ECO_HOLD_MARGIN HOLD_REPAIR_OPTIONS LAYOUT_DONT_USE THREADS
 ECO_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
                      LAYOUT_DONT_USE THREADS
 FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
@@ -44,12 +48,14 @@ FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/timing.tcl flow/floorplan.py \
                     flow/pins.py flow/scan_swap.tcl flow/fences.tcl
 PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/timing.tcl flow/scan_chain.tcl \
-                    flow/scan_stitch.py flow/vt_cap.tcl
+                    flow/scan_stitch.py flow/clock_branch.tcl flow/vt_cap.tcl
 CTS_SCRIPTS       = flow/cts.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl flow/vt_cap.tcl
 GRT_SCRIPTS       = flow/grt.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl flow/vt_cap.tcl
 ROUTE_SCRIPTS     = flow/route.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl
+CLOCK_SCRIPTS     = flow/eco_clock.tcl flow/eco_hold.tcl flow/clock_groups.tcl flow/load.tcl flow/timing.tcl \
+                    flow/tree_timing.tcl
 ECO_SCRIPTS       = flow/eco_find.tcl flow/eco_slow.tcl flow/eco_fast.tcl flow/eco.tcl flow/load.tcl flow/timing.tcl \
                     flow/tree_timing.tcl flow/reports.tcl
 FINAL_SCRIPTS     = flow/final.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
@@ -141,11 +147,22 @@ build/%/route.stamp: build/%/grt.odb $(ROUTE_SCRIPTS) FORCE
 build/%/route.odb: build/%/route.stamp
 	$(call run_layout,route)
 
+# ---------------------------------------------------------------- clock balance
+# A level with a clock structure of its own balances its groups again on
+# extracted wires, and then repairs hold on them; at the tile the database
+# passes through.
+build/%/clock.stamp: build/%/route.odb $(CLOCK_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) $(MACRO_LIBS_SS) -- $(call settings,$(CLOCK_SETTINGS))
+
+build/%/clock.odb: build/%/clock.stamp
+	$(call run_layout,eco_clock)
+	$(call run_layout,eco_hold)
+
 # ---------------------------------------------------------------- ECO
 # Setup misses left after routing are mended on the routed database: two
 # sessions, one for each corner, list the hold cells that can go, and a
 # third takes them out and routes their nets again.
-build/%/eco.stamp: build/%/route.odb $(ECO_SCRIPTS) FORCE
+build/%/eco.stamp: build/%/clock.odb $(ECO_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(ECO_SETTINGS))
 
 build/%/eco.odb: build/%/eco.stamp
@@ -181,6 +198,9 @@ build/%/picture.stamp: build/%/final.def flow/picture.tcl FORCE
 
 build/%/final.png: build/%/picture.stamp
 	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ $(run_picture)
+
+build/%/clock.png: build/%/picture.stamp
+	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_NETS=clock $(run_picture)
 
 # ---------------------------------------------------------------- tile views
 $(TILE)/views.stamp: $(TILE)/$(TILE_VIEW_SOURCE).odb $(VIEW_SCRIPTS) FORCE

@@ -41,7 +41,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {"cts" in $::env(HOLD_REPAIR_STAGES)} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 check_placement -verbose
 

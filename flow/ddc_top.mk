@@ -79,6 +79,14 @@ $(TOP)/%: export CTS_MAX_SKEW         = 30
 $(TOP)/%: export CTS_MAX_SLEW         = 50
 $(TOP)/%: export CLOCK_PAD_BUFFER     = BUFx4_ASAP7_75t_L
 $(TOP)/%: export CLOCK_PAD_STEP       = 26
+$(TOP)/%: export CLOCK_TRIM_BUFFERS   = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                                        BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                        BUFx16f_ASAP7_75t_L
+
+# The ADC ingress branches are balanced 12 ps ahead of the others. A later
+# capture edge would need more hold delay at FF on the ADC inputs, which
+# costs 1.6 times as much at SS, so an earlier one widens their window.
+$(TOP)/%: export CLOCK_GROUP_OFFSETS  = gate_u_ingress_*=-12
 
 # Rows added above the ADC cluster for the hold cells of the ADC inputs
 $(TOP)/%: export ADC_HOLD_ROWS        = 6
@@ -88,14 +96,18 @@ $(TOP)/%: export REPAIR_CORNERS  = SS FF
 $(TOP)/%: export SETUP_MARGIN    = 5
 $(TOP)/%: export HOLD_MARGIN     = 6
 
-# Sign-off's extraction read hold on paths between two of the top's clock
-# branches up to 9 ps worse than the layout's own, so the global-route
-# repair, which pads only the ends below its margin, aims further. The
-# routed ECO aims the ADC inputs' setup past SETUP_MARGIN for the same
-# reason, since sign-off read it 6 ps lower.
-$(TOP)/%: export GRT_HOLD_MARGIN  = 12
-$(TOP)/%: export ECO_SETUP_MARGIN = 12
-$(TOP)/%: export ECO_HOLD_MARGIN  = 5
+# Hold is repaired only on extracted wires, once the clock groups are
+# balanced on the routed top (ECO_HOLD_REPAIR). Repairs at the tree stage and
+# at global route worked against group arrivals up to 45 ps off and against
+# the global routes' errors, and their hold cells were a third of the top's.
+# Sign-off read hold 1.5 ps below the layout tool's extraction. The routed
+# ECO aims the ADC inputs' setup past SETUP_MARGIN, since sign-off read it
+# 6 ps lower.
+$(TOP)/%: export HOLD_REPAIR_STAGES =
+$(TOP)/%: export GRT_HOLD_MARGIN    = 5
+$(TOP)/%: export ECO_SETUP_MARGIN   = 12
+$(TOP)/%: export ECO_HOLD_MARGIN    = 7
+$(TOP)/%: export ECO_HOLD_REPAIR    = 1
 
 # ---------------------------------------------------------------- global route
 $(TOP)/%: export MIN_CLOCK_LAYER = M4
@@ -104,12 +116,12 @@ $(TOP)/%: export GRT_SLACK_LIMIT = 10
 $(TOP)/%: export GRT_NETS_SCRIPT = flow/trunk_routes_top.tcl
 
 # Extraction read the ADC inputs' hold at FF up to 17 ps worse than the
-# global routes, so the repair there takes every input this much earlier.
-$(TOP)/%: export INPUT_HOLD_GUARD = 14
-
-# Sign-off read hold from axi_aclk into clk at FF 12 ps worse than the
-# layout's extraction once the trunk rose from the south edge.
-$(TOP)/%: export CROSSING_HOLD_GUARD = 9
+# global routes, and sign-off read hold from axi_aclk into clk 12 ps worse
+# while the axi_aclk tree was made of pad buffers. The routed hold repair
+# on extracted wires now covers both, so the global-route repair takes no
+# guard on them.
+$(TOP)/%: export INPUT_HOLD_GUARD    = 0
+$(TOP)/%: export CROSSING_HOLD_GUARD = 0
 
 # ---------------------------------------------------------------- views
 $(TOP)/%: export VIEW_SOURCE = final
@@ -124,14 +136,14 @@ $(TOP)/%: export MACRO_GDS  = $(TILE)/final.gds
 $(TOP)/synth.stamp: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/floorplan.stamp: $(TILE)/views/ddc_tile.lef $(TILE)/views/ddc_tile_ss.lib
 $(TOP)/place.stamp: $(TILE)/views/ddc_tile_ss.lib
-$(TOP)/cts.stamp: flow/trunk_top.tcl $(TILE)/views/ddc_tile_ss.lib $(TILE)/views/ddc_tile_ff.lib
+$(TOP)/cts.stamp: flow/trunk_top.tcl flow/clock_branch.tcl flow/clock_groups.tcl $(TILE)/views/ddc_tile_ss.lib $(TILE)/views/ddc_tile_ff.lib
 $(TOP)/grt.stamp: flow/trunk_routes_top.tcl
 
 # Settings that only the top's stages follow. They are pattern values, which
 # the tile's own empty ones override where the tile is built for the top.
 $(TOP)/%: LEVEL_FLOORPLAN_SETTINGS = M9_WIDTH M9_SPACING STACK_ROWS
 $(TOP)/%: LEVEL_CTS_SETTINGS = CLOCK_TREE_SCRIPT TRUNK_BUFFER TRUNK_HOP CLOCK_PAD_BUFFER \
-                               CLOCK_PAD_STEP ADC_HOLD_ROWS PORT_BUFFER_OPTIONS \
+                               CLOCK_PAD_STEP CLOCK_TRIM_BUFFERS ADC_HOLD_ROWS PORT_BUFFER_OPTIONS \
                                MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                                GRT_ADJUSTMENTS
 $(TOP)/%: LEVEL_GRT_SETTINGS = GRT_NETS_SCRIPT INPUT_HOLD_GUARD CROSSING_HOLD_GUARD

@@ -34,7 +34,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+if {"grt" in $::env(HOLD_REPAIR_STAGES)} {
+  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
 check_placement -verbose

@@ -7,6 +7,11 @@ foreach lef [concat $::env(SC_LEFS) [expr {[info exists ::env(MACRO_LEFS)] ? $::
 }
 read_def $::env(PICTURE_DEF)
 
-# The supply mesh would hide the cells.
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_PNG)
+# The supply mesh would hide the cells. A clock picture shows the clock nets
+# alone over the cells' outlines.
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "clock"} {
+  lappend options -display_option {Nets/Signal false} \
+    -display_option {Nets/Reset false}
+}
+save_image -width 1600 {*}$options $::env(PICTURE_PNG)

@@ -7,11 +7,13 @@ set level_dir $::env(LEVEL_DIR)
 read_db $level_dir/floorplan.odb
 source flow/timing.tcl
 source flow/scan_chain.tcl
+source flow/clock_branch.tcl
 
 # ---------------------------------------------------------------- scan chain entries
 # Where the chains leave the blocks is read before placement repairs put
-# buffers on their nets.
+# buffers on their nets. A block is a clock branch of its own.
 set block [ord::get_db_block]
+clock_branch_setup
 set cells [open $level_dir/scan_cells.txt w]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -20,9 +22,15 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[regexp {^scan_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> entry]
         && [regexp {^scan_in\[([0-9]+)\]$} [source_of $iterm] -> chain]} {
-      puts $cells "head $chain [$inst getName] [block_exit $inst $entry] [centre $inst]\
-        [source_of [$inst findITerm clk]]"
+      set exit_pin [block_exit $inst $entry]
+      puts $cells "head $chain [$inst getName] $exit_pin [centre [$inst findITerm $exit_pin]]\
+        [source_of [$inst findITerm clk]] tile/[$inst getName]"
     }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    puts $cells "tail $chain [centre $bterm]"
   }
 }
 
@@ -34,9 +42,18 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 global_placement {*}$options
 
 # ---------------------------------------------------------------- scan chains
+# The branch rule follows the blocks' clock pins, so a level without blocks
+# takes each clock as one branch and keeps nothing on the instances.
+set branched [expr {[llength $::branch_columns] > 0}]
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    puts $cells "flop [$inst getName] [centre $inst] [source_of [$inst findITerm CLK]]"
+    set clock [source_of [$inst findITerm CLK]]
+    set branch $clock
+    if {$branched} {
+      set branch [clock_branch [$inst findITerm CLK]]
+      record_branch $inst $branch
+    }
+    puts $cells "flop [$inst getName] [centre $inst] $clock $branch"
   }
 }
 close $cells

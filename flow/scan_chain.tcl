@@ -69,8 +69,8 @@ proc source_of {iterm} {
   }
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
+proc centre {object} {
+  set box [$object getBBox]
   list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -107,23 +107,58 @@ proc scan_link {from from_pin to to_pin} {
 }
 
 # A negative-level latch holds the last bit for half a cycle where the chain
-# passes to another clock.
-proc scan_lockup {from from_pin clock_pin to to_pin name} {
+# passes to another clock branch. It is clocked like the register or block
+# that launches into it, is kept on that one's branch for the clock tree,
+# and starts at that one's place in its fence. A block has no fence, so its
+# latch joins the fence nearest the block's pin and stays out of the
+# channels.
+proc scan_lockup {from from_pin clock_pin to to_pin name branch} {
   set block [ord::get_db_block]
+  set source [$block findInst $from]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] $name]
   [$latch findITerm D] connect [scan_output_net $from $from_pin]
   [$latch findITerm CLK] connect [scan_clock_net $from $clock_pin]
   set net [odb::dbNet_create $block ${name}_q]
   [$latch findITerm Q] connect $net
   scan_connect $to $to_pin $net
+  record_branch $latch $branch
 
-  # The latch joins the fence of the register it feeds, so that it is
-  # legalized inside the top's own regions and not in a channel.
-  set group [[$block findInst $to] getGroup]
-  if {$group ne "NULL"} {
+  if {[[$source getMaster] isBlock]} {
+    set box [[$source findITerm $from_pin] getBBox]
+    set groups [$block getGroups]
+  } else {
+    set box [$source getBBox]
+    set groups [$source getGroup]
+  }
+  set x [$box xMin]
+  set y [$box yMin]
+  set fence [nearest_fence $groups $x $y]
+  if {$fence ne ""} {
+    lassign $fence group x y
     $group addInst $latch
   }
-  place_near $latch $to
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+}
+
+# Group whose region lies nearest a point, and the point inside it.
+proc nearest_fence {groups x y} {
+  set best {}
+  foreach group $groups {
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      continue
+    }
+    set region [$group getRegion]
+    foreach box [$region getBoundaries] {
+      set inside_x [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+      set inside_y [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+      set gap [expr {abs($inside_x - $x) + abs($inside_y - $y)}]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap $group $inside_x $inside_y]
+      }
+    }
+  }
+  lrange $best 1 3
 }
 
 # The port leaves its tie cell for a net of its own, driven by a buffer from

@@ -4,7 +4,6 @@
 set block      [ord::get_db_block]
 set trunk_cell $::env(TRUNK_BUFFER)
 set tap_cell   $::env(CTS_ROOT_BUFFER)
-set pad_cell   $::env(CLOCK_PAD_BUFFER)
 set hop_limit  $::env(TRUNK_HOP)
 
 # ---------------------------------------------------------------- helpers
@@ -79,6 +78,9 @@ proc port_clock_net {port} {
   return $net
 }
 
+source flow/clock_branch.tcl
+clock_branch_setup
+
 set hand_cells {}
 set trunk_nets {}
 set column_nets {}
@@ -136,9 +138,10 @@ for {set hop 1} {$hop < $hops} {incr hop} {
 trunk_split $root_net $port_x $columns $trunk_y
 
 # ---------------------------------------------------------------- column taps
-# Each tile pin gets a tap beside it. The top's registers hang from a branch
-# of their own, which carries the delay that matches the tile's insertion.
+# Each tile pin gets a tap beside it, and each column one register tap from
+# which the branches of that column hang.
 set groups {}
+set tile_taps {}
 foreach column $columns {
   set column_net [dict get $column_nets $column]
   set index [lsearch $columns $column]
@@ -153,47 +156,163 @@ foreach column $columns {
     set tap_net [clock_buffer $tap_cell clock_tap_$index[expr {$pin_y < $trunk_y ? "s" : "n"}] \
       $pin_x $tap_y $column_net]
     $iterm connect $tap_net
-    dict set groups tile_[$tile getName] [list net $tap_net pins [list $iterm] tile 1]
+    dict set tile_taps [$tile getName] $column_net
+    dict set groups tile_[$tile getName] [list net $tap_net pins [list $iterm] tile 1 \
+      sinks [list "[$tile getName]/clk"]]
   }
-  dict set branch_nets $index [clock_buffer $tap_cell clock_registers_$index \
+  dict set register_taps $index [clock_buffer $tap_cell clock_registers_$index \
     $column [expr {$trunk_y - 0.54}] $column_net]
 }
 
-# ---------------------------------------------------------------- register groups
-# Registers and gates join the nearest column, in one group for each band
-# (south strip, spine with the west block, north strip) and kind, so that
-# each group can be delayed on its own.
+# ---------------------------------------------------------------- branches
+# The scan stitch kept each register's branch on its instance. A branch
+# root hangs from its column's register tap and feeds a clock gate, or the
+# free registers of one band in that column.
+proc group_name {branch} {
+  string map {/ _ \\ {} [ {} ] {} . _} $branch
+}
+
+set latches {}
 foreach iterm $register_pins {
   set inst [$iterm getInst]
-  lassign [box_centre [$inst getBBox]] x y
-  set index [lsearch $columns [nearest $x $columns]]
-  set band [expr {$y < $tile_bottom ? "south" : ($y > $tile_top ? "north" : "spine")}]
-  set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "flop"}]
-  set group ${band}_${kind}_$index
+  set master [[$inst getMaster] getName]
+  if {[string match DLL* $master]} {
+    lappend latches $iterm
+    continue
+  }
+  if {[string match ICG* $master]} {
+    set branch gate/[$inst getName]
+    lassign [box_centre [$inst getBBox]] x y
+    set index [branch_column $x]
+  } else {
+    set branch [kept_branch $iterm]
+    set index [lindex [split $branch /] 1]
+  }
+  set group [group_name $branch]
   if {![dict exists $groups $group]} {
-    set column [lindex $columns $index]
-    set net [clock_buffer $tap_cell clock_$group $column [expr {$trunk_y - 1.08}] \
-      [dict get $branch_nets $index]]
-    dict set groups $group [list net $net pins {} tile 0 column $index]
+    set net [clock_buffer $tap_cell clock_$group [lindex $columns $index] \
+      [expr {$trunk_y - 1.08}] [dict get $register_taps $index]]
+    dict set groups $group [list net $net pins {} tile 0 column $index sinks {}]
   }
   $iterm disconnect
   $iterm connect [dict get $groups $group net]
-  dict set groups $group pins [concat [dict get $groups $group pins] [list $iterm]]
+  dict with groups $group {
+    lappend pins $iterm
+    if {[string match ICG* $master]} {
+      foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$gated isInputSignal] && ![string match DLL* [[[$gated getInst] getMaster] getName]]} {
+          lappend sinks "[[$gated getInst] getName]/[[$gated getMTerm] getName]"
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
 }
 
-# axi_aclk has its own tree in the west block, from a root beside its port.
+# Lockup latches are clocked with the register that feeds them: the trunk
+# ahead of a tile's tap, or the root of the source's branch. On the tap
+# itself a latch shared the tile pin's load, and its clock slew reached
+# 92 ps at TT against the limit of 60.
+foreach iterm $latches {
+  set branch [kept_branch $iterm]
+  $iterm disconnect
+  if {[string match tile/* $branch]} {
+    $iterm connect [dict get $tile_taps [string range $branch 5 end]]
+  } elseif {[dict exists $groups [group_name $branch]]} {
+    $iterm connect [dict get $groups [group_name $branch] net]
+  } else {
+    $iterm connect [dict get $register_taps [lindex [split $branch /] 1]]
+  }
+}
+
+# ---------------------------------------------------------------- axi_aclk
+# axi_aclk runs through a copy of the trunk path that clk takes to column 0,
+# with the same buffers at the same spacing, out along the spine and back.
+# Its branch then matches the west block's clk branch at every corner, not
+# only at the corner that the pads are balanced at.
 set axi_port_box [[lindex [[$block findBTerm axi_aclk] getBPins] 0] getBBox]
 lassign [box_centre $axi_port_box] axi_x axi_y
 set axi_pins [lmap iterm [$axi_net getITerms] {
   if {[$iterm isOutputSignal]} continue
   set iterm
 }]
-set axi_root [clock_buffer $tap_cell clock_axi_root [expr {$axi_x + 3.0}] $axi_y $axi_net]
+set path_net [dict get $column_nets [lindex $columns 0]]
+set spacings {}
+while {[$path_net getFirstOutput] ne "NULL"} {
+  set driver [[$path_net getFirstOutput] getInst]
+  if {![string match clock_trunk* [$driver getName]]} {
+    break
+  }
+  set input_net [[$driver findITerm A] getNet]
+  set source [$input_net getFirstOutput]
+  lassign [box_centre [$driver getBBox]] x1 y1
+  if {$source eq "NULL"} {
+    lassign [list $port_x $port_y] x0 y0
+  } else {
+    lassign [box_centre [[$source getInst] getBBox]] x0 y0
+  }
+  set spacings [linsert $spacings 0 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+  set path_net $input_net
+}
+set spine_top [expr {[$spine_box yMax] / 1000.0}]
+set x0 [expr {[[$block findRegion west] getBoundaries] ne "" ?
+  [[lindex [[$block findRegion west] getBoundaries] 0] xMax] / 1000.0 + 1.0 : $axi_x + 3.0}]
+set total [tcl::mathop::+ {*}$spacings]
+set travelled 0.0
+set copy_net $axi_net
+set hop 0
+foreach spacing $spacings {
+  set travelled [expr {$travelled + $spacing}]
+  if {$travelled <= $total / 2} {
+    set along $travelled
+    set y [expr {$spine_top + 1.08}]
+  } else {
+    set along [expr {$total - $travelled}]
+    set y [expr {$spine_top + 2.16}]
+  }
+  set copy_net [clock_buffer $trunk_cell clock_trunk_axi[incr hop] [expr {$x0 + $along}] $y $copy_net]
+  lappend trunk_nets $copy_net
+}
+puts "axi_aclk: $hop trunk buffers over [format %.1f $total] um"
+
+set axi_tap [clock_buffer $tap_cell clock_registers_axi [expr {$x0 + 1.0}] [expr {$spine_top + 1.08}] $copy_net]
+set axi_root [clock_buffer $tap_cell clock_axi [expr {$x0 + 1.0}] [expr {$spine_top + 1.62}] $axi_tap]
+set axi_sinks {}
 foreach iterm $axi_pins {
   $iterm disconnect
   $iterm connect $axi_root
+  set inst [$iterm getInst]
+  if {![string match DLL* [[$inst getMaster] getName]]} {
+    lappend axi_sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
 }
-dict set groups axi [list net $axi_root pins $axi_pins tile 0 column -1]
+dict set groups axi [list net $axi_root pins $axi_pins tile 0 column -1 sinks $axi_sinks]
+
+# ---------------------------------------------------------------- gates to their registers
+# The placer leaves a gate beside its enable logic, up to 200 um from the far
+# end of its registers along the spine, and that gate's leaf tree then sets
+# the latest arrival of the whole block. Each gate moves to the middle of its
+# registers, which shortens its leaf tree.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [box_centre [[$iterm getInst] getBBox]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] > 0} {
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
+}
 
 # ---------------------------------------------------------------- trunk wires
 # Double width and spacing on M6 and M7, which the global route keeps.
@@ -203,54 +322,29 @@ foreach net $trunk_nets {
 }
 detailed_placement
 
-# ---------------------------------------------------------------- sinks to balance
-# Gate groups are judged by the registers behind their gates, tile groups by
-# the pin's arrival and the insertion delay of the tile's timing view.
-dict for {group info} $groups {
-  set sinks {}
-  foreach iterm [dict get $info pins] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-  }
-  dict set groups $group sinks $sinks
-}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set group ""
-  dict for {name info} $groups {
-    foreach iterm [dict get $info pins] {
-      if {[$iterm getInst] eq $inst} {
-        set group $name
-      }
-    }
-  }
-  set gated {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend gated "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  if {$group ne ""} {
-    dict set groups $group sinks [concat [dict get $groups $group sinks] $gated]
-  }
-}
-
 # ---------------------------------------------------------------- leaves
 # The gates' outputs are listed too, or their registers get no tree.
 set leaf_nets {}
 dict for {group info} $groups {
   if {![dict get $info tile]} {
-    lappend leaf_nets [[dict get $info net] getName]
+    set gate 0
+    foreach iterm [dict get $info pins] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate 1
+        lappend leaf_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+      }
+    }
+    if {!$gate} {
+      lappend leaf_nets [[dict get $info net] getName]
+    }
   }
 }
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    set name [[[$inst findITerm GCLK] getNet] getName]
+    if {[lsearch -exact $leaf_nets $name] < 0} {
+      lappend leaf_nets $name
+    }
   }
 }
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tap_cell -buf_list $::env(CTS_BUFFERS) \
@@ -260,57 +354,9 @@ clock_tree_synthesis -clk_nets $leaf_nets -root_buf $tap_cell -buf_list $::env(C
 
 
 # ---------------------------------------------------------------- balance
-# Every group is delayed to the latest one, which is normally a tile's
-# registers. Delay shared by a column's register groups goes on its branch,
-# the rest on each group's own root, in pad buffers of about one step.
-set file [open [lindex $::env(MACRO_LIBS_SS) 0]]
-set text [read $file]
-close $file
-regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} \
-  $text -> template values
-regexp [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]+)"}] \
-  $text -> slews
-set insertion_slews  [split $slews ,]
-set insertion_values [split $values ,]
-
-proc insertion_delay {slew} {
-  set slews $::insertion_slews
-  set values $::insertion_values
-  for {set index 1} {$index < [llength $slews] - 1} {incr index} {
-    if {$slew < [lindex $slews $index]} {
-      break
-    }
-  }
-  set s0 [lindex $slews [expr {$index - 1}]]
-  set s1 [lindex $slews $index]
-  set v0 [lindex $values [expr {$index - 1}]]
-  set v1 [lindex $values $index]
-  return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
-}
-
-proc group_latency {info} {
-  set total 0.0
-  set count 0
-  foreach name [dict get $info sinks] {
-    set pin [get_pins $name]
-    set arrival [get_property $pin arrival_max_rise]
-    if {[dict get $info tile]} {
-      set arrival [expr {$arrival + [insertion_delay [get_property $pin slew_max_rise]]}]
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
-proc delay_net {net count} {
-  set driver [[$net getFirstOutput] getInst]
-  lassign [box_centre [$driver getBBox]] x y
-  for {set pad 0} {$pad < $count} {incr pad} {
-    insert_buffer -buffer_cell $::pad_cell -net [$net getName] -location [list $x $y] \
-      -buffer_name clock_pad -net_name clock_pad
-  }
-}
+# Every group is delayed to the latest tile, in pad buffers on its own root.
+source flow/clock_groups.tcl
+read_insertion [lindex $::env(MACRO_LIBS_SS) 0]
 
 foreach group [dict keys $groups] {
   if {![dict get $groups $group tile]} {
@@ -331,9 +377,13 @@ foreach {layer share} $::env(GRT_ADJUSTMENTS) {
 }
 set_net_routing -layers M6-M7 [get_nets clock_trunk*]
 
-set step $::env(CLOCK_PAD_STEP)
+# A pad's delay depends on what it drives, so each group's own step is read
+# back from the round that padded it. The first round plans with a step half
+# as long again as CLOCK_PAD_STEP, so that no group overshoots.
 set trunk_report [open $::env(LEVEL_DIR)/reports/cts_trunk.rpt w]
-set rounds 4
+set steps {}
+set added {}
+set rounds 6
 for {set round 1} {$round <= $rounds} {incr round} {
   source flow/tree_timing.tcl
   global_route
@@ -341,46 +391,79 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set latencies {}
   dict for {group info} $groups {
     dict set latencies $group [group_latency $info]
+    if {[dict exists $added $group] && [dict get $added $group] > 0} {
+      set gained [expr {[dict get $latencies $group] - [dict get $previous $group]}]
+      dict set steps $group [expr {max(10.0, $gained / [dict get $added $group])}]
+    }
   }
+  # The target is the latest tile. A top group that is later still, such as
+  # a source select spread along the spine, is left late, since padding every
+  # other group to it would raise the whole block's insertion.
   if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    set target 0.0
+    dict for {group info} $groups {
+      if {[dict get $info tile]} {
+        set target [expr {max($target, [dict get $latencies $group])}]
+      }
+    }
   }
   puts $trunk_report "round $round: target [format %.1f $target] ps"
   dict for {group latency} $latencies {
-    puts $trunk_report [format "  %-24s %5d sinks %7.1f ps" $group \
-      [llength [dict get $groups $group sinks]] $latency]
+    set step [expr {[dict exists $steps $group] ? [dict get $steps $group] : 1.5 * $::env(CLOCK_PAD_STEP)}]
+    puts $trunk_report [format "  %-44s %5d sinks %7.1f ps  step %5.1f" $group \
+      [llength [dict get $groups $group sinks]] $latency $step]
   }
   if {$round == $rounds} {
     break
   }
 
-  # Whole steps only until the last round, so that no group overshoots.
-  set rounding [expr {$round < $rounds - 1 ? "floor" : "round"}]
-  dict for {index branch} $branch_nets {
-    set shared 1e9
-    dict for {group info} $groups {
-      if {![dict get $info tile] && [dict get $info column] == $index} {
-        set shared [expr {min($shared, $target - [dict get $latencies $group])}]
-      }
-    }
-    set count [expr {$shared < 1e9 ? int([tcl::mathfunc::$rounding [expr {$shared / $step}]]) : 0}]
-    if {$count > 0} {
-      delay_net $branch $count
-      dict for {group info} $groups {
-        if {![dict get $info tile] && [dict get $info column] == $index} {
-          dict set latencies $group [expr {[dict get $latencies $group] + $count * $step}]
-        }
-      }
-    }
-  }
+  # Whole steps until the last round, which rounds to the nearest.
+  set previous $latencies
+  set added {}
   dict for {group info} $groups {
+    set step [expr {[dict exists $steps $group] ? [dict get $steps $group] : 1.5 * $::env(CLOCK_PAD_STEP)}]
     set deficit [expr {$target - [dict get $latencies $group]}]
-    set count [expr {int([tcl::mathfunc::$rounding [expr {$deficit / $step}]])}]
+    set count [expr {int($round < $rounds - 1 ? floor($deficit / $step) : round($deficit / $step))}]
     if {$count > 0} {
       delay_net [dict get $info net] $count
+      dict set added $group $count
     }
   }
   detailed_placement
+}
+
+# ---------------------------------------------------------------- trim
+# Pads come in steps of about CLOCK_PAD_STEP. What is left of each group's
+# error is trimmed by the drive of its root cell, which moves its delay by a
+# few picoseconds.
+set trim_cells $::env(CLOCK_TRIM_BUFFERS)
+dict for {group info} $groups {
+  set root [[[dict get $info net] getFirstOutput] getInst]
+  set best_master [[$root getMaster] getName]
+  set best_error [expr {abs($target - [group_latency $info])}]
+  if {$best_error < 2.0} {
+    continue
+  }
+  set slew_limit [expr {max($::env(CTS_MAX_SLEW), [output_slew $root])}]
+  foreach cell $trim_cells {
+    $root swapMaster [[ord::get_db] findMaster $cell]
+    set error [expr {abs($target - [group_latency $info])}]
+    if {$error < $best_error - 0.5 && [output_slew $root] <= $slew_limit} {
+      set best_error $error
+      set best_master $cell
+    }
+  }
+  $root swapMaster [[ord::get_db] findMaster $best_master]
+}
+detailed_placement
+source flow/tree_timing.tcl
+global_route
+estimate_parasitics -global_routing
+puts $trunk_report "trimmed: target [format %.1f $target] ps"
+dict for {group info} $groups {
+  set root [[[dict get $info net] getFirstOutput] getInst]
+  puts $trunk_report [format "  %-44s %5d sinks %7.1f ps  %s" $group \
+    [llength [dict get $info sinks]] [group_latency $info] [[$root getMaster] getName]]
 }
 close $trunk_report
 

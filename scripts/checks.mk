@@ -97,7 +97,7 @@ ci-bad-inputs:
 CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalence \
             ci-tile-early ci-top-early ci-tile-floorplan \
             $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
-            check-scan-tile check-scan-bad check-reset-x check-reset-x-bad \
+            check-scan-tile check-scan-bad check-scan-stitch-bad check-reset-x check-reset-x-bad \
             check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-idle-power-bad check-handoff-manifest-bad \
             check-hold-cells-bad check-lef-views-bad check-stream-repeat-bad check-release-commits-bad
 
@@ -145,6 +145,24 @@ check-scan-bad:
 	grep -q "^FAIL  chain [0-9]*: .*chain cut at a constant 0" build/scan_bad/check.log
 	grep -q "^FAIL  simulation: [0-9]* mismatches at scan_out" build/scan_bad/check.log
 	@echo "scan shift check failed on the cut chain"
+
+# ---------------------------------------------------------------- scan stitch
+# The stitch of the small case must pass its own check, and a copy of it in
+# which one change of clock branch has no lockup latch must fail.
+SCAN_STITCH_CASE := tests/cases/scan_stitch
+SCAN_STITCH_OUT  := $(CI_OUT)/scan_stitch
+
+.PHONY: check-scan-stitch-bad
+
+check-scan-stitch-bad:
+	@mkdir -p $(SCAN_STITCH_OUT)
+	python3 flow/scan_stitch.py $(SCAN_STITCH_CASE)/cells.txt --chains 2 --tail-clocks axi_aclk:0 \
+	  --tcl $(SCAN_STITCH_OUT)/stitch.tcl --report $(SCAN_STITCH_OUT)/chains.rpt > $(SCAN_STITCH_OUT)/stitch.log
+	grep -q "^branch changes [0-9]*: [0-9]* behind a lockup latch, 0 without" $(SCAN_STITCH_OUT)/chains.rpt
+	! python3 flow/scan_stitch.py $(SCAN_STITCH_CASE)/cells.txt \
+	  --check $(SCAN_STITCH_CASE)/missing_lockup.tcl > $(SCAN_STITCH_OUT)/check.log
+	grep -q "^FAIL  chain 1: .* without a lockup latch" $(SCAN_STITCH_OUT)/check.log
+	@echo "scan stitch check passed the case and failed on the missing lockup latch"
 
 # ---------------------------------------------------------------- reset with unknown start
 RESET_XCHECK := python3 scripts/reset_xcheck.py --design design.json --bench scripts/reset_xcheck_tb.sv \

@@ -583,16 +583,31 @@ class Design:
 REPORT_CHAIN = re.compile(r"^chain\s+(\d+)\s+flops\s+(\d+)\s+from\s+(\S+)((?:\s+\S+\s+\d+)+)\s*$")
 REPORT_LOCKUPS = re.compile(r"^lockup latches\s+(\d+)\s*$")
 REPORT_LOCKUP = re.compile(r"^\s+chain\s+(\d+):\s+(\S+)\s+->\s+(\S+)\s*$")
+REPORT_BRANCHES = re.compile(r"^branch order\s*$")
+REPORT_BRANCH_CHAIN = re.compile(
+    r"^\s+chain\s+(\d+)\s+flops\s+(\d+)\s+latches\s+(\d+)\s+(\S+)((?:\s+>\s+\S+:\d+)+)\s*$")
+REPORT_CHANGES = re.compile(r"^branch changes\s+(\d+):\s+(\d+) behind a lockup latch,\s+(\d+) without\s*$")
 
 
 def read_report(path):
     chains, lockups, lockup_count = {}, [], None
+    branch_chains, changes = {}, None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             line = line.rstrip("\n")
             if not line.strip():
                 continue
-            if match := REPORT_CHAIN.match(line):
+            if match := REPORT_BRANCH_CHAIN.match(line):
+                index, count, latches, _, runs = match.groups()
+                counts = [int(run.rsplit(":", 1)[1]) for run in runs.split(">")[1:]]
+                if sum(counts) != int(count):
+                    raise CheckError(f"{path}:{number}: branch counts do not add up to {count}")
+                branch_chains[int(index)] = (int(latches), int(count), number)
+            elif REPORT_BRANCHES.match(line):
+                continue
+            elif match := REPORT_CHANGES.match(line):
+                changes = tuple(int(value) for value in match.groups())
+            elif match := REPORT_CHAIN.match(line):
                 index, count, entry, clocks = match.groups()
                 words = clocks.split()
                 per_clock = {words[i]: int(words[i + 1]) for i in range(0, len(words), 2)}
@@ -613,6 +628,19 @@ def read_report(path):
         raise CheckError(f"{path}: no lockup latch section")
     if lockup_count != len(lockups):
         raise CheckError(f"{path}: {lockup_count} lockup latches counted, {len(lockups)} listed")
+
+    # The branch order, where given, must agree with the chains and latches.
+    for index, (latches, flops, number) in sorted(branch_chains.items()):
+        listed = sum(1 for chain, _, _ in lockups if chain == index)
+        if index not in chains or flops != chains[index]["flops"] or latches != listed:
+            raise CheckError(f"{path}:{number}: branch order of chain {index} does not match "
+                             f"its flops or lockup latches")
+    if branch_chains and (changes is None or sorted(branch_chains) != sorted(chains)):
+        raise CheckError(f"{path}: branch order incomplete")
+    if changes is not None and (changes[1] != len(lockups) or changes[0] != changes[1] + changes[2]):
+        raise CheckError(f"{path}: branch change totals do not add up")
+    if changes is not None and changes[2]:
+        raise CheckError(f"{path}: {changes[2]} branch changes without a lockup latch")
     return chains, lockups
 
 

@@ -99,7 +99,7 @@ reason = "the registers are 32-bit words, so address bits 1:0 are ignored, and s
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches where a chain passes from clk to axi_aclk registers, added by the scan stitch"
+reason = "lockup latches where a chain leaves a tile or passes to another clock branch of the top (a clock gate, a register column or axi_aclk), added by the scan stitch"
 
 [[inserted]]
 hold   = { scan_en = 0 }
