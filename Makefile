@@ -202,8 +202,24 @@ build/%/final.png: build/%/picture.stamp
 build/%/clock.png: build/%/picture.stamp
 	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_NETS=clock $(run_picture)
 
+# ---------------------------------------------------------------- sign-off extraction
+# The timing views are characterised on the parasitics that sign-off extracts
+# and the hand-off delivers. The sign-off command runs its parasitics check
+# alone, in a folder of its own that every run empties, so a failed run
+# leaves no SPEF behind.
+build/%/extraction.stamp: build/%/final.def FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(RCX_RULES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  signoff/$*.toml signoff/$*.limits.toml signoff/$*_flow.toml -- $(call settings,DESIGN)
+
+build/%/extraction/parasitics/SS.spef: build/%/extraction.stamp
+	@mkdir -p build/$*/logs
+	signoff run signoff/$*.toml --only parasitics --out build/$*/extraction -j $(THREADS) \
+	  > build/$*/logs/extraction.log 2>&1; status=$$?; \
+	grep -h "^PASS  parasitics" build/$*/logs/extraction.log || status=1; \
+	if [ $$status -ne 0 ] || [ ! -s $@ ]; then tail -20 build/$*/logs/extraction.log; rm -f $@; exit 1; fi
+
 # ---------------------------------------------------------------- tile views
-$(TILE)/views.stamp: $(TILE)/$(TILE_VIEW_SOURCE).odb $(VIEW_SCRIPTS) FORCE
+$(TILE)/views.stamp: $(TILE)/$(TILE_VIEW_SOURCE).odb $(TILE_VIEW_SPEF) $(VIEW_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,DESIGN VIEW_SOURCE ABSTRACT_OPTIONS)
 
 $(TILE)/views/ddc_tile.lef: $(TILE)/views.stamp
@@ -215,7 +231,7 @@ $(TILE)/views/ddc_tile_%.lib: $(TILE)/views.stamp
 	$(call run_view,$*)
 
 # ---------------------------------------------------------------- top views
-$(TOP)/views.stamp: $(TOP)/final.odb $(VIEW_SCRIPTS) FORCE
+$(TOP)/views.stamp: $(TOP)/final.odb $(TOP_VIEW_SPEF) $(VIEW_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,DESIGN VIEW_SOURCE ABSTRACT_OPTIONS)
 
 $(TOP)/views/ddc_top.lef: $(TOP)/views.stamp
@@ -242,22 +258,28 @@ $(TOP)/views/ddc_top_%.sdc: $(TOP)/views/sdc.stamp
 # ============================================================================
 # GDS, LEF, Liberty at each corner, netlist, SPEF and plain SDC of each mode,
 # collected in build/handoff/LEVEL once the sign-off runs have been made. The
-# SPEF is the extraction that the level's sign-off run timed (its SS, TT and
-# FF files differ only in the date). The layout's own extraction read the top's
-# hold at SS 3.6 ps apart from it in run r14.
+# SPEF is sign-off's extraction, on which the Liberty views were characterised.
+# It must equal the extraction that the level's sign-off run timed, but for the
+# date line (the run's SS, TT and FF files differ only in the date). The
+# layout's own extraction read the top's hold at SS 3.6 ps apart from it in
+# run r14, and views characterised on it differed from the delivered SPEF by
+# up to 6.7 ps at SS in run r15.
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
+SAME_SPEF := python3 scripts/same_bytes.py --except-prefix '*DATE'
 
-handoff_files = $(addprefix build/$(1)/,final.gds final.v) \
+handoff_files = $(addprefix build/$(1)/,final.gds final.v extraction/parasitics/SS.spef) \
                 $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 define collect_handoff
 test -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
   { echo "FAIL  no $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef: the level's sign-off run has not been made"; exit 1; }
+$(SAME_SPEF) build/$(1)/extraction/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
+  { echo "FAIL  the views' extraction of $(1) differs from the one that its sign-off run timed"; exit 1; }
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
 cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-cp $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
+cp build/$(1)/extraction/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
 cp $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) $(HANDOFF)/$(1)/
 ls -l $(HANDOFF)/$(1)
 endef

@@ -80,10 +80,13 @@ $(TILE)/%: export FILL_CELLS = $(fill_cells)
 # ---------------------------------------------------------------- stage inputs
 $(TILE)/synth.stamp: $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
 
-# The top takes the views of the routed tile; CI, which routes nothing,
-# builds them from the placed database.
+# The top takes the views of the routed tile, timed on sign-off's extraction;
+# CI, which routes nothing, builds them from the placed database with
+# estimated wires.
 TILE_VIEW_SOURCE ?= final
+TILE_VIEW_SPEF   := $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE)/extraction/parasitics/SS.spef)
 $(TILE)/%: export VIEW_SOURCE = $(TILE_VIEW_SOURCE)
+$(TILE)/%: export VIEW_SPEF   = $(TILE_VIEW_SPEF)
 
 TILE_VIEWS := $(TILE)/views/ddc_tile.lef \
               $(foreach corner,ss tt ff,$(TILE)/views/ddc_tile_$(corner).lib)

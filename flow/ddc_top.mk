@@ -124,7 +124,9 @@ $(TOP)/%: export INPUT_HOLD_GUARD    = 0
 $(TOP)/%: export CROSSING_HOLD_GUARD = 0
 
 # ---------------------------------------------------------------- views
+TOP_VIEW_SPEF := $(TOP)/extraction/parasitics/SS.spef
 $(TOP)/%: export VIEW_SOURCE = final
+$(TOP)/%: export VIEW_SPEF   = $(TOP_VIEW_SPEF)
 
 TOP_VIEWS := $(TOP)/views/ddc_top.lef $(foreach corner,ss tt ff,$(TOP)/views/ddc_top_$(corner).lib)
 

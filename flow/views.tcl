@@ -67,10 +67,39 @@ if {$view eq "lef"} {
     source flow/timing.tcl
     estimate_parasitics -placement
   } else {
+    # Sign-off's extraction, which the hand-off delivers. ASAP7 has one RC
+    # set, so its slow-corner file serves every corner.
     source flow/tree_timing.tcl
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $views_dir/$::env(DESIGN)_$view.spef
-    read_spef $views_dir/$::env(DESIGN)_$view.spef
+    read_spef $::env(VIEW_SPEF)
+
+    # A net that the SPEF spells otherwise is left without its wire and
+    # without an error, so any loaded net that lacks parasitics stops the
+    # view. Unloaded nets, such as unused full-adder carries and unread
+    # inputs, have none.
+    set report $level_dir/reports/views_${view}_annotation.rpt
+    report_parasitic_annotation -report_unannotated > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set missing 0
+    foreach line $lines {
+      if {[regexp {^Found (\d+) partially unannotated} $line -> count]} {
+        incr missing $count
+      } elseif {[regexp {^ +(\S+)$} $line -> name]} {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+          set driver [get_ports $name]
+        }
+        set net [get_nets -of_objects $driver]
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+          incr missing
+        }
+      }
+    }
+    if {$missing} {
+      error "$missing loaded nets lack parasitics in $::env(VIEW_SPEF) ($report)"
+    }
   }
   write_timing_model -library_name $::env(DESIGN)_$view $views_dir/$::env(DESIGN)_$view.lib
 }

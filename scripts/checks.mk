@@ -98,8 +98,9 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             ci-tile-early ci-top-early ci-tile-floorplan \
             $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
             check-scan-tile check-scan-bad check-scan-stitch-bad check-reset-x check-reset-x-bad \
-            check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-idle-power-bad check-handoff-manifest-bad \
-            check-hold-cells-bad check-lef-views-bad check-stream-repeat-bad check-release-commits-bad
+            check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-liberty-spef-bad \
+            check-idle-power-bad check-handoff-manifest-bad check-handoff-spef-bad check-hold-cells-bad \
+            check-lef-views-bad check-stream-repeat-bad check-release-commits-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
@@ -208,6 +209,26 @@ check-handoff-manifest-bad:
 	grep -q "^FAIL  .*ddc_top/ddc_top.v is read by no sign-off run and no view check" \
 	  $(CI_OUT)/handoff_bad/MANIFEST.differing
 	@echo "hand-off manifest failed on the missing, empty, differing and unread views"
+
+# ---------------------------------------------------------------- hand-off SPEF
+# The hand-off takes the views' extraction only where it equals the sign-off
+# run's but for the date line. Two SPEF headers that differ in the date alone
+# must pass, and a copy that also differs in a unit must fail.
+HANDOFF_SPEF_BAD := $(CI_OUT)/handoff_spef_bad
+
+.PHONY: check-handoff-spef-bad
+
+check-handoff-spef-bad:
+	rm -rf $(HANDOFF_SPEF_BAD) && mkdir -p $(HANDOFF_SPEF_BAD)
+	printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "ddc_tile"' '*DATE "09:06:32 Monday December 21, 2026"' \
+	  '*T_UNIT 1 NS' '*C_UNIT 1 PF' > $(HANDOFF_SPEF_BAD)/views.spef
+	sed 's/09:06:32 Monday December 21/14:51:07 Wednesday December 23/' $(HANDOFF_SPEF_BAD)/views.spef \
+	  > $(HANDOFF_SPEF_BAD)/run.spef
+	sed 's/C_UNIT 1 PF/C_UNIT 1 FF/' $(HANDOFF_SPEF_BAD)/run.spef > $(HANDOFF_SPEF_BAD)/changed.spef
+	$(SAME_SPEF) $(HANDOFF_SPEF_BAD)/views.spef $(HANDOFF_SPEF_BAD)/run.spef > $(HANDOFF_SPEF_BAD)/date.log
+	! $(SAME_SPEF) $(HANDOFF_SPEF_BAD)/views.spef $(HANDOFF_SPEF_BAD)/changed.spef > $(HANDOFF_SPEF_BAD)/check.log
+	grep -q "^same_bytes: FAIL, the two files differ" $(HANDOFF_SPEF_BAD)/check.log
+	@echo "the SPEF comparison passed a new date and failed on a changed unit"
 
 # ---------------------------------------------------------------- release commits
 # A scratch repository with a design commit and three record commits: one

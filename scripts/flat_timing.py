@@ -12,10 +12,13 @@ PATH_HEADER = ["startpoint", "endpoint", "launch_clock", "capture_clock", "slack
 CLOCK_HEADER = ["pin", "kind", "clock", "early", "late"]
 ANNOTATION_HEADER = ["driver", "pin_capacitance", "ports"]
 PATH_TABLES = ["setup", "hold", "setup_boundary", "hold_boundary"]
-SINGLE_KEYS = {"corner", "mode", "top_netlist", "tile_netlist", "time_unit", "leaf_instances",
-               "worst_setup", "worst_hold", "tns_setup", "tns_hold", "unannotated", "elapsed_s"}
+SINGLE_KEYS = {"corner", "mode", "top_netlist", "tile_netlist", "top_spef", "tile_spef", "time_unit",
+               "leaf_instances", "worst_setup", "worst_hold", "tns_setup", "tns_hold", "unannotated",
+               "elapsed_s"}
 LIST_KEYS = {"tile", "clock_period", "rows"}
 PICOSECOND = 1e-12
+SKEW_KINDS = [("top", "within the top"), ("tile", "within a tile"), ("across", "across the boundary"),
+              ("total", "between any two registers")]
 
 
 class Unreadable(Exception):
@@ -180,8 +183,9 @@ class Session:
                     kind = "top"
                 else:
                     kind = "tile"
-                if kind not in largest or abs(value) > abs(largest[kind][0]):
-                    largest[kind] = (value, launch, capture)
+                for group in (kind, "total"):
+                    if group not in largest or abs(value) > abs(largest[group][0]):
+                        largest[group] = (value, launch, capture)
         return largest, len(seen)
 
     def insertion(self):
@@ -209,8 +213,12 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--tiles", type=int, required=True)
     parser.add_argument("--slack-limit", type=float, default=0.0)
-    parser.add_argument("--skew-limit", type=float, default=100.0)
+    parser.add_argument("--skew-top-limit", type=float, required=True)
+    parser.add_argument("--skew-tile-limit", type=float, required=True)
+    parser.add_argument("--skew-across-limit", type=float, required=True)
+    parser.add_argument("--skew-total-limit", type=float, required=True)
     arguments = parser.parse_args()
+    skew_limits = {kind: getattr(arguments, f"skew_{kind}_limit") for kind, _ in SKEW_KINDS}
 
     verdicts = []
     sessions = {}
@@ -223,8 +231,12 @@ def main():
                 verdicts.append(("FAIL", f"{corner} {mode}: {error}"))
 
     limit = arguments.slack_limit
-    print(f"Flat timing of {arguments.reports}, slack limit {limit:g} ps, skew limit "
-          f"{arguments.skew_limit:g} ps")
+    print(f"Flat timing of {arguments.reports}, slack limit {limit:g} ps, skew limits "
+          + ", ".join(f"{skew_limits[kind]:g} ps {label}" for kind, label in SKEW_KINDS))
+    for level in ("top", "tile"):
+        read = sorted({f"{session.summary[level + '_netlist']} with {session.summary[level + '_spef']}"
+                       for session in sessions.values()})
+        print(f"{level.capitalize():<5} {'; '.join(read) or 'no session was read'}")
     print()
     print("Slack and skew in ps. Across means through a tile pin for slack, and between the top and a tile, or")
     print("two tiles, for skew. Violations count endpoints under the slack limit.")
@@ -262,13 +274,14 @@ def main():
                 if table.endswith("boundary"):
                     details.append(f"  {session.name:<9} {check:<6} {signed(slack):>8}  {start} -> {end}")
 
-        for kind, label in (("top", "within the top"), ("tile", "within a tile"), ("across", "across the boundary")):
+        for kind, label in SKEW_KINDS:
             if kind not in largest:
                 verdicts.append(("FAIL", f"skew {label} {session.name}: no register pair found"))
                 continue
             value, launch, capture = largest[kind]
-            verdict = "PASS" if abs(value) <= arguments.skew_limit else "FAIL"
-            verdicts.append((verdict, f"skew {label} {session.name}: {signed(value)} ps, {launch} -> {capture}"))
+            verdict = "PASS" if abs(value) <= skew_limits[kind] else "FAIL"
+            verdicts.append((verdict, f"skew {label} {session.name}: {signed(value)} ps, limit "
+                                      f"{skew_limits[kind]:g} ps, {launch} -> {capture}"))
 
         loaded = [driver for driver, has_loads in session.unannotated if has_loads]
         verdicts.append(("FAIL" if loaded or session.partial else "PASS",

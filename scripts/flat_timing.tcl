@@ -41,9 +41,9 @@ set_propagated_clock [all_clocks]
 check_setup -verbose > $out/check_setup.rpt
 
 # ---------------------------------------------------------------- parasitic coverage
-# Unloaded outputs, such as unused full-adder carries, have no parasitics, so
-# each unannotated driver is listed with the pin capacitance and the ports on
-# its net, both counted across the hierarchy.
+# Unloaded nets, such as unused full-adder carries and unread inputs, have no
+# parasitics, so each unannotated driver is listed with the pin capacitance
+# and the output ports on its net, both counted across the hierarchy.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
 set source [open $out/annotation.rpt]
@@ -55,10 +55,13 @@ puts $channel "driver\tpin_capacitance\tports"
 set unannotated 0
 foreach line [split $report \n] {
   if {![regexp {^ +(\S+)$} $line -> name]} continue
-  set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  puts $channel [join [list [get_full_name $pin] [get_property $net pin_capacitance] \
-    [llength [get_ports -quiet -of_objects $net]]] \t]
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports $name]
+  }
+  set net [get_nets -of_objects $driver]
+  puts $channel [join [list [get_full_name $driver] [get_property $net pin_capacitance] \
+    [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]] \t]
   incr unannotated
 }
 close $channel
@@ -120,6 +123,8 @@ puts $channel "corner            $corner"
 puts $channel "mode              $mode"
 puts $channel "top_netlist       $::env(FLAT_TOP_NETLIST)"
 puts $channel "tile_netlist      $::env(FLAT_TILE_NETLIST)"
+puts $channel "top_spef          $::env(FLAT_TOP_SPEF)"
+puts $channel "tile_spef         $::env(FLAT_TILE_SPEF)"
 puts $channel "time_unit         [sta::unit_scale time]"
 puts $channel "leaf_instances    [sta::network_leaf_instance_count]"
 foreach tile $tiles {

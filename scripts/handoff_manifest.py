@@ -21,7 +21,7 @@ SOURCES = {
     "_tt.lib":    "build/{level}/views/{level}_tt.lib",
     "_ff.lib":    "build/{level}/views/{level}_ff.lib",
     ".v":         "build/{level}/final.v",
-    ".spef":      "build/signoff/{level}/parasitics/SS.spef",
+    ".spef":      "build/{level}/extraction/parasitics/SS.spef",
     "_func.sdc":  "build/{level}/views/{level}_func.sdc",
     "_shift.sdc": "build/{level}/views/{level}_shift.sdc",
 }

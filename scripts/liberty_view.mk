@@ -4,12 +4,16 @@
 
 LIBERTY_VIEW_HANDOFF   ?= build/handoff
 LIBERTY_VIEW_OUT       ?= build/view_checks/liberty
-LIBERTY_VIEW_LEVEL     ?= ddc_top
+LIBERTY_VIEW_LEVELS    ?= ddc_tile ddc_top
 LIBERTY_VIEW_CORNERS   ?= SS TT FF
 LIBERTY_VIEW_TIMEOUT_S ?= 900
 
-# Limit in ps on the difference between model and netlist, per group figure
-LIBERTY_VIEW_TOLERANCE ?= 10
+# Limit in ps on the difference between model and netlist, per group figure.
+# Both sides are timed on the delivered SPEF, on which the views were
+# characterised, so what remains is the model's own reduction of each port's
+# paths to one arc: at most 2.4 ps (top, ADC setup at TT) and 0.6 ps in the
+# tile on run r15's layouts. The limit adds margin for other layouts.
+LIBERTY_VIEW_TOLERANCE ?= 4
 
 # Models of the blocks that each level's netlist instantiates
 LIBERTY_VIEW_BLOCKS_ddc_top  := ddc_tile
@@ -57,15 +61,19 @@ for corner in $(4); do \
   inputs="$$inputs $$blocks $$model"; \
 done; \
 python3 scripts/liberty_view.py judge $(2) --level $$level --corners $(4) \
-  --tolerance $(LIBERTY_VIEW_TOLERANCE) --record $(2)/read.json \
+  --tolerance $(LIBERTY_VIEW_TOLERANCE) --record $(2)/read.json --check "check-liberty-views $$level" \
   --inputs $$netlist $$sdc $$inputs --optional $$delivered/$$level.spef > $(2)/judge.log; \
 verdict=$$?; \
 cat $(2)/judge.log; \
 test $$verdict -eq 0 -a $$status -eq 0
 endef
 
+# Each level in a folder of its own, the tile's first. The top's netlist
+# takes the delivered tile model at each corner.
 check-liberty-views:
-	@$(call liberty_view,$(LIBERTY_VIEW_HANDOFF),$(LIBERTY_VIEW_OUT),$(LIBERTY_VIEW_LEVEL),$(LIBERTY_VIEW_CORNERS))
+	@failed=0; \
+	$(foreach level,$(LIBERTY_VIEW_LEVELS),( $(call liberty_view,$(LIBERTY_VIEW_HANDOFF),$(LIBERTY_VIEW_OUT)/$(level),$(level),$(LIBERTY_VIEW_CORNERS)) ) || failed=1;) \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------- bad input
 # The placed tile, with its func SDC view written from place.odb, no SPEF, and
@@ -100,3 +108,28 @@ check-liberty-views-bad:
 	  $(LIBERTY_VIEW_BAD_OUT)/check/judge.log
 	grep -q '"verdict": "FAIL"' $(LIBERTY_VIEW_BAD_OUT)/check/read.json
 	@echo "Liberty view check failed on the tile model without the ADC setup arcs"
+
+# ---------------------------------------------------------------- view on a foreign SPEF
+# The placed tile stands in for the routed one, and a SPEF that holds only a
+# net the tile lacks stands in for its extraction. The timing view must stop
+# on the loaded nets that are left without parasitics, and write no model.
+LIBERTY_SPEF_BAD_OUT  ?= build/view_checks/liberty_spef_bad
+LIBERTY_SPEF_BAD_SPEF := $(LIBERTY_SPEF_BAD_OUT)/foreign.spef
+
+.PHONY: check-liberty-spef-bad
+
+check-liberty-spef-bad:
+	@test -s build/ddc_tile/place.odb || { echo "FAIL  view SPEF bad case: build/ddc_tile/place.odb is missing"; exit 1; }
+	rm -rf $(LIBERTY_SPEF_BAD_OUT)
+	mkdir -p $(LIBERTY_SPEF_BAD_OUT)/level/views $(LIBERTY_SPEF_BAD_OUT)/level/reports
+	ln -s $(abspath build/ddc_tile/place.odb) $(LIBERTY_SPEF_BAD_OUT)/level/final.odb
+	printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "ddc_tile"' '*DIVIDER /' '*DELIMITER :' \
+	  '*BUS_DELIMITER []' '*T_UNIT 1 NS' '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '' \
+	  '*D_NET no_such_net 0.001' '*CONN' '*END' > $(LIBERTY_SPEF_BAD_SPEF)
+	! VIEW=ss DESIGN=ddc_tile LEVEL_DIR=$(LIBERTY_SPEF_BAD_OUT)/level VIEW_SOURCE=final \
+	  VIEW_SPEF=$(LIBERTY_SPEF_BAD_SPEF) SDC_FILE=constraints/ddc_tile.sdc \
+	  $(LAYOUT_TOOL) -exit -no_splash -threads $(or $(THREADS),4) -log $(LIBERTY_SPEF_BAD_OUT)/views_ss.log \
+	  flow/views.tcl > /dev/null 2>&1
+	grep -q "[1-9][0-9]* loaded nets lack parasitics in $(LIBERTY_SPEF_BAD_SPEF)" $(LIBERTY_SPEF_BAD_OUT)/views_ss.log
+	test ! -e $(LIBERTY_SPEF_BAD_OUT)/level/views/ddc_tile_ss.lib
+	@echo "the tile's timing view stopped on a SPEF that misses its nets"

@@ -78,7 +78,7 @@ check-stream-repeat: build/ddc_tile/stream_repeat.txt build/ddc_top/stream_repea
 
 # ---------------------------------------------------------------- hand-off manifest
 VIEW_CHECK_RECORDS = build/view_checks/lef/read.json build/view_checks/sdc/read.json \
-                     build/view_checks/liberty/read.json
+                     $(foreach level,$(LIBERTY_VIEW_LEVELS),$(LIBERTY_VIEW_OUT)/$(level)/read.json)
 
 handoff-manifest:
 	python3 scripts/handoff_manifest.py $(HANDOFF) --levels ddc_tile ddc_top --signoff $(HANDOFF_SIGNOFF) \
@@ -92,8 +92,8 @@ handoff-manifest:
 SIGNOFF_STEPS := signoff-tile signoff-top handoff check-stream-repeat check-lef-views check-sdc-views \
                  check-liberty-views handoff-manifest check-floorplan-tile check-floorplan-top \
                  check-utilization-final check-slvt-final check-scan-tile-final \
-                 check-scan-top-final check-reset-x check-flat-timing check-idle-power \
-                 exit-bench-final exit-evidence
+                 check-scan-top-final check-reset-x check-flat-timing check-flat-timing-delivered \
+                 check-idle-power exit-bench-final exit-evidence
 
 # run_steps SUMMARY,FOLDER,STEPS: every step runs even after a failure, with
 # its verdict in the summary, which starts with the commit and its state.
@@ -109,7 +109,7 @@ for step in $(3); do \
   verdict=$$(grep -h "^SIGNOFF " $(2)/$$step.log | tail -1); \
   if [ $$status -ne 0 ]; then failed=$$((failed + 1)); verdict="FAILED $$verdict"; \
   else verdict="passed $$verdict"; fi; \
-  printf "%-26s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(1); \
+  printf "%-28s %5d s  %s\n" $$step $$(( $$(date +%s) - start )) "$$verdict" >> $(1); \
 done; \
 cat $(1); \
 test $$failed -eq 0
