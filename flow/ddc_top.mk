@@ -100,13 +100,14 @@ $(TOP)/%: export HOLD_MARGIN     = 6
 # balanced on the routed top (ECO_HOLD_REPAIR). Repairs at the tree stage and
 # at global route worked against group arrivals up to 45 ps off and against
 # the global routes' errors, and their hold cells were a third of the top's.
-# Sign-off read hold 1.5 ps below the layout tool's extraction. The routed
+# Sign-off read the ADC inputs' hold at FF 2.5 ps below the layout tool's
+# extraction (+4.5 ps against a margin of 7), so the margin is 9. The routed
 # ECO aims the ADC inputs' setup past SETUP_MARGIN, since sign-off read it
 # 6 ps lower.
 $(TOP)/%: export HOLD_REPAIR_STAGES =
 $(TOP)/%: export GRT_HOLD_MARGIN    = 5
 $(TOP)/%: export ECO_SETUP_MARGIN   = 12
-$(TOP)/%: export ECO_HOLD_MARGIN    = 7
+$(TOP)/%: export ECO_HOLD_MARGIN    = 9
 $(TOP)/%: export ECO_HOLD_REPAIR    = 1
 
 # ---------------------------------------------------------------- global route
