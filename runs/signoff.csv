@@ -19,15 +19,15 @@ ddc_top,bench_hop_mismatched_words,0
 ddc_top,bench_output_samples_per_1000_cycles,500
 ddc_top,bench_run_latency_cycles,4
 ddc_top,bench_sync_latency_cycles,4
-ddc_top,cell_area_um2,3168.1
+ddc_top,cell_area_um2,3117.12
 ddc_top,core_area_um2,132362
 ddc_top,die_area_um2,134185
 ddc_top,excepted_endpoints,0
 ddc_top,exceptions,1
-ddc_top,hold_slack_ns,0.004698
+ddc_top,hold_slack_ns,0.005363
 ddc_top,period_ns,0.90422
-ddc_top,power_mw,293.559
-ddc_top,setup_slack_ns,0.010444
+ddc_top,power_mw,293.343
+ddc_top,setup_slack_ns,0.018528
 ddc_top,synth_cells,11644
-ddc_top,timed_endpoints,19000
-ddc_top,wire_length_um,407451
+ddc_top,timed_endpoints,19136
+ddc_top,wire_length_um,410668
