@@ -80,9 +80,9 @@ $(TILE)/%: export FILL_CELLS = $(fill_cells)
 # ---------------------------------------------------------------- stage inputs
 $(TILE)/synth.stamp: $(TILE_SOURCES) $(TILE_SDC) tools/synth.tcl
 
-# The top takes the views of the routed tile, timed on sign-off's extraction;
-# CI, which routes nothing, builds them from the placed database with
-# estimated wires.
+# The top takes the views of the routed tile, timed on sign-off's extraction,
+# in CI too. TILE_VIEW_SOURCE = place builds them from the placed database
+# with estimated wires instead.
 TILE_VIEW_SOURCE ?= final
 TILE_VIEW_SPEF   := $(if $(filter final,$(TILE_VIEW_SOURCE)),$(TILE)/extraction/parasitics/SS.spef)
 $(TILE)/%: export VIEW_SOURCE = $(TILE_VIEW_SOURCE)

@@ -50,8 +50,12 @@ ci-tile-equivalence:
 ci-tile-early:
 	signoff run signoff/ddc_tile.toml --early $(TILE_PLACED_DEF) --out $(CI_OUT)/tile_early
 
+# The top is placed on the views of the routed tile, characterised on
+# sign-off's extraction, as a release builds it. On the placed tile's views
+# one scan entry of a far tile missed setup by 21 ps after legalisation, and
+# the repair that followed sized 3,600 cells up, which put the top's own
+# regions at 71% where the release's placement has 67.7%.
 ifeq ($(CI_TOP_PLACE),1)
-ci-top-early: export TILE_VIEW_SOURCE = place
 ci-top-early:
 	$(MAKE) --no-print-directory tile-views
 	$(MAKE) --no-print-directory top-place
