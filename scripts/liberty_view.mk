@@ -11,8 +11,9 @@ LIBERTY_VIEW_TIMEOUT_S ?= 900
 # Limit in ps on the difference between model and netlist, per group figure.
 # Both sides are timed on the delivered SPEF, on which the views were
 # characterised, so what remains is the model's own reduction of each port's
-# paths to one arc: at most 2.4 ps (top, ADC setup at TT) and 0.6 ps in the
-# tile on run r15's layouts. The limit adds margin for other layouts.
+# paths to one arc: at most 1.05 ps in the top (AXI4-Lite clock-to-output,
+# SS) and 0.60 ps in the tile on run r16's layouts, and 2.4 ps in the top
+# (ADC setup at TT) on run r15's. The limit adds margin for other layouts.
 LIBERTY_VIEW_TOLERANCE ?= 4
 
 # Models of the blocks that each level's netlist instantiates
