@@ -390,9 +390,13 @@ through the plan. The findings and their fixes are listed below.
      - Each clock gate moves to the middle of its registers before its
        leaf tree is built, which took T from 511 to 488 ps at the tree
        stage and the mean arrival at the top's registers from 459 to
-       439 ps (flat, SS). Each run record gives T against the latest
-       tile.
-     - Tree stage report and flat timing (run r16, attempts a and b).
+       439 ps (flat, SS). T is then the latest tile's arrival, and a top
+       group that is later still is left late: with T set by a source
+       select spread along the spine (543.8 ps) the mean was 485.9 ps,
+       and with T at the latest tile (496.5 ps) it is 439.4 ps. The run
+       record gives T against the latest tile.
+     - Tree stage report and flat timing (run r16, attempts a1, a2, a6
+       and a7).
    * - C4
      - The interface document said the ``axi_aclk`` registers are on chains
        of their own, while every ``scan_in`` port enters a tile and they

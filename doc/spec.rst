@@ -580,10 +580,12 @@ branches are assigned to chains, near the chain's tile where possible, and a
 branch is split over several chains only where it holds more registers than
 one chain's share. A chain changes branch only behind a negative-level
 lockup latch clocked with the register that feeds it, and the link from a
-tile's scan output into the top's first register has one too, clocked by
-the tile's tap. That latch opens half a period after the tap, and the
-tile's registers arrive 126 to 205 ps after it (run r15, SS), so the link
-stays safe while the tile's insertion delay is under half the period. The registers on ``axi_aclk`` end chain 0 behind a lockup
+tile's scan output into the top's first register has one too, clocked from
+the column's trunk end ahead of the tile's tap. A latch on the tap's own net
+loaded it past the clock slew limit (92 ps against 60, run r16, attempt
+a5). That latch opens half a period after its clock, and the tile's
+registers arrive 190 to 215 ps after it (run r16, SS), so the link stays
+safe while that difference is under half the period. The registers on ``axi_aclk`` end chain 0 behind a lockup
 latch. The top keeps its 16 chains and the tile its four, whose lengths lie
 within 10% of each other. The top's own parts of the chains are kept within
 10% of each other too, apart from chain 0, which also carries the
