@@ -31,18 +31,20 @@ r14    both   b834c36  SIGNOFF PASS, both,   +10.4     0         +4.7    0      
                        and release bars
 r15    both   bc5ec30  SIGNOFF PASS, both,   +10.4     0         +4.7    0         0    3,168 own cells; tile 3,317 (54.3%)
                        release bars, views
+r16    both   61e3c15  SIGNOFF PASS, both,   +18.5     0         +5.4    0         0    3,117 own cells; tile 3,317 (54.3%)
+                       release bars, clock
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
 its first value, as its record explains. Runs r04, r07 and r09 were made on
 working trees, which became commits ``945d7d3``, ``1aaf840`` and ``24ae442``.
 Hold is at FF, at the sign-off run where there is one. ``signoff.csv`` is written by the sign-off command's ``--record``
-(runs r14 and r15, both levels, with the same rows) and holds the figures
-that later runs are held to.
-Setup in rows r09, r10, r12, r14 and r15 is the top's; r09's is the layout
+(runs r14 and r15, both levels, with the same rows, and run r16, which
+changed the top's rows) and holds the figures that later runs are held to.
+Setup in rows r09, r10, r12, r14, r15 and r16 is the top's; r09's is the layout
 tool's own extraction and the others' the sign-off command's, and their
 areas are the layout tool's design area less the tiles (r09) and
-sign-off's cell area (r10, r14, r15). Run r13 ran the IR check alone, on the
+sign-off's cell area (r10, r14, r15, r16). Run r13 ran the IR check alone, on the
 layout of r10. Run r14's tile was built and recorded at ``37ef171``, and its
 top at ``b834c36`` in the same clone (see its record).
 
@@ -71,6 +73,9 @@ Record                             Subject
                                    exit criteria
 `r15_release.rst`_                 release 1.0.1: one release procedure, view
                                    checks, stream repeat
+`r16_release.rst`_                 release 1.1: the top's clock structure,
+                                   branch-wise scan stitching, hold recovery,
+                                   views on sign-off's extraction
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -88,3 +93,4 @@ Record                             Subject
 .. _r13_feed_pitch.rst: r13_feed_pitch.rst
 .. _r14_release.rst: r14_release.rst
 .. _r15_release.rst: r15_release.rst
+.. _r16_release.rst: r16_release.rst
