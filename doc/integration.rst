@@ -53,25 +53,38 @@ registers inside the block, not from the clock port. The transceiver must
 therefore align its own launching and capturing registers to that arrival,
 which means balancing its clock tree to include the block's insertion delay.
 The insertion delay range at each corner is an integration condition. Run
-r14 measured it as listed below, midway between the early and late
+r16 measured it as listed below, midway between the early and late
 arrivals, with the layout tool's extraction of the final layouts timed flat
 across the hierarchy. Sign-off's own extraction puts the mean arrival at
-the top's ``clk`` port registers at 479 ps, 360 ps and 293 ps at SS, TT and FF, and at its
-``axi_aclk`` port registers at 498 ps, 367 ps and 289 ps (run r14). The arrival at the
-``clk`` port registers spreads by at most 39.9 ps against the sign-off bound of 45.2 ps, at the JESD egress registers (SS).
+the top's ``clk`` port registers at 441 ps, 334 ps and 272 ps at SS, TT and
+FF, and at its ``axi_aclk`` port registers at 450 ps, 342 ps and 279 ps (run
+r16). The arrival at the ``clk`` port registers spreads by 18.0 ps at SS,
+13.3 ps at TT and 9.5 ps at FF, against the sign-off bound of 45.2 ps and
+the specification's aim of 20 ps (section 6), and the earliest of them are
+the ADC ingress registers, which are balanced 12 ps ahead of the others on
+purpose.
 
 ================================  ===============  ===============
 Clock arrival from the clk port   SS               FF
 ================================  ===============  ===============
-Tile clock pins                   295 to 325 ps    185 to 202 ps
-Registers inside the tiles        451 to 500 ps    280 to 310 ps
-Top's own registers (mean)        438 to 521 ps    264 to 320 ps
-                                  (478 ps)         (290 ps)
-``axi_aclk`` registers            499 to 501 ps    289 to 291 ps
+Tile clock pins                   269 to 283 ps    171 to 178 ps
+Registers inside the tiles        429 to 454 ps    265 to 291 ps
+Top's own registers (mean)        423 to 450 ps    261 to 278 ps
+                                  (439 ps)         (270 ps)
+``axi_aclk`` registers            445 to 447 ps    273 to 275 ps
 ================================  ===============  ===============
 
-With ``clk`` entering on the south edge these are about 80 ps (SS) and
-55 ps (FF) lower than with the first trunk from the west edge (run r10).
+The mean at the top's registers is 39 ps (SS) and 20 ps (FF) lower than in
+release 1.0.1 (run r15), because the top's groups are now balanced to the
+latest tile and not to the latest group of the top, and each clock gate
+sits in the middle of its registers.
+
+The ``axi_aclk`` tree copies ``clk``'s path from the port to the first
+column, so the two trees share their structure up to the crossing
+registers. The residual skew between them, ``axi_aclk`` later than ``clk``
+at the port registers, is 9.3 ps at SS, 8.0 ps at TT and 6.1 ps at FF on
+sign-off's extraction (run r16). It is timed with the trees, on top of the
+20 ps allowed between the two ports.
 
 The port budgets are listed below as the delay outside the block, relative
 to that mean arrival.
@@ -123,19 +136,24 @@ SDC       ``LEVEL_func.sdc``,              ``views``                       plain
 Each Liberty view is written from the final database in a session of its
 own with one corner loaded, and with no driving cell on the inputs, because
 a driver in the constraints would otherwise be counted into every arc of
-the view. The transceiver's timing run supplies its own drivers. CI routes
-nothing, so it builds the tile's views from the placed tile for the top's
-early run. Views of the placed tile are planning views and are never
-handed over.
+the view. The transceiver's timing run supplies its own drivers. CI builds
+the tile through routing and its views on sign-off's extraction, as a
+release does, for the top's placement and early run. Views of the placed
+tile (``TILE_VIEW_SOURCE = place``) are planning views and are never handed
+over.
 
 The SPEF is the sign-off command's extraction, with the kit's via
 resistances, and not the layout tool's, because the transceiver should time
 the netlist on the parasitics that were signed off. Sign-off's SS, TT and FF
 files differ only in their date line, so one file is delivered. The layout
 tool's extraction read the top's hold at SS 3.6 ps and setup at FF 4.0 ps
-away from sign-off (run r14). The Liberty views are characterised on the
-layout tool's extraction, which is also what the top's sign-off read for the
-tiles.
+away from sign-off (run r14). Since release 1.1 the Liberty views of both
+levels are characterised on that same extraction: ``make`` runs the sign-off
+command's parasitics check alone on each final layout, each view reads its
+SPEF and stops if any loaded net lacks parasitics, and the hand-off fails
+unless that SPEF equals the one the level's sign-off run timed, but for the
+date line. The top's sign-off therefore reads tile views made on the
+parasitics that the tile's own sign-off timed.
 
 3.1  View checks
 ----------------
@@ -156,9 +174,9 @@ Check                       Reads                                       Fails on
 ``check-sdc-views``         both SDC views of both levels, with the     an unmatched object, an unconstrained
                             level's netlist and SPEF (the top also      endpoint, a driver without parasitics, or
                             with the tile's Liberty), at SS and FF      worst slacks outside the tolerance below
-``check-liberty-views``     the top's Liberty at SS, TT and FF, its     a port group whose setup, hold or
-                            netlist, SPEF and func SDC view, and the    clock-to-output differs by more than 10 ps
-                            tile's Liberty                              between the view and the netlist
+``check-liberty-views``     each level's Liberty at SS, TT and FF,      a port group whose setup, hold or
+                            its netlist, SPEF and func SDC view, and,   clock-to-output differs by more than 4 ps
+                            for the top, the tile's Liberty             between the view and the netlist
 ==========================  ==========================================  ==========================================
 
 The SDC view check compares the worst setup and hold slack of each level,
@@ -177,18 +195,21 @@ a dropped setup uncertainty (29 ps on the tile) or a dropped hold
 uncertainty (8 ps). A budget that is too large by less than 30 ps would not
 be seen in setup.
 
-The Liberty check times the top's netlist on the delivered SPEF and a
-wrapper around the top's Liberty view on the same func budgets, with each
+The Liberty check times each level's netlist on the delivered SPEF and a
+wrapper around the level's Liberty view on the same func budgets, with each
 reference register's clock arrival folded into the port delays, and
 compares the worst setup and hold slack and the earliest and latest output
-arrival of the ADC, JESD, AXI4-Lite, run and sync, and core reset groups.
-On the layout tool's extraction, which the views were characterised on, the
-two agree within 1.5 ps at every corner, the rest coming from the tables'
-interpolation at the port load and input transition. The delivered SPEF adds
-the via resistances, which moved a group's worst figure by up to 6.7 ps at
-SS, 3.2 ps at TT and 2.4 ps at FF in run r14. The tolerance is 10 ps, about
-1.1% of the period, while a view of the wrong corner misses every group by
-13 to 181 ps. The scan and clock ports are listed but not judged.
+arrival of each port group (the top's ADC, JESD, AXI4-Lite, run and sync,
+and core reset groups, and the tile's inputs and outputs). The top's
+netlist takes the delivered tile view. Both sides rest on the same
+extraction, so what remains is the model's reduction of each group's paths
+to one arc and the tables' interpolation at the port load and input
+transition: at most 0.60 ps in the tile (clock-to-output, SS) and 1.05 ps in
+the top (AXI4-Lite clock-to-output, SS) in run r16. Views characterised on
+the layout tool's extraction had differed from the delivered SPEF by up to
+6.7 ps at SS (run r15). The tolerance is 4 ps, about 0.4% of the period,
+while a view of the wrong corner misses every group by 13 to 181 ps. The
+scan and clock ports are listed but not judged.
 
 3.2  Manifest
 -------------
@@ -384,8 +405,7 @@ match.
 
 The conditions that the transceiver's top level must meet are listed below
 with the section that states each, the run that measured it and what no run
-has checked. Figures come from run r15, the run of release 1.0.1, which
-gave every sign-off and flat timing figure of run r14 again.
+has checked. Figures come from run r16, the run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -393,7 +413,7 @@ gave every sign-off and flat timing figure of run r14 again.
 
    * - Condition
      - Section
-     - Measured (r15)
+     - Measured (r16)
      - Not checked
    * - Clock ports and their periods
      - 2.1
@@ -415,8 +435,8 @@ gave every sign-off and flat timing figure of run r14 again.
    * - Port budgets against the mean arrival at the port registers
      - 2.2
      - Sign-off timing of every port in both modes at SS, TT and FF. The
-       worst margins are setup +10.4 ps at SS on an ADC input and output hold
-       +53.5 ps at FF on a JESD output
+       worst margins are setup +18.5 ps at SS on an ADC input and output hold
+       +47.8 ps at FF on a JESD output
      - The transceiver's launch and capture times, which rest on its own
        tree
    * - Bump grid and feed pitch
@@ -466,13 +486,14 @@ The records that go with the views are listed below with the targets that
 write them.
 
 =================================  ==========================  ======================================  ==========================
-Record                             Target                      File                                    Result (r15)
+Record                             Target                      File                                    Result (r16)
 =================================  ==========================  ======================================  ==========================
 Sign-off of the tile               ``make signoff``            ``build/signoff/ddc_tile/report.json``  SIGNOFF PASS, signoff 1.6d
 Sign-off of the top                ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
-Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``bc5ec30``
-Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +8.2 ps (SS)
-Idle-to-full-load power            ``make check-idle-power``   ``build/signoff/check-idle-power.log``  3.97%
+Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``61e3c15``
+Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +17.4 ps (SS)
+Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +13.5 ps (SS)
+Idle-to-full-load power            ``make check-idle-power``   ``build/signoff/check-idle-power.log``  3.96%
 View checks                        ``make signoff``            ``build/view_checks/*/read.json``       all three passed
 Release runs of both levels        ``make release``            ``build/signoff/release/LEVEL``         SIGNOFF PASS, both
 Views, runs and checks that read   ``make signoff``,           ``build/handoff/MANIFEST``              18 views, every one read
@@ -497,8 +518,8 @@ synthesized and final netlists with the tiles compiled from RTL, and the
 tile's own gate-level runs use the tile bench, which prints none of these
 figures. ``make exit-bench-final`` therefore runs the same nine runs of the
 top bench on the final netlists of both levels together, from an unknown
-start in the four-state simulator. On the final netlists of run r15 this
-took 16 minutes. The figures found are listed below with their limits,
+start in the four-state simulator. On the final netlists of run r16 this
+took 13 minutes. The figures found are listed below with their limits,
 each an upper bound. The ``axi``, ``resets`` and ``meeting`` runs print no
 figure and count by their BENCH PASS.
 
@@ -528,12 +549,12 @@ hand-off.
 * The sign-off command reads none of the netlists, SPEF or SDC views, nor
   the top's LEF and Liberty. The view checks of section 3.1 read them with
   their own tolerances, which the section derives.
-* The Liberty views were characterised on the layout tool's extraction and
-  the SPEF is sign-off's. The Liberty check allows for the difference, up to
-  6.7 ps on a port group at SS (run r15).
+* The Liberty views and the SPEF are both sign-off's extraction. The
+  Liberty check reads each view against its netlist within 4 ps; the largest
+  difference was 1.05 ps on a port group at SS (run r16).
 * DRC ran on 36 of the tile's 70 windows and on 282 of the top's 1,408, and
   LVS traced metal to the cell pins without extracting devices, as the
-  sign-off command does for this kit (run r15).
+  sign-off command does for this kit (run r16).
 
 9  Releases
 ===========
@@ -631,6 +652,62 @@ the transceiver's intake would have found in the 1.0 hand-off.
        the final netlists of both levels
      - They had run only on the RTL and the top's netlists with RTL tiles
 
+9.4  Release 1.1
+----------------
+
+Release 1.1 is the design of commit ``61e3c15`` with the record commit
+``7063cae``, which holds the top's new rows of ``runs/signoff.csv``; the
+tile's rows did not change. Run r16 followed the procedure of section 9.1
+on a clean clone with an empty build folder. ``make signoff`` took
+84 minutes and ``make release`` took 39 minutes on the same
+build. The RTL is still frozen at ``3c0b928``, the testbench is locked, and
+the tile's placement, tree and routing are those of release 1.0.1.
+
+Both levels are signed off with the record and with the release bars, and
+every own check and view check passed on the same layouts. One target of
+the release is open: the 295 hold cells on the ``clk`` and ``axi_aclk``
+crossing, whose cause is the 20 ps allowed between the clock ports
+(section 10.3), listed in ``signoff/pending`` with its best figure.
+
+The changes since release 1.0.1 are listed below (run r16 gives every
+attempt's figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The trunk feeds each tile pin and each register group of the top
+       from a tap of its column; each clock gate sits in the middle of its
+       registers; every group is padded to the latest tile on global
+       routes and balanced again on the extracted routed layout
+     - One leaf tree over the die left 68.1 ps between communicating
+       registers in the top and 56.5 ps across the boundary (now 17.8 and
+       18.1 ps), and a mean insertion of 478 ps at SS (now 439 ps)
+   * - Scan chains stitched inside one clock branch, with a lockup latch
+       at each change of branch and at each tile exit
+     - The nearest-flop stitch put 714 hold cells on scan links, 638 of
+       them between two branches (now 8)
+   * - The ``axi_aclk`` tree copies ``clk``'s path to the first column
+     - The crossing registers saw the two clocks through different trees;
+       they now meet within 9.3 ps at SS
+   * - Hold repaired once, at FF on the routed and extracted layout after
+       the balance, aimed 9 ps past the constraints; none at the tree
+       stage or global route
+     - Repairs on group arrivals up to 45 ps off and on global routes had
+       made a third of the top's hold cells; the top has 1,105 against
+       2,624
+   * - Liberty views of both levels on sign-off's extraction, which the
+       hand-off delivers; flat timing also on the delivered netlists and
+       SPEF, judged against the specification's skew shares
+     - The views were up to 6.7 ps from the delivered SPEF, and flat timing
+       read only the layout tool's SPEF against one 100-ps limit
+   * - CI places the top on the routed tile's views
+     - On the placed tile's views one scan entry missed setup by 21 ps
+       after legalisation, and the repair that followed filled the top's
+       own regions to 71%, over the floorplan check's 68%
+
 10  Known weaknesses
 ====================
 
@@ -662,28 +739,39 @@ edge, an access in the first cycle after the reset is answered with SLVERR
 10.3  Timing and clock
 ----------------------
 
-The window of the ADC inputs widened from 3.1 to 25.7 ps (setup +10.4 ps at
-SS, hold +15.3 ps at FF, runs r10 and r14). Their setup at SS is still the
-top's tightest path (+8.2 ps in flat timing), because their hold cells come
-in steps of about 30 ps at SS.
+The window of the ADC inputs is 26.3 ps at sign-off (setup +18.5 ps at SS,
+hold +7.8 ps at FF, run r16; 25.7 ps in run r15 with +10.4 and +15.3 ps).
+The ADC ingress branches are balanced 12 ps ahead of the others, which moves
+the window toward setup, where a hold cell costs 1.6 times its FF delay.
 
-The top still holds 2,624 hold cells (r10: 3,930), mostly on the ADC inputs
-(1,025), on scan links between two clock branches (714 on scan links in
-all) and on the AXI crossing (413). Stitching the chains by clock branch,
-and a proven hold exception on the crossing's command fields, were not
-tried.
+The top holds 1,105 hold cells (2,624 in release 1.0.1): 637 on the ADC
+inputs, 295 on the ``clk`` and ``axi_aclk`` crossing, 8 on scan links and
+165 on other paths (run r16). The crossing's cells are not removed at their
+cause. The two trees reach the crossing registers within 9.3 ps of each
+other (section 2.2), but the constraints add the 20 ps allowed between the
+two clock ports to the 8-ps hold uncertainty of every crossing path
+(section 2.1), so each such path needs about 28 ps of hold in the block
+whatever the trees do. A hold exception on the fields that the handshake
+holds stable would need a bench assertion of that stability, which the
+locked bench does not have. ``signoff/pending`` lists the item.
 
-The spread of the clock arrival at the top's ``clk`` port registers is
-39.9 ps at SS against the sign-off bound of 45.2 ps (5% of the period), and
-it is set by the JESD egress registers of the north strip (run r14).
+The sign-off command's clock skew figure over all the top's clock pins is
+248.6 ps at SS, because it counts the scan lockup latches: those at the tile
+exits take the column net ahead of the tile tap (239 ps) and some of those
+between two branches sit on a late branch (up to 488 ps). The top's
+registers alone spread from 423 to 451 ps, and flat timing reads 17.8 ps
+between communicating registers in the top and 18.1 ps across the boundary
+(SS, run r16).
 
-The routed ECO only takes hold cells out, so a hold miss that appears after
-extraction has no routed repair. The global-route repair aims 12 ps beyond
-the constraints at the top for that reason.
+Hold is repaired at the top only once, on the routed and extracted layout
+after the groups are balanced again, and it aims 9 ps past the constraints
+because sign-off read the ADC inputs' hold 2.5 ps below the layout tool's
+extraction. The setup repair at the tree stage still adds 96 hold buffers
+on the ADC inputs where its own sizing would break hold.
 
-The skew shares of the DDC specification, section 6, were derived again
-from the layout (20 ps tile, 70 ps top tree, 10 ps mismatch), because the
-top's tree does not meet the first split of 40 and 20 ps.
+The skew shares of the DDC specification, section 6, are at the first split
+again (20 ps in a tile, 40 ps for the top's tree, 20 ps of mismatch and a
+20-ps reserve), and the flat timing check judges each share.
 
 10.4  Power grid
 ----------------
@@ -704,11 +792,13 @@ itself was not changed.
 DRC runs on the windows that the sign-off command draws, and LVS traces
 metal to the cell pins without extracting devices (section 8.4).
 
-The Liberty views are characterised on the layout tool's extraction, while
-the delivered SPEF is sign-off's, with via resistances. On the delivered
-SPEF the top's port groups time up to 6.7 ps away from its Liberty view at
-SS (run r15), within the view check's 10-ps tolerance. Flat timing also
-still reads the layout tool's SPEF.
+The Liberty views and the delivered SPEF now come from one extraction, the
+sign-off command's (section 3). The layout's own repairs still work on the
+layout tool's extraction, which sign-off read up to 2.5 ps lower in hold at
+FF on the top's ADC inputs, so the routed hold repair aims 9 ps past the
+constraints (run r16). Flat timing runs on both: the layout tool's SPEF,
+which the repairs saw, and the delivered netlists and SPEF, which the
+transceiver will time.
 
 The SDC view check accepts a worst setup slack up to 30 ps below
 sign-off's, because the layout tool's timer reads output delays against a
