@@ -349,8 +349,9 @@ reason for the change that it names.
 
 Before the top's clock structure was rebuilt for release 1.1, the revised
 clocking section of the specification was reviewed against the
-requirements by a reviewer who had no part in it, working concrete cases
-through the plan. The findings and their fixes are listed below.
+requirements in a review kept apart from its writing, which worked concrete
+cases through the plan and reported only faults that could be shown. The
+findings and their fixes are listed below.
 
 .. list-table::
    :header-rows: 1
