@@ -243,6 +243,48 @@ class Channel:
             self.staged[field] = value
 
 
+class ChannelStop:
+    """Staged and active STOP of one channel, kept in the spine, and whether
+    its tile is an odd number of datapath edges behind the running tiles.
+
+    The active STOP is given at the edge at which it acts on the channel's
+    run registers, which is where the model counts a sync's load.
+    """
+
+    def __init__(self):
+        self.staged = None
+        self.active = None
+        self.behind = None
+
+    def edge(self, enabled, reset, sync, write, resume_next, correction=True):
+        """Run of the channel (source select and egress) and of its tile."""
+        if reset is None:
+            self.staged = self.active = self.behind = None
+            return _and3(enabled, None), _and3(enabled, None)
+        if reset:
+            self.staged = self.active = self.behind = False
+            return enabled, enabled
+
+        if sync:
+            self.active = self.staged
+        if write is not None:
+            self.staged = bool(write)
+        running = _and3(enabled, None if self.active is None else not self.active)
+        if running is None or self.behind is None:
+            self.behind = None
+            return running, running
+
+        # The resume is known one edge ahead. If the tile would then be an odd
+        # number of edges behind, it alone takes this edge, stale word and all,
+        # so that its output phase matches the running tiles' again.
+        missed = bool(enabled) and not running
+        resuming = resume_next and self.active is True and self.staged is False
+        extra = correction and resuming and self.behind != missed
+        tile_run = running or extra
+        self.behind = self.behind != (bool(enabled) != tile_run)
+        return running, tile_run
+
+
 def channel_outputs(pairs, words):
     """z for every ingress index, and whether it is known.
 
@@ -343,22 +385,25 @@ def simulate_tile(stimulus):
 WRITE, READ, END = 1, 2, 0
 OKAY, SLVERR, DECERR = 0, 2, 3
 FIELDS = ("freq", "phase", "source")
+FIELD_MASKS = {"freq": MASK32, "phase": MASK32, "source": 3, "stop": 1}
 
 
 class RegisterFile:
-    def __init__(self, num_tiles=NUM_TILES):
+    def __init__(self, num_tiles=NUM_TILES, channel_stop=False):
+        # Offset 0xC is CONTROL from release 1.2 on and reserved before it.
         self.num_tiles = num_tiles
+        self.fields = FIELDS + ("stop",) if channel_stop else FIELDS
         self.reset()
 
     def reset(self):
-        self.values = [{"freq": 0, "phase": 0, "source": 0} for _ in range(self.num_tiles)]
+        self.values = [dict.fromkeys(self.fields, 0) for _ in range(self.num_tiles)]
 
     def decode(self, address):
         address &= 0xFFC
-        channel, offset = address >> 4, address & 0xC
+        channel, index = address >> 4, (address & 0xC) >> 2
         if channel >= self.num_tiles:
             return None, None
-        return channel, FIELDS[offset >> 2] if offset < 0xC else None
+        return channel, self.fields[index] if index < len(self.fields) else None
 
     def write(self, address, data, strobe):
         channel, field = self.decode(address)
@@ -371,9 +416,7 @@ class RegisterFile:
             if strobe >> byte & 1:
                 mask |= 0xFF << (8 * byte)
         value = (self.values[channel][field] & ~mask) | (data & mask)
-        if field == "source":
-            value &= 3
-        self.values[channel][field] = value & MASK32
+        self.values[channel][field] = value & FIELD_MASKS[field]
         return OKAY, (channel, field, self.values[channel][field])
 
     def read(self, address):
@@ -391,12 +434,12 @@ WRITE_LANDING_CYCLES = 32
 OPERATION_GUARD_CYCLES = 64
 
 
-def resolve_axi(operations, rst_n, nco_sync, num_tiles=NUM_TILES):
+def resolve_axi(operations, rst_n, nco_sync, num_tiles=NUM_TILES, channel_stop=False):
     """Expected responses and read data, and the staged writes in model time.
 
     operations: (issue cycle, WRITE or READ, strobe, address, data) in issue order.
     """
-    registers = RegisterFile(num_tiles)
+    registers = RegisterFile(num_tiles, channel_stop)
     resets = [c for c in range(len(rst_n)) if not rst_n[c]]
     syncs = [c for c in range(len(nco_sync)) if nco_sync[c]]
     expected = []
@@ -432,30 +475,49 @@ def resolve_axi(operations, rst_n, nco_sync, num_tiles=NUM_TILES):
 # Top partition at its ports
 # ----------------------------------------------------------------------------
 
-def simulate_top(stimulus, operations, num_tiles=NUM_TILES):
+def simulate_top(stimulus, operations, num_tiles=NUM_TILES, channel_stop=False,
+                 phase_correction=True, staged_writes=()):
     """Expected jesd_valid and jesd_data just after every clk edge, and the
     AXI operations with their expected responses.
 
     stimulus: rst_n, run_en, nco_sync (per line), adc_valid (four per line),
     adc_samples (four ADCs of four samples per line).
+
+    channel_stop models release 1.2, in which offset 0xC of a channel is
+    CONTROL and its STOP bit stops the channel from the next sync. Without it
+    the word is reserved, as in release 1.1. phase_correction=False leaves
+    out the tile's extra edge at a resume. staged_writes holds landings
+    (cycle, channel, field, value) added to those of the operations, for
+    writes closer to a sync than the AXI model's guard allows.
     """
     lines = len(stimulus["rst_n"])
     rst_n = [int(v) for v in stimulus["rst_n"]]
     run_en = [int(v) for v in stimulus["run_en"]]
     nco_sync = [int(v) for v in stimulus["nco_sync"]]
-    expected_axi, landings = resolve_axi(operations, rst_n, nco_sync, num_tiles)
+    expected_axi, landings = resolve_axi(operations, rst_n, nco_sync, num_tiles, channel_stop)
     landing_at = {}
-    for cycle, channel, field, value in landings:
+    for cycle, channel, field, value in list(landings) + list(staged_writes):
+        if field == "stop" and not channel_stop:
+            raise ValueError("STOP written without the channel stop")
         landing_at.setdefault(cycle, []).append((channel, field, value))
 
     channels = [Channel() for _ in range(num_tiles)]
-    words = [[] for _ in range(num_tiles)]
+    stops = [ChannelStop() for _ in range(num_tiles)] if channel_stop else None
     jesd_valid = [None] * num_tiles
     jesd_index = [None] * num_tiles
     valid_trace = []
     index_trace = []
     tile_valid = []
     edges = []
+    channel_run = []
+    tile_run = []
+
+    # Ingress and broadcast run with the block, the source select with its
+    # channel. Each register holds the channel's word with its source applied.
+    ingress = [None] * num_tiles
+    broadcast = [None] * num_tiles
+    selected = [None] * num_tiles
+    captured = [[] for _ in range(num_tiles)]
 
     for line in range(lines):
         source_line = line - CONTROL_DEPTH
@@ -466,36 +528,64 @@ def simulate_top(stimulus, operations, num_tiles=NUM_TILES):
             enabled = bool(run_en[source_line])
             reset = not rst_n[source_line]
             sync = bool(nco_sync[source_line])
+        resume_line = source_line + 1
+        resume_next = resume_line >= 0 and bool(nco_sync[resume_line]) and bool(rst_n[resume_line])
         writes = {}
         for channel, field, value in landing_at.get(line, []):
             writes.setdefault(channel, []).append((field, value))
 
+        runs = []
         for number, channel in enumerate(channels):
             previous_valid = channel.out_valid
             previous_index = channel.out_index
-            if enabled:
-                if channel.source is None:
-                    words[number].append(None)
-                else:
-                    adc = channel.source
-                    words[number].append((bool(stimulus["adc_valid"][line][adc]),
-                                          tuple(int(s) for s in stimulus["adc_samples"][line][adc])))
             pending = writes.get(number, [])
             if len(pending) > 1:
                 raise ValueError(f"two writes reach channel {number} at edge {line}")
-            channel.edge(enabled, reset, sync, pending[0] if pending else None)
+            write = pending[0] if pending else None
 
-            # JESD egress: valid on the free clock, data on datapath edges
-            jesd_valid[number] = _and3(enabled, previous_valid)
+            # channel stop
+            running = tile_enabled = enabled
+            if stops:
+                stop_write = None
+                if write is not None and write[0] == "stop":
+                    stop_write, write = write[1], None
+                running, tile_enabled = stops[number].edge(enabled, reset, sync, stop_write,
+                                                           resume_next, phase_correction)
+            runs.append((running, tile_enabled))
+
+            # top datapath registers
+            if tile_enabled:
+                captured[number].append(selected[number])
+            if running:
+                selected[number] = broadcast[number]
             if enabled:
+                broadcast[number] = ingress[number]
+                if channel.source is None:
+                    ingress[number] = None
+                else:
+                    adc = channel.source
+                    ingress[number] = (bool(stimulus["adc_valid"][line][adc]),
+                                       tuple(int(s) for s in stimulus["adc_samples"][line][adc]))
+            channel.edge(tile_enabled, reset, sync, write)
+
+            # JESD egress: valid on the free clock, data on the channel's datapath edges
+            jesd_valid[number] = _and3(running, previous_valid)
+            if running:
                 jesd_index[number] = previous_index
         edges.append({"enabled": enabled, "reset": reset, "sync": sync,
                       "filled": channels[0].filled, "datapath_edges": len(channels[0].pairs)})
         tile_valid.append(channels[0].out_valid)
         valid_trace.append(list(jesd_valid))
         index_trace.append(list(jesd_index))
+        channel_run.append([r[0] for r in runs])
+        tile_run.append([r[1] for r in runs])
 
-    streams = [channel_outputs(channels[n].pairs, words[n]) for n in range(num_tiles)]
+    # The tile input register's word at tile edge j + 3 is paired with P at
+    # edge j. Words still in the top's registers complete the last three.
+    streams = []
+    for number in range(num_tiles):
+        words = captured[number] + [selected[number], broadcast[number], ingress[number]]
+        streams.append(channel_outputs(channels[number].pairs, words[INGRESS_TO_TILE_INPUT:]))
     data_trace = []
     for line in range(lines):
         row = []
@@ -508,7 +598,8 @@ def simulate_top(stimulus, operations, num_tiles=NUM_TILES):
         data_trace.append(row)
     return {"jesd_valid": valid_trace, "jesd_data": data_trace, "jesd_index": index_trace,
             "axi": expected_axi, "edges": edges, "out_valid": tile_valid, "streams": streams,
-            "sources": [channel.sources for channel in channels]}
+            "sources": [channel.sources for channel in channels],
+            "channel_run": channel_run, "tile_run": tile_run}
 
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,7 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
 os.environ.setdefault("OMP_NUM_THREADS", "2")
 
 import numpy as np
+import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ddc_model as model  # noqa: E402
@@ -273,3 +274,180 @@ def test_hop_settling_count():
     notes = gen_vectors.check_hops("top_hop", scenario, result)
     last = [n[2] for n in notes if n[1] is not None and len(n[1]) > 1 and n[0] == scenario.hops[-1][0]]
     assert max(last) == model.SETTLING_WORDS == 29
+
+
+# ----------------------------------------------------------------------------
+# Channel stop
+# ----------------------------------------------------------------------------
+
+CONTROL = 3
+STOPPED, REFERENCE, OTHER = 6, 2, 11
+
+
+def stop_scenario(span, run_low=None, stop_value=1):
+    # Tiles 2 and 6 take the same settings, and the sync after them stops tile 6.
+    scenario = gen_vectors.TopScenario(1100, seed=206)
+    for channel in (STOPPED, REFERENCE):
+        scenario.write(channel, gen_vectors.FREQ, 0x1B4E81B5)
+        scenario.write(channel, gen_vectors.PHASE, 0x6A000000)
+        scenario.write(channel, gen_vectors.SOURCE, 1)
+    scenario.write(OTHER, gen_vectors.FREQ, 0xE1234567)
+    scenario.write(STOPPED, CONTROL, stop_value)
+    stop = scenario.sync_after_operations()
+
+    # A resume closer than the AXI guard is staged at the stop's load edge.
+    staged = []
+    if span > model.OPERATION_GUARD_CYCLES:
+        scenario.write(STOPPED, CONTROL, 0)
+    else:
+        staged.append((stop + model.CONTROL_DEPTH, STOPPED, "stop", 0))
+    resume = stop + span
+    scenario.signals["nco_sync"][resume] = 1
+    if run_low is not None:
+        scenario.signals["run_en"][resume + run_low[0]:resume + run_low[1]] = 0
+    return scenario, stop, resume, staged
+
+
+def simulate_stop(scenario, staged, phase_correction=True):
+    return model.simulate_top(scenario.signals, scenario.operations, channel_stop=True,
+                              phase_correction=phase_correction, staged_writes=staged)
+
+
+def delivered_lines(result, line, tile):
+    return [(c, result["jesd_data"][c][tile]) for c in range(line + 1, len(result["jesd_valid"]))
+            if result["jesd_valid"][c][tile]]
+
+
+def missed_edges(result, tile):
+    return sum(1 for c, edge in enumerate(result["edges"])
+               if edge["enabled"] and not result["channel_run"][c][tile])
+
+
+def extra_edges(result, tile):
+    return [c for c, runs in enumerate(result["tile_run"])
+            if runs[tile] and not result["channel_run"][c][tile]]
+
+
+def settled_words(result, resume):
+    # from the 30th word after the resume's load, with the edge of each
+    load = resume + model.CONTROL_DEPTH
+    resumed = delivered_lines(result, load, STOPPED)
+    running = delivered_lines(result, load, REFERENCE)
+    length = min(len(resumed), len(running))
+    assert length > model.SETTLING_WORDS + 300
+    return resumed[model.SETTLING_WORDS:length], running[model.SETTLING_WORDS:length]
+
+
+def check_resumed(result, resume):
+    resumed, running = settled_words(result, resume)
+    assert resumed == running
+
+
+def test_stop_register():
+    registers = model.RegisterFile(channel_stop=True)
+    assert registers.write(0x06C, 0xFFFFFFFF, 0xF) == (model.OKAY, (6, "stop", 1))
+    assert registers.read(0x06C) == (model.OKAY, 1)
+    assert registers.write(0x06C, 0, 0xE) == (model.OKAY, (6, "stop", 1))
+    assert registers.write(0x06C, 0xFE, 0x1) == (model.OKAY, (6, "stop", 0))
+    assert registers.write(0x10C, 1, 0xF) == (model.DECERR, None)
+
+    # reserved word before release 1.2
+    registers = model.RegisterFile()
+    assert registers.write(0x06C, 1, 0xF) == (model.OKAY, None)
+    assert registers.read(0x06C) == (model.OKAY, 0)
+
+
+def test_stopped_lane_holds_and_others_run():
+    scenario, stop, resume, staged = stop_scenario(101)
+    result = simulate_stop(scenario, staged)
+    plain = model.simulate_top(scenario.signals, scenario.operations)
+    first, last = stop + model.CONTROL_DEPTH, resume + model.CONTROL_DEPTH - 1
+
+    # nothing delivered while stopped, data held
+    held = result["jesd_index"][first - 1][STOPPED]
+    for line in range(first, last + 1):
+        assert result["channel_run"][line][STOPPED] is False
+        assert result["jesd_valid"][line][STOPPED] is False
+        assert result["jesd_data"][line][STOPPED] is None
+        assert result["jesd_index"][line][STOPPED] == held
+    assert any(result["jesd_valid"][line][STOPPED] for line in range(first - 2, first))
+    assert missed_edges(result, STOPPED) == resume - stop
+
+    # the stopped lane before its stop and every other lane throughout
+    for line in range(len(result["jesd_valid"])):
+        for tile in range(model.NUM_TILES):
+            if tile != STOPPED or line < first:
+                assert result["jesd_valid"][line][tile] == plain["jesd_valid"][line][tile]
+                assert result["jesd_data"][line][tile] == plain["jesd_data"][line][tile]
+    assert result["axi"] == plain["axi"]
+
+
+RESUME_CASES = {
+    "odd": (101, None, 1, True),
+    "even": (100, None, 0, False),
+    "consecutive": (1, None, 1, True),
+    "run_low": (77, (-10, 20), 1, True),
+}
+
+
+@pytest.mark.parametrize("case", sorted(RESUME_CASES))
+def test_resume_matches_running_lane(case):
+    span, run_low, parity, extra = RESUME_CASES[case]
+    scenario, stop, resume, staged = stop_scenario(span, run_low)
+    result = simulate_stop(scenario, staged)
+
+    # missed edges and the tile's extra edge
+    assert missed_edges(result, STOPPED) % 2 == parity
+    assert extra_edges(result, STOPPED) == ([resume + 2] if extra else [])
+    if run_low is not None:
+        assert result["edges"][resume + 2]["enabled"] is False
+
+    check_resumed(result, resume)
+
+
+def test_resume_needs_phase_correction():
+    scenario, _, resume, staged = stop_scenario(101)
+    result = simulate_stop(scenario, staged, phase_correction=False)
+    assert extra_edges(result, STOPPED) == []
+    with pytest.raises(AssertionError):
+        check_resumed(result, resume)
+
+    # the lane delivers at the other output phase
+    resumed, running = settled_words(result, resume)
+    assert not {line for line, _ in resumed} & {line for line, _ in running}
+
+    # an even span needs no correction
+    scenario, _, resume, staged = stop_scenario(100)
+    check_resumed(simulate_stop(scenario, staged, phase_correction=False), resume)
+
+
+def test_reset_releases_stopped_channel():
+    scenario, stop, _, _ = stop_scenario(1)
+    scenario.signals["nco_sync"][stop + 1] = 0
+    reset = stop + 200
+    scenario.reset(reset, gen_vectors.RESET_CYCLES)
+    scenario.read(STOPPED, CONTROL)
+    result = simulate_stop(scenario, [])
+    assert result["channel_run"][reset + model.CONTROL_DEPTH - 1][STOPPED] is False
+    assert all(result["channel_run"][c][STOPPED] == result["edges"][c]["enabled"]
+               for c in range(reset + model.CONTROL_DEPTH, len(result["edges"])))
+    assert result["axi"][-1][3:] == (model.OKAY, 0x10 * STOPPED + 0xC, 0)
+
+    # every setting is back to 0, so every lane delivers the same words
+    after = reset + gen_vectors.RESET_CYCLES
+    streams = [delivered_lines(result, after, tile) for tile in (0, STOPPED, REFERENCE)]
+    assert len(streams[0]) > 200
+    assert streams[1] == streams[0] and streams[2] == streams[0]
+
+
+@pytest.mark.parametrize("name", ["top_hop", "top_hop_runlow", "top_impulse", "top_pause", "control_zero"])
+def test_unused_stop_matches_release_1_1(name):
+    if name == "control_zero":
+        scenario = stop_scenario(101, stop_value=0)[0]
+    else:
+        scenario = gen_vectors.TOP_SCENARIOS[name][0]()
+    plain = model.simulate_top(scenario.signals, scenario.operations)
+    result = model.simulate_top(scenario.signals, scenario.operations, channel_stop=True)
+    assert result["jesd_valid"] == plain["jesd_valid"]
+    assert result["jesd_data"] == plain["jesd_data"]
+    assert result["axi"] == plain["axi"]
