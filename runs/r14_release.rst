@@ -124,9 +124,11 @@ The ADC inputs read +10.4 ps of setup at SS and +15.3 ps of hold at FF
 of 25.7 ps against 3.1 ps in r10. The mean clock arrival is 478 ps at the
 top's registers and 480 ps at the
 tiles' at SS (r10: 558 ps), and 290 and 298 ps at FF (r10: 348 ps). The
-top's hold cells at the final stage are 2,624 (r10: 3,930): 1,025 on ADC
-inputs, 413 on the ``clk`` and ``axi_aclk`` crossing, 714 on scan links and
-472 on other paths (``make report-hold-cells``).
+top's hold cells at the final stage are 2,741 (r10: 3,930): 1,113 on ADC
+inputs, 434 on the ``clk`` and ``axi_aclk`` crossing, 729 on scan links and
+465 on other paths (``make report-hold-cells`` on the rebuild of run r15,
+whose netlist is this run's). The 2,624 first given here had been counted
+on the top of ``0129a6b``, whose layout was reverted.
 
 4  Exit criteria
 ----------------

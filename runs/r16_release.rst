@@ -115,12 +115,12 @@ Mean insertion, ``clk`` port registers, sign-off   479, 360, 293 ps            4
 Mean insertion, ``axi_aclk`` port registers,       498, 367, 289 ps            450.5, 341.5, 278.5 ps
 sign-off (SS, TT, FF)
 Tile clock pins, flat                              295 to 325 ps               269 to 283 ps
-Top's hold cells, final                            2,624 (2,741)               1,105 (target 1,300)
-ADC-input class                                    1,025 (1,113)               637
-Scan-link class                                    714 (729)                   8 (target 100)
-Crossing class                                     413 (434)                   295 (target: removed at
+Top's hold cells, final                            2,741                       1,105 (target 1,300)
+ADC-input class                                    1,113                       637
+Scan-link class                                    729                         8 (target 100)
+Crossing class                                     434                         295 (target: removed at
                                                                                the cause; open)
-Other paths                                        472 (465)                   165
+Other paths                                        465                         165
 Setup SS / hold FF, tile, sign-off                 +16.2 / +5.1 ps             +16.2 / +5.1 ps
 Setup SS / hold FF, top, sign-off                  +10.4 / +4.7 ps             +18.5 / +5.4 ps
 Setup SS / hold FF, flat                           +8.2 / +4.0 ps              +17.4 / +6.7 ps; +13.5 /
@@ -135,9 +135,11 @@ Top's own placed cells, cell area (sign-off)       19,181, 3,168.1 um2         1
 Static drop, VDD / VSS                             1.67% / 2.05%               1.67% / 1.79%
 =================================================  ==========================  ==========================
 
-The hold-cell counts of r15 are those of release 1.0.1's notes, and in
-brackets those of this release's ``make report-hold-cells`` on r15's final
-database; the cause of the 117 cells between the two counts was not traced.
+The hold-cell counts of r15 are those of ``make report-hold-cells`` on
+r15's final database, rebuilt at ``bc5ec30``, and the report of either
+release gives the same table. Release 1.0.1's notes gave 2,624, which is the
+count of the top built at ``0129a6b`` with the M8 sliver removed, a layout
+that was reverted and never released.
 The classes of r16 are the ones of that same report. The flat figures of
 r15 are on the layout tool's extraction; flat timing on the delivered SPEF
 was added in this release. The r15 power split comes from its sign-off
@@ -146,10 +148,10 @@ report in the same way as r16's: the top's total less the sixteen tiles'
 
 The clock share of the top's own power rose by 0.28 mW: the ``axi_aclk``
 trunk copy and the pad buffers of the group balance switch every cycle,
-while the hold cells that went (1,519 fewer) sit on data paths.
+while the hold cells that went (1,636 fewer) sit on data paths.
 
 The ADC input window moved toward setup, since the ADC ingress branches are
-balanced 12 ps ahead of the others, and their hold cells fell from 1,025 to
+balanced 12 ps ahead of the others, and their hold cells fell from 1,113 to
 637.
 
 4  Attempts

@@ -33,13 +33,13 @@ What changed since release 1.0.1, and why:
   the top; now 17.8 ps, and the mean insertion fell from 478 to 439 ps.
 - The scan chains are stitched inside one clock branch wherever their
   length allows, with a lockup latch at each change of branch and at each
-  tile exit. Stitching to the nearest flop had put 714 hold cells on scan
+  tile exit. Stitching to the nearest flop had put 729 hold cells on scan
   links; now 8.
 - The `axi_aclk` tree copies `clk`'s path up to the first column, so the
   crossing registers see both clocks within 9.3 ps (SS).
 - Hold is repaired once, on the routed and extracted layout after the
   balance, and not at the tree stage or global route, where it had worked
-  against arrivals up to 45 ps off. The top's hold cells fell from 2,624
+  against arrivals up to 45 ps off. The top's hold cells fell from 2,741
   to 1,105.
 - The Liberty views of both levels are characterised on sign-off's
   extraction, the SPEF that is delivered, and flat timing also runs on the
@@ -74,16 +74,16 @@ figure is at SS unless a corner is given, from run r16
 | Flat skew, across the boundary | 56.5 ps | at most 60 ps | 18.1 ps |
 | Flat skew, in a tile | 14.2 ps | at most 20 ps | 14.2 ps |
 | Clock spread at the top's port registers (sign-off) | 39.9 ps | at most 20 ps | 18.0 ps (13.3 TT, 9.5 FF) |
-| Top's own hold cells, final | 2,624 | at most 1,300 | 1,105 |
-| Scan-link class | 714 | at most 100 | 8 |
-| Crossing class | 413 | removed at the cause | 295, **open** (`signoff/pending`) |
+| Top's own hold cells, final | 2,741 | at most 1,300 | 1,105 |
+| Scan-link class | 729 | at most 100 | 8 |
+| Crossing class | 434 | removed at the cause | 295, **open** (`signoff/pending`) |
 | Setup SS / hold FF, tile | +16.2 / +5.1 ps | no lower | +16.2 / +5.1 ps |
 | Setup SS / hold FF, top | +10.4 / +4.7 ps | no lower | +18.5 / +5.4 ps |
 | Setup SS / hold FF, flat | +8.2 / +4.0 ps | no lower | +17.4 / +6.7 ps (+13.5 / +5.4 ps on the delivered SPEF) |
 | Mean insertion, top's registers, SS / FF | 478 / 290 ps | lower | 439 / 270 ps |
 | Top's own power and its clock share, TT | 21.3 mW, 6.07 mW | report | 21.1 mW, 6.35 mW |
 | Idle to full-load power ratio, TT | 3.97% | at most 15% | 3.96% |
-| ADC input window (setup SS + hold FF) and ADC hold cells | 25.7 ps, 1,025 | report | 26.3 ps, 637 |
+| ADC input window (setup SS + hold FF) and ADC hold cells | 25.7 ps, 1,113 | report | 26.3 ps, 637 |
 
 ## Targets and results
 
