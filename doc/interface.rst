@@ -114,8 +114,10 @@ the registers on ``axi_aclk`` end chain 0, behind a lockup latch clocked by
 ---------
 
 The ports of ``ddc_tile`` are listed below. Every input is registered inside
-the tile at its pin edge. ``rst_n``, ``run_en`` and ``nco_sync`` come from
-the top's spine-centre registers, ``adc_data`` and ``adc_valid`` from the
+the tile at its pin edge. ``rst_n`` and ``nco_sync`` come from the top's
+spine-centre registers, ``run_en`` from the channel stop logic, which
+passes the spine-centre copy of run on while the channel runs
+(section 5.7), ``adc_data`` and ``adc_valid`` from the
 tile's source select and the ``cfg_*`` ports from the spine registers of the
 configuration bus.
 
@@ -218,7 +220,9 @@ edge if and only if the tile sampled ``run_en`` high at edge *t* − 1.
 
 Every datapath group (ADC ingress, broadcast, source select data, tile
 datapath, JESD egress) takes its run copy from the same depth of the tree,
-so the whole pipeline stops at one edge and resumes at one edge. The last
+so the whole pipeline of every running channel stops at one edge and
+resumes at one edge. A channel stopped by its CONTROL register is the
+exception described in section 5.7. The last
 ADC word accepted before a stop is the one at the pins at edge *E* + 2 when
 ``run_en`` is first sampled low at edge *E*. The first word accepted after a
 resume is the one at the pins at edge *E* + 3 when ``run_en`` is first
@@ -272,6 +276,7 @@ FREQ, PHASE, SOURCE in the register file     *E* + 3 to *H* + 2  0 in every chan
 Staged and active FREQ and PHASE (tile)      *E* + 3 to *H* + 2  0
 Phase accumulator (tile)                     *E* + 3 to *H* + 2  0
 Staged and active SOURCE (source select)     *E* + 3 to *H* + 2  0 (ADC 0)
+CONTROL, staged and active STOP (1.2)        *E* + 3 to *H* + 2  0
 Output phase and fill count (tile)           *E* + 3 to *H* + 2  0
 ``out_valid`` (tile)                         *E* + 3 to *H* + 2  0
 ===========================================  ==================  ==================
@@ -360,7 +365,8 @@ first delivered word after the reset. With run held high, the first
 
 The output phase is set by ``rst_n`` alone and stops with run, so a sync or a
 run pause never changes the cadence. Every tile shares the reset and run
-trees, so all lanes deliver at the same edges.
+trees, so all lanes of running channels deliver at the same edges, and a
+resumed channel delivers at the same edges as they do (section 5.7).
 
 The pipeline from the ADC pins to the JESD pins has 19 registers, as listed
 below, and every tile has the same count.
@@ -384,6 +390,72 @@ The edges in this table are datapath edges. The cascade spans 163 input
 samples (41 words) and its centre lies 81 samples, or 20.25 cycles, before
 the newest sample.
 
+5.7  Channel stop
+-----------------
+
+From release 1.2 each channel can be stopped alone, so that a receiver that
+uses fewer bands leaves the unused tiles at the power of run low. Bit 0 of
+the channel's CONTROL register (STOP, section 6.1) is staged like FREQ,
+PHASE and SOURCE and takes effect at the next sync, at the same edge as that
+sync's FREQ, PHASE and SOURCE, whether run is high or low.
+
+Let a sync sampled by the pin register at edge *E* load STOP = 1 into
+channel *i*. The channel's source select, tile and JESD egress then behave
+from edge *E* + 3 on as if ``run_en`` had been sampled low at edge *E* for
+that channel alone, so *E* + 3 is its first stopped edge and every register
+of its datapath holds. ``jesd_valid[i]`` is low just after every edge from
+*E* + 3 until the channel resumes, and ``jesd_data[i]`` holds its value. The
+channel's run clock gates stay closed, so its tile draws the power of run
+low. The ADC ingress, the broadcast, the register file, the configuration
+bus and every other channel run on as before, and the stopped channel's
+staged and active FREQ, PHASE and SOURCE and its accumulator still load at
+every sync.
+
+Let a later sync at edge *E*\ :sub:`r` load STOP = 0. The channel resumes,
+and its datapath edges are those of the running channels again from edge
+*E*\ :sub:`r` + 3 on, the edge at which its accumulator is loaded with PHASE
+like every other tile's. Run acts on it as on every channel from then on.
+The first word accepted after the load is the first word mixed with the new
+settings (section 5.3), and from the 30th word delivered after the load on
+the lane delivers the same words, at the same edges, as every running tile
+with the same FREQ, PHASE and SOURCE.
+
+The tile's output phase counts the tile's own datapath edges (section 5.6).
+If the tile has had an odd number of datapath edges fewer than the running
+tiles of its half when the resume takes effect, counting edge
+*E*\ :sub:`r` + 2, the tile alone takes one extra datapath edge at
+*E*\ :sub:`r` + 2, one edge before the load, whether run is high or low.
+Its output phase then equals the running tiles'. The source select and the
+egress do not take that edge, and its word is stale. With an even
+difference the tile takes no extra edge. An extra edge counts as a
+difference too, so a later stop and resume is judged on the tiles' edges
+alone.
+
+After the resume the lane delivers at the edges at which the running lanes
+deliver, once the tile's own fill count has reached 64 datapath edges
+(section 5.6). A tile stopped before it had filled, for example one stopped
+while run was low after a reset, keeps ``jesd_valid[i]`` low for up to 64
+datapath edges after the resume while the running lanes deliver. The
+coherence is therefore stated by edge: every word that the lane delivers at
+or after the edge at which the running lanes deliver their 30th word after
+the load equals the word that a running lane with the same FREQ, PHASE and
+SOURCE delivers at that edge.
+
+In every channel that is running, ``run_en`` and ``nco_sync`` still act at
+*E* + 3 (section 5.1), and the figures of section 8 are unchanged.
+``rst_n`` clears STOP in the register file and in the staged and active
+copies at the edges at which the reset acts on the register file, from
+*E* + 3 to *H* + 2 (section 5.4). A stopped channel therefore runs again
+from edge *E* + 5 if run is high, at the latest one edge after *R*, so it
+starts the count of section 5.6 with the other tiles, and its stale output
+valid has been cleared by then. ``axi_aresetn`` alone leaves STOP as it is.
+
+With CONTROL never written, or written with 0, the datapath, the settings
+and every lane behave exactly as in release 1.1. At the AXI port, offset
+0xC is no longer answered at handover: its transfers take the latencies of
+section 6.4, and the SLVERR rules of section 6.2 apply to them as to every
+register.
+
 6  Register interface
 =====================
 
@@ -402,12 +474,17 @@ Offset  Name      Access  Bits                                         Reset
                           2\ :sup:`-32` turn
 0x8     SOURCE    RW      1:0, ADC number, bits 31:2 read 0 and        0
                           ignore writes
-0xC     reserved  RAZ/WI                                               0
+0xC     CONTROL   RW      0, STOP, stops the channel when 1            0
+                          (section 5.7), bits 31:1 read 0 and ignore
+                          writes
 ======  ========  ======  ===========================================  =====
+
+CONTROL is new in release 1.2. In release 1.1 offset 0xC was a reserved word,
+read as zero with writes ignored.
 
 A write lands in the channel's staged register and takes effect at the next
 sync. FREQ and PHASE are staged in the tile, SOURCE in the top's source
-select. A read returns the register file's copy, which is the value last
+select and STOP in the top's channel stop logic in the spine. A read returns the register file's copy, which is the value last
 written, not the value in force in the tile.
 
 Address bits 1:0 are ignored, and so are ``s_axi_awprot`` and
@@ -425,20 +502,20 @@ Response  Code  Condition
 ========  ====  =======================================================================
 DECERR    11    The address is at or above 0x010 · *N*. Given at handover, whatever
                 the state of the core, and the core is not accessed.
-OKAY      00    The address is a reserved word (offset 0xC). Given at handover,
-                whatever the state of the core, and the core is not accessed.
 SLVERR    10    At handover the slave is holding after a reset or sees the core-reset
                 status, or the core-reset status arrives before the core's
                 acknowledge or at the same edge.
 OKAY      00    The core acknowledged the transfer.
 ========  ====  =======================================================================
 
-A read answered with SLVERR or DECERR, and a read of a reserved word, return
-0 in ``s_axi_rdata``. A write answered with SLVERR or DECERR has no lasting
+A read answered with SLVERR or DECERR returns 0 in ``s_axi_rdata``. From
+release 1.2 no word is reserved, so a transfer to offset 0xC follows the
+same rules as one to FREQ, PHASE or SOURCE, SLVERR included. A write answered with SLVERR or DECERR has no lasting
 effect on any register.
 
 The write response is sent only after the write has reached the staged
-register in the tile (FREQ, PHASE) or in the source select (SOURCE).
+register in the tile (FREQ, PHASE), in the source select (SOURCE) or in the
+channel stop logic (STOP).
 
 6.3  Write strobes
 ------------------
@@ -449,7 +526,7 @@ value. The register file merges the strobed bytes into its copy and sends
 the whole merged word to the tile, because the configuration bus has no
 strobes. A write with ``s_axi_wstrb`` equal to 0 rewrites the old value and
 is answered as any other write. For SOURCE only ``s_axi_wstrb[0]`` has an
-effect.
+effect. The same holds for CONTROL.
 
 6.4  Handshake and latency
 --------------------------
@@ -468,9 +545,9 @@ edge after which the valid signal is high.
 ===================================================  ========
 Transfer                                             Cycles
 ===================================================  ========
-Write to FREQ, PHASE or SOURCE                       5
-Read of FREQ, PHASE or SOURCE                        3
-Any transfer answered with DECERR, reserved word     1
+Write to FREQ, PHASE, SOURCE or CONTROL             5
+Read of FREQ, PHASE, SOURCE or CONTROL              3
+Any transfer answered with DECERR                    1
 ===================================================  ========
 
 A bench should still wait for every response with the handshakes, because
@@ -488,7 +565,12 @@ every edge, run or not. A ``cfg_wr`` sampled high at edge *c* writes
 ``cfg_data`` into the staged FREQ (``cfg_addr`` 0) or PHASE (``cfg_addr`` 1)
 at edge *c* + 1, unless the tile's reset acts at that edge, which then wins.
 SOURCE writes take the same path and timing to the staged SOURCE in the
-source select.
+source select. A CONTROL write never raises ``cfg_wr``. Its bit 0 is
+written into the channel's staged STOP at the edge at which the spine
+registers capture the bus, two edges before a FREQ write would reach the
+tile's staged register, and a sync sampled by the pin register at edge *E*
+loads the active STOP at *E* + 1. Both boundaries are the same as for FREQ,
+so the rule of section 7 for a write and a sync holds for every register.
 
 7  Requests that meet
 =====================
@@ -544,6 +626,57 @@ for a write means the later of its AW and W handshakes.
    * - Run change while the core is in reset
      - Run acts as usual. The datapath runs or stops, and the fill count of
        section 5.6 counts datapath edges only.
+   * - CONTROL write and any request above (from release 1.2)
+     - CONTROL is answered, read and staged like FREQ, PHASE and SOURCE, so
+       every row above holds for it. In particular a CONTROL write and a
+       sync at the top's ports follow the *E* − 6 rule, a write and a read
+       with their handshakes at the same edge return the old value, and a
+       read returns the register file's copy, not the STOP in force.
+   * - CONTROL write that lands in the staged STOP at edge *E* + 1, the
+       edge at which a sync sampled by the pin register at *E* loads the
+       active STOP
+     - The sync loads the active STOP from the staged STOP as it was before
+       the write. The new value is loaded by the next sync. This is the
+       write whose handshake is at edge *E* − 5.
+   * - Stop and resume loaded by syncs at consecutive edges *E* and *E* + 1
+     - This needs a CONTROL write that lands between the two loads, with its
+       handshake at edge *E* − 5. The source select and the egress miss
+       exactly one datapath edge, *E* + 3 if run is high, and
+       ``jesd_valid[i]`` is low just after it. The tile takes that edge as
+       its extra edge (section 5.7), so its output phase is kept. From the
+       edge of the running lanes' 30th word after the load at *E* + 4 the
+       lane equals every running lane with the same settings.
+   * - Syncs on consecutive edges with STOP unchanged
+     - Each sync loads the same STOP again. A stopped channel stays stopped
+       and a running one keeps running, with no extra edge.
+   * - CONTROL write while run is low
+     - The write lands in the staged STOP and is answered as usual. A sync
+       while run is low loads it, and a channel stopped so stays stopped
+       when run rises, while the others resume.
+   * - Run change while a channel is stopped
+     - The stopped channel ignores it. After its resume the channel follows
+       run like every other. A resume loaded while run is low takes effect
+       when run rises, together with every other channel.
+   * - ``rst_n`` while channels are stopped
+     - STOP is cleared in all three copies from edge *E* + 3, and the reset
+       acts as in section 5.4. A stopped channel runs from edge *E* + 5 on
+       if run is high, and its lane delivers again with the others after the
+       reset (section 5.6). A read of CONTROL after the reset returns 0. A
+       sync during the reset loads STOP = 0.
+   * - ``axi_aresetn`` while channels are stopped
+     - STOP is unchanged in all three copies, and the channels stay stopped.
+       A read of CONTROL after the AXI reset returns the value last written,
+       as in section 5.5.
+   * - Access to CONTROL in the first cycle after either reset ends
+     - As for every register: after ``rst_n`` a read returns 0 with OKAY and
+       a write is answered with OKAY and is staged (section 5.4, with its
+       two-cycle exception), and after ``axi_aresetn`` the access is accepted
+       at *A* + 1 or *A* + 2 and completes as usual (section 5.5).
+   * - CONTROL write while the core is in reset
+     - As for every register. A write taken at the first ``axi_aclk`` edge
+       after *E* is answered with SLVERR. Its strobe to the staged STOP is
+       the register file's, which the reset masks, and the reset clears
+       whatever part of it reached the copies.
 
 8  Figures printed by the testbenches
 =====================================

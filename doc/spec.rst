@@ -437,6 +437,74 @@ every free clock edge, and a captured write lands in the staged register at
 the next edge. SOURCE is staged in the top's source select. The AXI write
 response is sent only after the write has reached the staged register.
 
+4.9  Channel stop
+----------------
+
+Release 1.2 adds a stop for each channel, so that a three-band receiver can
+leave the tiles of its unused band at the power of run low. The register,
+its timing at the ports and the requests that meet it are given in the DDC
+interface (sections 5.7, 6.1 and 7). STOP is held in three copies, each
+with its own place in the pipeline, as listed below.
+
+=============  =============================  ================================  ==========
+Copy           Place                          Written                           Cleared
+=============  =============================  ================================  ==========
+Register file  west block, one bit a channel  at S + 2, like FREQ               from E + 3
+Staged STOP    channel stop logic, spine      at S + 3, from the merged word    from E + 3
+Active STOP    channel stop logic, spine      at E + 1 for a sync sampled at E  from E + 3
+=============  =============================  ================================  ==========
+
+S is the edge at which the register file starts the command, and E the pin
+register's edge of the sync or of ``rst_n``. All three copies reset with the
+register file's crossing logic, from E + 3 to H + 2, so no AXI transfer is
+taken at an edge at which any of them is in reset. The staged STOP takes the
+register file's write strobe, which that reset masks. A stopped channel is
+released at E + 3 and runs from E + 5, by which time the tiles' reset has
+cleared its output valid, and it starts the count of section 4.5 with the
+other tiles.
+
+The stop enters each channel between the spine-centre run copy of its half
+and the channel's three run registers (the source select's, the tile's
+input register and the egress's). The channel's run is the half's
+spine-centre copy and-ed with the inverted active STOP. Because the active
+STOP loads at E + 1, from the pin register's copy of ``nco_sync``, it is at
+the same depth as the spine-centre copy of ``run_en``, and the stop acts at
+E + 3 exactly as a fall of ``run_en`` at E would. A write taken by the sync
+at E must have started at S <= E - 3, the same bound as FREQ, whose staged
+register is written at S + 5 and loaded at E + 3.
+
+The tile's output phase (section 4.5) advances on the tile's own datapath
+edges. A channel stopped over an odd number of datapath edges would resume
+at the other output phase, and its HB3 would compute the other half of the
+words, so it would never match the running tiles. The channel stop logic
+therefore keeps, for each channel, the parity of the difference between
+the datapath edges of its half and those of the tile. It toggles at every
+edge at which the half's run copy and the tile's run input differ, one edge
+ahead of the datapath edge that they describe, so a stop, a run change
+during it and an extra edge all count. In the cycle after the pin register
+samples a sync that resumes the channel, the parity is taken with the
+half's run copy for edge E + 2 added, since the tile is still stopped at
+that edge. If it is odd, the tile's run input alone is raised, whether run
+is high or low, and the tile takes one extra edge at E + 2. The accumulator is loaded at
+E + 3 as usual, so the extra edge costs only a stale word among the first 29
+words after the load (section 4.7). The source select and the egress do not
+take it, so ``jesd_valid`` stays low until the resume.
+
+The extra edge is decided from the pin register's copy of ``nco_sync`` and
+reaches the tile's run input within one cycle. The pin register and the
+spine-centre copies stand in the west block at x = 29 to 51 um, so the path
+to the farthest tile's pin, about 570 um, is only the stop logic's gates
+longer than the release's path from the east spine-centre copy. Its budget
+is that of the tile's ``run_en`` pin in the tile's timing view, and flat
+timing judges it.
+
+The parity register is cleared by the half's spine-centre reset copy, from
+E + 2 to H + 1, which covers every edge up to the tiles' last reset edge R,
+so that it restarts with the tiles' output phase. A channel that resumes
+after a reset has had its edges E + 3 and E + 4 counted away by that clear.
+The logic of each channel is placed by the ECO near the pins that it drives
+(section 9).
+
 5  Floorplan
 ============
 
@@ -794,3 +862,102 @@ Figure line                                Measured on                         L
                                            (top ``workload``, ``hop``,
                                            ``hop_runlow`` and ``pause`` runs)
 =========================================  ==================================  =========
+
+9  ECO of release 1.2
+=====================
+
+9.1  Method
+-----------
+
+The channel stop of section 4.9 came after release 1.1 was frozen, so it is
+made as a functional ECO on release 1.1's routed top. The release's RTL,
+scripts and testbenches stay as they are, and the build still makes release
+1.1's databases first. The tile is not changed, and its database, GDS and
+views are those of release 1.1 in all sixteen instances.
+
+The change is a patch to the RTL and a patch to the top testbench, both in
+``eco/``. The build applies them to copies of the RTL and the testbench and
+then takes the steps listed below.
+
+=====  =====================================================================
+Step   Action
+=====  =====================================================================
+1      The top is synthesized from the patched copy with the release's
+       script and settings, the tile as a black box.
+2      Every register input, tile input pin and output port of the new
+       netlist is a root. Its cone, traced back to registers, ports and tile
+       outputs, is compared by function with the same root's cone in the
+       release's netlist: the leaves are keyed by register name and driven
+       with the same 7,168 random patterns, in blocks that hold a leaf at 1
+       with chances from 1/128 to 127/128, so that wide one-hot selects
+       show a change, and the leaf sets must be equal too. A root whose
+       cone differs, and every new register, belongs to the patch. A
+       register that is gone is removed.
+3      The gates of the differing cones are created in the routed database
+       under new names. Where a net of the new cone has the function of a
+       release net in the same module whose driver is still in the
+       database, that net is used and no gate is copied. Each root moves
+       to the new cone's output. Gates and hold cells left without a load
+       are swept. These, and the registers that are gone, are the only
+       removals.
+4      Each new cell is placed at the middle of the pins that it drives, so
+       that a patched cone stands by the register or pin that it feeds. An
+       input from the release's logic then taps the copy of its signal,
+       along that signal's buffer tree, that lies nearest the cell.
+5      A new register takes the leaf clock net of one of the 64 nearest
+       registers on a free ``clk`` branch and follows it in its chain, so
+       no chain changes branch (section 6). Among those the register on
+       the chain with the fewest new registers is taken, which keeps the
+       chains' lengths within a few flip-flops of each other. A removed
+       register leaves its chain, and its successor takes its scan input.
+6      The fill is taken out and the new cells are legalized with every
+       release cell locked, so no release cell moves. They join no fence:
+       the spine's fence is nine rows tall and full, and the nearest free
+       sites are in the bands beside it that the release keeps for
+       buffers.
+7      Only new cells may be sized, and buffers go only onto nets that a
+       new cell joins. Slew, load and setup are repaired on the placement,
+       the changed nets are routed incrementally, and setup and then hold
+       are repaired on the extracted wires, hold on every path that misses
+       but with new cells only. The fill is placed again at the end.
+=====  =====================================================================
+
+The ECO's final netlist must equal the resynthesized netlist by sign-off's
+equivalence check and the patched RTL by its RTL check. The ECO has its own
+sign-off configuration, a variant of the top's that includes the top's
+locked limits and adds a frozen table: ports, pins, pin order, outline and
+placement, the clock tree apart from the added registers, and the M8 and M9
+layers must be those of release 1.1, each exception with its reason.
+
+9.2  Targets
+------------
+
+The ECO's targets are listed below. Power is taken at TT on the routed
+ECO'd top with sign-off's extraction.
+
+=========================================================  ======================================
+Figure                                                     Target
+=========================================================  ======================================
+Sign-off of the ECO'd top                                  SIGNOFF PASS, also with the release
+                                                           bars
+Existing cells moved or removed                            0, apart from the removals that the
+                                                           change needs, each listed
+Setup at SS and hold at FF, top                            at least +10.4 and +4.7 ps
+Setup at SS and hold at FF, flat                           at least +8.2 and +4.0 ps
+Power, four channels stopped, others on the sustained      at most 80% of the same top with
+workload                                                   every channel running
+Power, every channel running                               within 1% of release 1.1's 293.3 mW
+Idle-to-full-load ratio, coherent hop, both latencies      as in release 1.1
+=========================================================  ======================================
+
+The 80% bound is the request's. With release 1.1's figures the sum that it
+stands for, twelve sixteenths of the tiles' 272.2 mW, four tiles at their
+share of the 11.7 mW of run low and the top's own 21.1 mW, is 228.2 mW or
+77.8% of 293.3 mW. A stopped tile could therefore draw several times the
+power of run low and still meet 80%, so the run record also gives each
+stopped tile's own power against a tile with run low. "As in release 1.1"
+means the same bounds and the same measured values: the idle-to-full-load
+ratio within its limit, no mismatched word after a coherent hop, an ADC
+latency of 19 cycles, and run and sync latencies of 4 in every running
+channel, also while four channels are stopped. The measured figures are
+given in the DDC integration notes.
