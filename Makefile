@@ -8,6 +8,7 @@ include flow/platform.mk
 include tools/tools.mk
 include flow/ddc_tile.mk
 include flow/ddc_top.mk
+include flow/ddc_top_eco.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/sdc_view.mk

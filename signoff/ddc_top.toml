@@ -9,3 +9,8 @@ include = [
   "signoff/ddc_top_power.toml",
 ]
 design = "design.json"
+
+[files]
+synth = "build/ddc_top/synth.v"
+def   = "build/ddc_top/final.def"
+gds   = "build/ddc_top/final.gds"

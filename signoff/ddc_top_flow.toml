@@ -7,11 +7,6 @@ patience = 4
 # axi_aclk is clk divided by two in the transceiver, with coincident rising edges
 related_clocks = [["clk", "axi_aclk"]]
 
-[files]
-synth = "build/ddc_top/synth.v"
-def   = "build/ddc_top/final.def"
-gds   = "build/ddc_top/final.gds"
-
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
