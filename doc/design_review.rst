@@ -414,3 +414,150 @@ findings and their fixes are listed below.
        the crossing registers is given at SS, TT and FF in the
        integration notes.
      - Flat timing of run r16.
+
+6  Review of the channel stop plan
+==================================
+
+Before the channel stop of release 1.2 was implemented, its sections of the
+specification (4.9 and 9) and of the interface document (5.7, 6 and 7) were
+reviewed against the requirements and the change request, in a review kept
+apart from their writing. The review worked concrete cases edge by edge
+against the release's RTL, vectors and routed top. The findings and their
+fixes are listed below; the cases that the review worked and found sound
+follow the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The release's workload vectors write 0xFFFFFFFF to offset 0x03C and
+       read it back as 0. On the 1.2 design the sync at cycle 1289 stops
+       channel 3, lane 3 stops delivering, the read returns 1, and the
+       power of the workload would be taken with one tile stopped.
+     - high
+     - The release 1.2 testbench reads a copy of the workload's AXI file
+       under a new name, written by the vector generator, whose write to
+       0x03C is 0xFFFFFFFE, so every channel runs and the read-back still
+       tests that bits 31:1 read as zero. The axi run writes bit 0 as 0 to
+       CONTROL and expects the 1.2 answers.
+     - Workload, runlow and axi runs of the release 1.2 testbench (run
+       r17).
+   * - E2
+     - The parity of missed edges was defined as edges the tile missed, so
+       an extra edge taken after a resume loaded while run was low was not
+       counted, and a later even stop would then add a wrong extra edge.
+       Whether edge Er + 2 counts, and whether the extra edge needs run,
+       was not said.
+     - high
+     - The parity is that of the difference between the half's and the
+       tile's datapath edges, toggled at every edge where the two run
+       inputs differ. The decision adds the half's run for edge Er + 2, and
+       the extra edge is taken whether run is high or low.
+     - Stop run: resume loaded with run low after an odd count, then an
+       even stop and resume; the reference model's tests (run r17).
+   * - E3
+     - The staged and active STOP reset from the pin register at E + 1,
+       while an AXI transfer can still be taken at E + 1, so a part of the
+       core was in reset at an edge at which a transfer was taken. A
+       channel stopped with a held valid word was released at E + 3 and its
+       egress sent that stale word.
+     - high
+     - All three copies reset with the register file's crossing logic,
+       from E + 3 to H + 2, and the staged STOP takes the masked write
+       strobe. A stopped channel runs from E + 5, after the tiles' reset
+       has cleared its output valid.
+     - Stop run: rst_n with four channels stopped, and two-cycle resets at
+       offsets from a CONTROL write (run r17).
+   * - E4
+     - A channel stopped before its tile had filled delivers nothing for up
+       to 64 datapath edges after its resume, so a count of words per lane
+       from the load compares words of different edges.
+     - medium
+     - The coherence is stated by edge: every word that the lane delivers
+       at or after the edge of the running lanes' 30th word after the load
+       equals theirs, and jesd_valid stays low until the tile's own fill
+       count is reached.
+     - Stop run: channels stopped with run low after a reset, resumed
+       later (run r17).
+   * - E5
+     - The two scan flops of the reserved-word decode disappear with the
+       patch, which would cut chain 0.
+     - medium
+     - A removed register leaves its chain, and its successor takes its
+       scan input. The chain report of the ECO'd top counts the change.
+     - Scan shift simulation of the ECO'd top (run r17).
+   * - E6
+     - New loads on the release's leaf clock nets and on its signal nets
+       shift existing arrivals, while hold was to be repaired on new paths
+       only. The top had 0.7 ps over its hold bar.
+     - medium
+     - New registers take a leaf within 15 um, and hold is repaired on
+       every path that misses its margin, with new cells only. The link
+       from a new register into a release register's scan input gets a
+       buffer of its own.
+     - Sign-off slack of the ECO'd top and flat timing (run r17).
+   * - E7
+     - The fill covered every free site, the middle of a channel's pins
+       lay over a tile, the clock was chosen before the place, and a
+       structural comparison would flag every buffered cone.
+     - medium
+     - The fill is taken out before legalization and placed again, new
+       cells stand by the pins that they drive, registers start beside
+       their clock neighbour, and cones are compared by function.
+     - ECO stage report and sign-off frozen check (run r17).
+   * - E8
+     - The claim that the block behaves exactly as release 1.1 with
+       CONTROL at 0 was false at the AXI port, where offset 0xC was
+       answered at handover.
+     - low
+     - The claim is narrowed to the datapath, the settings and the lanes,
+       and the AXI differences are stated.
+     - Stop run: CONTROL latencies and responses (run r17).
+   * - E9
+     - The 80% power bound is not the sum that it stands for (77.8% with
+       release 1.1's figures), so a stopped tile drawing several times the
+       run-low power would still pass. "As in release 1.1" was open.
+     - low
+     - Each stopped tile's own power is given against a tile with run low,
+       and "as in release 1.1" names the bounds and values.
+     - Power figures of run r17.
+   * - E10
+     - The clock rule would clock a new register on axi_aclk with clk, and
+       nearest-register stitching could load one chain with every new
+       register, against the 10% rule of section 6.
+     - low
+     - Only registers on clk are added, each from a free-clock neighbour,
+       and the chain with the fewest new registers within reach is taken.
+     - Chain report of the ECO'd top (run r17).
+   * - E11
+     - The new path from the pin register through the stop logic to the
+       farthest tile had no budget.
+     - low
+     - Its budget is that of the tile's run_en pin in the tile's timing
+       view, and flat timing judges it.
+     - Flat timing of the ECO'd top (run r17).
+   * - E12
+     - Several sentences still described every lane as running (ports of
+       the tile, sections 5.2 and 5.6), and one case used an undefined
+       term.
+     - low
+     - The sentences name running channels and refer to section 5.7, and
+       the case names the edge of the write.
+     - Document revision of release 1.2.
+
+The review found these cases sound: a stop at E + 3 with the last word
+selected at E + 2 and jesd_valid low from E + 3; stops and resumes two and
+five edges apart with run high; the write boundary against a sync (a write
+started at S = E − 3 is loaded, one at S = E − 2 is not, as for FREQ, and a
+handshake at E − 6 is loaded); writes started around a reset with the masked
+strobe; axi_aresetn alone and accesses in the first cycle after either
+reset; stops written while run is low, with run rising before, at and after
+the sync; the settling of a resumed tile that had filled before its stop;
+the accumulator's loads while stopped; and the fixed latencies of running
+channels.

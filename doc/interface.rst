@@ -545,8 +545,8 @@ edge after which the valid signal is high.
 ===================================================  ========
 Transfer                                             Cycles
 ===================================================  ========
-Write to FREQ, PHASE, SOURCE or CONTROL             5
-Read of FREQ, PHASE, SOURCE or CONTROL              3
+Write to FREQ, PHASE, SOURCE or CONTROL              5
+Read of FREQ, PHASE, SOURCE or CONTROL               3
 Any transfer answered with DECERR                    1
 ===================================================  ========
 

@@ -438,7 +438,7 @@ the next edge. SOURCE is staged in the top's source select. The AXI write
 response is sent only after the write has reached the staged register.
 
 4.9  Channel stop
-----------------
+-----------------
 
 Release 1.2 adds a stop for each channel, so that a three-band receiver can
 leave the tiles of its unused band at the power of run low. The register,
