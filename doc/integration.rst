@@ -687,7 +687,7 @@ attempt's figures).
        18.1 ps), and a mean insertion of 478 ps at SS (now 439 ps)
    * - Scan chains stitched inside one clock branch, with a lockup latch
        at each change of branch and at each tile exit
-     - The nearest-flop stitch put 714 hold cells on scan links, 638 of
+     - The nearest-flop stitch put 729 hold cells on scan links, 580 of
        them between two branches (now 8)
    * - The ``axi_aclk`` tree copies ``clk``'s path to the first column
      - The crossing registers saw the two clocks through different trees;
@@ -697,7 +697,7 @@ attempt's figures).
        stage or global route
      - Repairs on group arrivals up to 45 ps off and on global routes had
        made a third of the top's hold cells; the top has 1,105 against
-       2,624
+       2,741
    * - Liberty views of both levels on sign-off's extraction, which the
        hand-off delivers; flat timing also on the delivered netlists and
        SPEF, judged against the specification's skew shares
@@ -744,7 +744,7 @@ hold +7.8 ps at FF, run r16; 25.7 ps in run r15 with +10.4 and +15.3 ps).
 The ADC ingress branches are balanced 12 ps ahead of the others, which moves
 the window toward setup, where a hold cell costs 1.6 times its FF delay.
 
-The top holds 1,105 hold cells (2,624 in release 1.0.1): 637 on the ADC
+The top holds 1,105 hold cells (2,741 in release 1.0.1): 637 on the ADC
 inputs, 295 on the ``clk`` and ``axi_aclk`` crossing, 8 on scan links and
 165 on other paths (run r16). The crossing's cells are not removed at their
 cause. The two trees reach the crossing registers within 9.3 ps of each
