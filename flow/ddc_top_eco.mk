@@ -1,7 +1,7 @@
 # ============================================================================
 # ddc_top_eco.mk : channel stop ECO on the routed top
 # ============================================================================
-TOP_ECO    := build/ddc_top_eco
+TOP_ECO    ?= build/ddc_top_eco
 ECO_SOURCE := build/eco/src
 
 # ---------------------------------------------------------------- patched copies
@@ -63,10 +63,11 @@ $(TOP_ECO)/%: export REPAIR_CORNERS   = SS FF
 $(TOP_ECO)/%: export MIN_ROUTING_LAYER = M2
 $(TOP_ECO)/%: export MAX_ROUTING_LAYER = M7
 $(TOP_ECO)/%: export ECO_SETUP_MARGIN = 12
+$(TOP_ECO)/%: export ECO_PLACE_SETUP_MARGIN = 40
 $(TOP_ECO)/%: export ECO_HOLD_MARGIN  = 9
 $(TOP_ECO)/%: export FILL_CELLS       = $(fill_cells)
 
-ECO_FUNCTION_SETTINGS = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN \
+ECO_FUNCTION_SETTINGS = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_PLACE_SETUP_MARGIN \
                         ECO_HOLD_MARGIN HOLD_REPAIR_OPTIONS LAYOUT_DONT_USE THREADS
 
 $(TOP_ECO)/eco.stamp: $(TOP)/final.odb $(TOP)/reports/scan_chains.rpt $(TOP_ECO)/edits.tcl flow/eco_function.tcl flow/scan_chain.tcl \
@@ -80,4 +81,11 @@ $(TOP_ECO)/eco.odb: $(TOP_ECO)/eco.stamp
 .PHONY: eco-source eco-synth eco-top
 eco-source: build/eco/source.done
 eco-synth:  $(TOP_ECO)/synth.v
-eco-top:    $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.png
+eco-top:    $(TOP_ECO)/final.def $(TOP_ECO)/final.gds $(TOP_ECO)/final.v $(TOP_ECO)/final.png \
+            $(TOP_ECO)/eco_cells.png
+
+# ---------------------------------------------------------------- picture of the ECO's cells
+$(TOP_ECO)/eco_cells.png: $(TOP_ECO)/final.def $(TOP_ECO)/eco.odb flow/eco_picture.py
+	PICTURE_DEF=$(@D)/final.def PICTURE_CELLS=$(@D)/reports/eco_cells.txt PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(SC_LEFS) $(MACRO_LEFS)" $(STREAM_TOOL) -zz -r flow/eco_picture.py \
+	  > $(@D)/logs/eco_picture.log 2>&1 || { tail -20 $(@D)/logs/eco_picture.log; exit 1; }

@@ -1,6 +1,7 @@
 # ============================================================================
 # eco_function.tcl : functional ECO on the routed top
 # ============================================================================
+set start_time [clock seconds]
 set corners $::env(REPAIR_CORNERS)
 source flow/load.tcl
 source flow/reports.tcl
@@ -14,8 +15,11 @@ set db [ord::get_db]
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
 
-set start_time [clock seconds]
 set existing [$block getInsts]
+set start_names [dict create]
+foreach inst $existing {
+  dict set start_names [$inst getName] 1
+}
 set before [llength $existing]
 set new_cells {}
 set new_registers {}
@@ -330,6 +334,7 @@ proc pin_point {iterm} {
 proc settle {rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     foreach inst $::new_cells {
+      if {[info exists ::neighbours($inst)]} continue
       set xs {}
       set ys {}
       foreach iterm [$inst getITerms] {
@@ -436,21 +441,13 @@ foreach inst $new_cells {
   }
 }
 
-# The new cells join no fence. The spine's own fence is nine rows tall and
-# full, and the free sites next to it are in the bands that the release
-# keeps for buffers, so that is where the new cells are legalized.
-source flow/scan_chain.tcl
-foreach inst $new_cells {
-  lassign $place($inst) x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 # ---------------------------------------------------------------- clock and chains
 # A new register takes the leaf clock net of a near register on a free clk
 # branch and follows it in its chain, so no chain changes branch. Among the
-# 64 nearest such registers the one on the chain with the fewest new
-# registers is taken, which keeps the chains' lengths within a few flops of
+# registers within 15 um of its start, or within 5 um of the nearest one,
+# the one on the chain with the fewest new registers is taken, and the new
+# register starts beside it, so that the leaf wire stays short, which the
+# clock slew limit needs, and the chains' lengths stay within a few flops of
 # each other.
 set free_registers {}
 foreach inst $existing {
@@ -468,6 +465,8 @@ proc register_chain {inst} {
 for {set chain 0} {$chain < 16} {incr chain} {
   set added($chain) 0
 }
+set reach [ord::microns_to_dbu 15]
+set slack_reach [ord::microns_to_dbu 5]
 foreach inst $new_registers {
   lassign $place($inst) x y
   set near {}
@@ -475,62 +474,42 @@ foreach inst $new_registers {
     set box [$other getBBox]
     lappend near [list [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}] $other]
   }
+  set near [lsort -integer -index 0 $near]
+  set limit [expr {max($reach, [lindex $near 0 0] + $slack_reach)}]
   set best ""
-  foreach item [lrange [lsort -integer -index 0 $near] 0 63] {
+  foreach item $near {
     lassign $item gap other
-    set successor [lindex [scan_step [[$other findITerm QN] getNet]] 0]
-    if {$successor eq ""} continue
+    if {$gap > $limit} break
+    if {[lindex [scan_step [[$other findITerm QN] getNet]] 0] eq ""} continue
     set chain [register_chain $other]
     set score [list $added($chain) $gap]
     if {$best eq "" || [lindex $score 0] < [lindex $best 0 0]
         || ([lindex $score 0] == [lindex $best 0 0] && $gap < [lindex $best 0 1])} {
-      set best [list $score $other $successor $chain]
+      set best [list $score $other $chain]
     }
   }
   if {$best eq ""} {
     error "eco: no free-clock register in a chain for [$inst getName]"
   }
-  lassign $best score neighbour successor chain
-  set clock [[$neighbour findITerm CLK] getNet]
-  set held [$clock isDoNotTouch]
-  $clock setDoNotTouch 0
-  [$inst findITerm CLK] connect $clock
-  $clock setDoNotTouch $held
-  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
-  $successor disconnect
-  $successor connect [[$inst findITerm QN] getNet]
-  [$inst findITerm SI] connect [[$neighbour findITerm QN] getNet]
+  lassign $best score neighbour chain
+  set neighbours($inst) $neighbour
   set ::register_chains($inst) $chain
   incr added($chain)
-  chain_count $chain clk 1
-  puts "eco: [$inst getName] on the clock and chain $chain of [$neighbour getName], [ord::dbu_to_microns [lindex $score 1]] um"
+  set box [$neighbour getBBox]
+  set place($inst) [list [$box xMin] [$box yMin]]
+  $inst setLocation [$box xMin] [$box yMin]
 }
-sweep
+settle 10
 
-# ---------------------------------------------------------------- repair
-# Only the new cells may be sized; buffers go onto new and patched nets. The
-# ECO adds a few hundred cells to 105,000, so area is priced low against
-# slack, or the repair stops short on the long new wires of the spine.
-set_opt_config -area_per_period 30
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
-set patched_nets {}
+# The new cells join no fence. The spine's own fence is nine rows tall and
+# full, and the free sites next to it are in the bands that the release
+# keeps for buffers, so that is where the new cells are legalized.
+source flow/scan_chain.tcl
 foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-      dict set patched_nets $net 1
-    }
-  }
+  lassign $place($inst) x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $patched_nets $net]} {
-    $net setDoNotTouch 1
-  }
-}
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # ---------------------------------------------------------------- legal places
 # Cells in place stay where they are; fill under the new cells goes.
@@ -581,6 +560,75 @@ proc legalize {locked} {
   }
   global_connect
 }
+# The new cells are legalized first, so that their clock and chain are
+# chosen from where they stand.
+legalize $existing
+
+# ---------------------------------------------------------------- clock and chain joins
+set scan_buffers 0
+foreach inst $new_registers {
+  set neighbour $neighbours($inst)
+  set chain $::register_chains($inst)
+  set clock [[$neighbour findITerm CLK] getNet]
+  set held [$clock isDoNotTouch]
+  $clock setDoNotTouch 0
+  [$inst findITerm CLK] connect $clock
+  $clock setDoNotTouch $held
+  [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  # The link into the release's register that follows gets a buffer of its
+  # own: that register may be neither sized nor padded, and the new register
+  # stands beside it.
+  set successor [lindex [scan_step [[$neighbour findITerm QN] getNet]] 0]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] eco_scan_[incr scan_buffers]]
+  set link [odb::dbNet_create $block eco_scan_[set scan_buffers]_net]
+  [$buffer findITerm A] connect [[$inst findITerm QN] getNet]
+  [$buffer findITerm Y] connect $link
+  $successor disconnect
+  $successor connect $link
+  lassign [$inst getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  lappend new_cells $buffer
+  [$inst findITerm SI] connect [[$neighbour findITerm QN] getNet]
+  chain_count $chain clk 1
+  set a [$inst getBBox]
+  set b [$neighbour getBBox]
+  set gap [expr {abs([$a xMin] - [$b xMin]) + abs([$a yMin] - [$b yMin])}]
+  puts "eco: [$inst getName] on the clock and chain $chain of [$neighbour getName], [ord::dbu_to_microns $gap] um"
+}
+sweep
+
+
+# ---------------------------------------------------------------- repair
+# Only the new cells may be sized; buffers go onto new and patched nets. The
+# ECO adds a few hundred cells to 105,000, so area is priced low against
+# slack, or the repair stops short on the long new wires of the spine. On
+# the placement the repair aims further than on extracted wires, since once
+# routed it can only size.
+set_opt_config -area_per_period 30
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
+set patched_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      dict set patched_nets $net 1
+    }
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && ![dict exists $patched_nets $net]
+      && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_PLACE_SETUP_MARGIN)
+
 legalize $existing
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
@@ -591,7 +639,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $level_dir/eco_function.spef
 read_spef $level_dir/eco_function.spef
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# New loads on the release's leaf clock nets make some of its ends a little
+# later, so hold may pad any net that misses, still with new cells only.
+foreach net $held_nets {
+  if {![catch {$net getName}]} {
+    $net setDoNotTouch 0
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 legalize $existing
 global_route -end_incremental
@@ -599,13 +655,36 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/eco_function_drc.rpt -verbose 1
 
 # ---------------------------------------------------------------- records
+# New cells by kind, fill aside, which the final stage places again
+set kinds {}
+set listing [open $reports/eco_cells.txt w]
+foreach inst [$block getInsts] {
+  if {[dict exists $start_names [$inst getName]]} continue
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} continue
+  set name [$inst getName]
+  puts $listing $name
+  if {[lsearch -exact $new_registers $inst] >= 0} {
+    dict incr kinds registers
+  } elseif {[string match eco_scan_* $name]} {
+    dict incr kinds "scan link buffers"
+  } elseif {[string match hold* $name]} {
+    dict incr kinds "hold cells"
+  } elseif {[string match eco_* $name]} {
+    dict incr kinds "gates of the patch"
+  } else {
+    dict incr kinds "repair buffers and sized copies"
+  }
+}
+close $listing
 set out [open $reports/eco_function.rpt w]
 puts $out "cells before        $before"
-puts $out "cells after         [llength [$block getInsts]]"
-puts $out "new cells (patch)   [llength $new_cells]"
+puts $out "cells after         [llength [$block getInsts]] (without fill)"
 puts $out "new registers       [llength $new_registers]"
 puts $out "cells removed       [llength $removed]"
 puts $out "run time            [expr {[clock seconds] - $start_time}] s"
+foreach kind {registers "gates of the patch" "scan link buffers" "repair buffers and sized copies" "hold cells"} {
+  puts $out [format "added %-30s %d" $kind [expr {[dict exists $kinds $kind] ? [dict get $kinds $kind] : 0}]]
+}
 foreach item $removed {
   puts $out "removed  [join $item {  }]"
 }

@@ -6,12 +6,12 @@
 writes the edits that bring the routed database to the new function.
 
 Every register input, block input pin and output port of the new netlist is
-a root. A root's fan-in cone is hashed down to registers, ports, block
+a root. A root's fan-in cone is simulated down to registers, ports, block
 outputs and constants, with the register names at the leaves. A root whose
-hash differs from the old one's, or that is new, is patched: the gates of its
-cone are copied, except where a net of the cone has the hash of an old net,
-which is then reused from the database. Registers only in the old netlist
-are removed.
+function or leaves differ from the old root's, or that is new, is patched:
+the gates of its cone are copied, except where a net of the cone has the
+function of an old net of the same module, which is then reused from the
+database. Registers only in the old netlist are removed.
 """
 
 import argparse
@@ -395,6 +395,11 @@ def main():
         cell = (new.cells.get(name) or old.cells.get(name))[0]
         if not re.match(r"^DFF", cell):
             raise SystemExit(f"eco_patch: {name} ({cell}) is a new or removed cell the patch cannot handle")
+    # The ECO stage clocks new registers from free clk leaves only.
+    for name in new_registers:
+        clock = new.cells[name][1].get("CLK")
+        if clock != "clk":
+            raise SystemExit(f"eco_patch: new register {name} is clocked by {clock}, not the free clk")
 
     lines = []
     report = []
