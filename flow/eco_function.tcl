@@ -448,7 +448,8 @@ foreach inst $new_cells {
 # the one on the chain with the fewest new registers is taken, and the new
 # register starts beside it, so that the leaf wire stays short, which the
 # clock slew limit needs, and the chains' lengths stay within a few flops of
-# each other.
+# each other. Where the leaves within reach are full, the reach grows by
+# 5 um at a time.
 set free_registers {}
 foreach inst $existing {
   if {[catch {$inst getName}]} continue
@@ -467,6 +468,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 set reach [ord::microns_to_dbu 15]
 set slack_reach [ord::microns_to_dbu 5]
+set widest_reach [ord::microns_to_dbu 80]
+
+# At most 16 new registers join one leaf net, so that no leaf of the
+# release's balanced tree is made much later.
+set leaf_limit 16
 foreach inst $new_registers {
   lassign $place($inst) x y
   set near {}
@@ -477,21 +483,27 @@ foreach inst $new_registers {
   set near [lsort -integer -index 0 $near]
   set limit [expr {max($reach, [lindex $near 0 0] + $slack_reach)}]
   set best ""
-  foreach item $near {
-    lassign $item gap other
-    if {$gap > $limit} break
-    if {[lindex [scan_step [[$other findITerm QN] getNet]] 0] eq ""} continue
-    set chain [register_chain $other]
-    set score [list $added($chain) $gap]
-    if {$best eq "" || [lindex $score 0] < [lindex $best 0 0]
-        || ([lindex $score 0] == [lindex $best 0 0] && $gap < [lindex $best 0 1])} {
-      set best [list $score $other $chain]
+  while {$best eq "" && $limit <= $widest_reach} {
+    foreach item $near {
+      lassign $item gap other
+      if {$gap > $limit} break
+      set leaf [[$other findITerm CLK] getNet]
+      if {[info exists leaf_loads($leaf)] && $leaf_loads($leaf) >= $leaf_limit} continue
+      if {[lindex [scan_step [[$other findITerm QN] getNet]] 0] eq ""} continue
+      set chain [register_chain $other]
+      set score [list $added($chain) $gap]
+      if {$best eq "" || [lindex $score 0] < [lindex $best 0 0]
+          || ([lindex $score 0] == [lindex $best 0 0] && $gap < [lindex $best 0 1])} {
+        set best [list $score $other $chain]
+      }
     }
+    incr limit $slack_reach
   }
   if {$best eq ""} {
-    error "eco: no free-clock register in a chain for [$inst getName]"
+    error "eco: no free-clock register in a chain within reach for [$inst getName]"
   }
   lassign $best score neighbour chain
+  incr leaf_loads([[$neighbour findITerm CLK] getNet])
   set neighbours($inst) $neighbour
   set ::register_chains($inst) $chain
   incr added($chain)
