@@ -332,6 +332,20 @@ def top_pause():
 
 
 # ----------------------------------------------------------------------------
+# Release 1.2 copies
+# ----------------------------------------------------------------------------
+
+def top_workload_v12():
+    # CONTROL of channel 3 with STOP clear, so that every channel runs and the
+    # read-back of 0 still shows bits 31:1 reading as zero
+    scenario = top_workload()
+    scenario.operations = [
+        (issue, kind, strobe, address, 0xFFFFFFFE if kind == model.WRITE and address == 0x03C else data)
+        for issue, kind, strobe, address, data in scenario.operations]
+    return scenario
+
+
+# ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
 
@@ -472,6 +486,15 @@ TOP_SCENARIOS = {
 }
 
 
+# AXI lists of release 1.2 for the lanes of a release 1.1 scenario
+AXI_V12 = {
+    "top_workload": (top_workload_v12,
+                     "AXI4-Lite operations of top_workload for release 1.2, with the expected "
+                     "responses. CONTROL of channel 3 is written with 0xFFFFFFFE, so every "
+                     "channel runs and the lanes are those of top_workload.hex."),
+}
+
+
 def generate(folder):
     summary = []
 
@@ -503,6 +526,19 @@ def generate(folder):
         summary.append((f"{name}.hex", len(lines), delivered, detail))
         summary.append((f"{name}_axi.hex", len(result["axi"]) + 1, None,
                         "AXI4-Lite operations of " + name + ", with the expected responses."))
+
+        if name in AXI_V12:
+            build_v12, detail_v12 = AXI_V12[name]
+            scenario = build_v12()
+            result_v12 = model.simulate_top(scenario.signals, scenario.operations, channel_stop=True)
+            if top_lines(scenario.signals, result_v12) != lines:
+                raise AssertionError(f"{name}: release 1.2 lanes differ from {name}.hex")
+            changed = [pair for pair in zip(result["axi"], result_v12["axi"]) if pair[0] != pair[1]]
+            if len(changed) != 1 or len(result["axi"]) != len(result_v12["axi"]):
+                raise AssertionError(f"{name}: release 1.2 AXI list differs in {len(changed)} operations")
+            write_file(folder, f"{name}_axi_v12.hex", "AXI4-Lite operations for " + name + " on release 1.2",
+                       axi_lines(result_v12["axi"], len(lines)))
+            summary.append((f"{name}_axi_v12.hex", len(result_v12["axi"]) + 1, None, detail_v12))
 
     write_readme(folder, summary)
 
