@@ -125,6 +125,11 @@ build/%/place.odb build/%/place.def build/%/place.v: build/%/place.stamp
 build/%/place.png: build/%/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(run_picture)
 
+# The placement stage writes the top's chain report, which the ECO stage
+# reads. Without this rule a build from scratch stops there, since make
+# looks for the report before placement has run.
+$(TOP)/reports/scan_chains.rpt: $(TOP)/place.odb ;
+
 # ---------------------------------------------------------------- clock tree
 build/%/cts.stamp: build/%/place.odb $(CTS_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(CTS_SETTINGS))
@@ -193,6 +198,10 @@ build/%/gds.stamp: build/%/final.def flow/gds.py FORCE
 
 build/%/final.gds: build/%/gds.stamp
 	$(call run_stream,$(@D)/final.def,$@)
+
+# The ECO's stream merges the tile's GDS, so it waits for it, as release
+# 1.1's top does.
+$(TOP_ECO)/gds.stamp: $(TILE)/final.gds
 
 build/%/picture.stamp: build/%/final.def flow/picture.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
