@@ -192,9 +192,15 @@ check-reset-x-bad:
 # ---------------------------------------------------------------- hand-off manifest
 # A hand-off with one view missing and one empty must fail and leave no
 # manifest. One whose tile GDS differs from what a run read, and whose top
-# netlist nothing read, must fail on both.
+# netlist nothing read, must fail on both. A top built in build/ddc_top_eco
+# must pass with the ECO's run and fail with release 1.1's, which read its
+# layout from build/ddc_top.
 HANDOFF_BAD       := tests/cases/handoff/missing_view
 HANDOFF_DIFFERING := tests/cases/handoff/differing_view
+HANDOFF_ECO_RUN   := tests/cases/handoff/eco_run
+HANDOFF_ECO       := python3 scripts/handoff_manifest.py $(HANDOFF_DIFFERING) --levels ddc_tile ddc_top \
+                     --signoff $(HANDOFF_ECO_RUN)/signoff --checks $(HANDOFF_DIFFERING)/checks/read.json \
+                     --source ddc_top=ddc_top_eco
 
 .PHONY: check-handoff-manifest-bad
 
@@ -212,7 +218,11 @@ check-handoff-manifest-bad:
 	  $(CI_OUT)/handoff_bad/MANIFEST.differing
 	grep -q "^FAIL  .*ddc_top/ddc_top.v is read by no sign-off run and no view check" \
 	  $(CI_OUT)/handoff_bad/MANIFEST.differing
-	@echo "hand-off manifest failed on the missing, empty, differing and unread views"
+	$(HANDOFF_ECO) --run ddc_top=ddc_top-eco --out $(CI_OUT)/handoff_bad/MANIFEST.eco > $(CI_OUT)/handoff_bad/eco.log
+	! $(HANDOFF_ECO) --out $(CI_OUT)/handoff_bad/MANIFEST.stale > $(CI_OUT)/handoff_bad/stale.log
+	grep -q "^FAIL  ddc_top sign-off run read nothing from build/ddc_top_eco/, where ddc_top was built" \
+	  $(CI_OUT)/handoff_bad/MANIFEST.stale
+	@echo "hand-off manifest failed on the missing, empty, differing and unread views and on the stale top run"
 
 # ---------------------------------------------------------------- hand-off SPEF
 # The hand-off takes the views' extraction only where it equals the sign-off
