@@ -141,7 +141,8 @@ check-scan-top:
 	  --report $(TOP_SCAN_REPORT) --block-report ddc_tile=$(TILE_SCAN_REPORT) --out build/scan_top
 
 # The first scan input of the tile's netlist is tied low in a copy, which
-# cuts one chain; the check must fail on it.
+# cuts one chain; the check must fail on it. In a second copy the first
+# scan enable passes an inverter, which must fail too.
 check-scan-bad:
 	@mkdir -p build/scan_bad
 	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' $(TILE_NETLIST) > build/scan_bad/place.v
@@ -149,7 +150,14 @@ check-scan-bad:
 	  --out build/scan_bad > build/scan_bad/check.log
 	grep -q "^FAIL  chain [0-9]*: .*chain cut at a constant 0" build/scan_bad/check.log
 	grep -q "^FAIL  simulation: [0-9]* mismatches at scan_out" build/scan_bad/check.log
-	@echo "scan shift check failed on the cut chain"
+	net=$$(grep -m1 -o '\.SE([^)]*)' $(TILE_NETLIST) | sed 's/^\.SE(\(.*\))$$/\1/'); \
+	sed -e '0,/\.SE(/s/\.SE([^)]*)/.SE(scan_bad_enable)/' \
+	  -e "/^endmodule/i wire scan_bad_enable;\nINVx1_ASAP7_75t_L scan_bad_inverter (.A($$net), .Y(scan_bad_enable));" \
+	  $(TILE_NETLIST) > build/scan_bad/inverted.v
+	! $(SCAN_SHIFT) --top ddc_tile --netlist build/scan_bad/inverted.v --report $(TILE_SCAN_REPORT) \
+	  --out build/scan_bad/inverted > build/scan_bad/inverted.log
+	grep -q "^FAIL  .*: SE is driven from scan_en inverted" build/scan_bad/inverted.log
+	@echo "scan shift check failed on the cut chain and on the inverted scan enable"
 
 # ---------------------------------------------------------------- scan stitch
 # The stitch of the small case must pass its own check, and a copy of it in

@@ -560,19 +560,25 @@ class Design:
             net = connections.get((name, source))
         raise CheckError(f"{port}: chain runs in a loop")
 
+    # The timing repair may drive SE through a pair of inverters in place of
+    # a buffer, so inversions are counted and must cancel.
     def check_enable(self, module_name, flop):
         net = self.connections[module_name].get((flop, "SE"))
+        inversions = 0
         for _ in range(64):
             driver = self.drivers[module_name].get(net)
             if driver is None:
                 break
             if driver[0] == "port":
-                if driver[1] == "scan_en":
+                if driver[1] == "scan_en" and inversions % 2 == 0:
                     return
+                if driver[1] == "scan_en":
+                    raise CheckError(f"{flop}: SE is driven from scan_en inverted")
                 break
             step = self.step(driver[2], pass_step) if driver[2] in self.cells else None
-            if step is None or step[1]:
+            if step is None:
                 break
+            inversions += step[1]
             net = self.connections[module_name].get((driver[1], step[0]))
         raise CheckError(f"{flop}: SE is not driven from scan_en")
 
