@@ -22,6 +22,12 @@ include scripts/signoff.mk
 STAMP    := flow/stamp.py
 settings  = $(foreach name,$(1),$(name)='$($(name))')
 
+# signoff_files CONFIG: the sign-off configuration, the files that it
+# includes and its design file
+signoff_files = $(shell python3 -c "import sys, tomllib; data = tomllib.load(open(sys.argv[1], 'rb')); \
+                  include = data.get('include', []); \
+                  print(sys.argv[1], *([include] if isinstance(include, str) else include), data.get('design', ''))" $(1))
+
 # ---------------------------------------------------------------- what each stage follows
 SYNTH_SETTINGS     = DESIGN SDC_FILE SYNTH_SOURCES SYNTH_LEAK_PRICE SYNTH_BLACKBOXES \
                      SYNTH_PARAMS SYNTH_KEEP_HIERARCHY DONT_USE_CELLS SLVT_CAP
@@ -65,7 +71,8 @@ VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl flow/tree_timin
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
         tile-equivalence top-synth top-floorplan top-place top-cts top-route top-final \
-        top-views views tile-deliverables top-deliverables tile-handoff top-handoff handoff clean FORCE
+        top-views eco-views views tile-deliverables top-deliverables tile-handoff top-handoff handoff \
+        clean FORCE
 
 .DEFAULT_GOAL := views
 
@@ -88,6 +95,8 @@ top-cts:        $(TOP)/cts.odb
 top-route:      $(TOP)/route.odb
 top-final:      $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.png
 top-views:      $(TOP_VIEWS)
+
+eco-views:      $(TOP_ECO_VIEWS)
 
 clean:
 	rm -rf $(TILE) $(TOP)
@@ -252,6 +261,34 @@ $(TOP)/views/ddc_top_%.lib: $(TOP)/views.stamp
 	mkdir -p $(@D)
 	$(call run_view,$*)
 
+# ---------------------------------------------------------------- ECO top views
+# The ECO's top is characterised as release 1.1's was, on the extraction of
+# its own sign-off configuration. That configuration is not named after the
+# folder and includes the top's files, so its extraction stamp lists them,
+# with the tile's views, which the extraction reads at every corner.
+TOP_ECO_VIEW_SPEF := $(TOP_ECO)/extraction/parasitics/SS.spef
+TOP_ECO_VIEWS     := $(TOP_ECO)/views/ddc_top.lef $(foreach corner,ss tt ff,$(TOP_ECO)/views/ddc_top_$(corner).lib)
+TOP_ECO_SIGNOFF   := $(call signoff_files,signoff/ddc_top_eco.toml)
+
+$(TOP_ECO)/%: export VIEW_SOURCE = final
+$(TOP_ECO)/%: export VIEW_SPEF   = $(TOP_ECO_VIEW_SPEF)
+
+$(TOP_ECO)/extraction.stamp: $(TOP_ECO)/final.def $(TILE_VIEWS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(RCX_RULES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  $(TOP_ECO_SIGNOFF) -- $(call settings,DESIGN)
+
+$(TOP_ECO)/views.stamp: $(TOP_ECO)/final.odb $(TOP_ECO_VIEW_SPEF) $(VIEW_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) \
+	  $(MACRO_LIBS_FF) -- $(call settings,DESIGN VIEW_SOURCE ABSTRACT_OPTIONS)
+
+$(TOP_ECO)/views/ddc_top.lef: $(TOP_ECO)/views.stamp
+	mkdir -p $(@D)
+	$(call run_view,lef)
+
+$(TOP_ECO)/views/ddc_top_%.lib: $(TOP_ECO)/views.stamp
+	mkdir -p $(@D)
+	$(call run_view,$*)
+
 # ---------------------------------------------------------------- plain SDC of each level
 build/%/views/sdc.stamp: build/%/final.odb flow/sdc_view.tcl flow/load.tcl FORCE
 	@mkdir -p $(@D)
@@ -261,6 +298,9 @@ $(TILE)/views/ddc_tile_%.sdc: $(TILE)/views/sdc.stamp
 	$(call run_sdc_view,$*)
 
 $(TOP)/views/ddc_top_%.sdc: $(TOP)/views/sdc.stamp
+	$(call run_sdc_view,$*)
+
+$(TOP_ECO)/views/ddc_top_%.sdc: $(TOP_ECO)/views/sdc.stamp
 	$(call run_sdc_view,$*)
 
 # ============================================================================
@@ -276,21 +316,34 @@ $(TOP)/views/ddc_top_%.sdc: $(TOP)/views/sdc.stamp
 # up to 6.7 ps at SS in run r15.
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_LEVELS  := ddc_tile ddc_top
 SAME_SPEF := python3 scripts/same_bytes.py --except-prefix '*DATE'
 
-handoff_files = $(addprefix build/$(1)/,final.gds final.v extraction/parasitics/SS.spef) \
-                $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+# The folder under build that each level is collected from, and its run under
+# HANDOFF_SIGNOFF, where they are not the level's name. From release 1.2 the
+# top is the ECO's, whose configuration names its run ddc_top-eco. The files
+# keep the level's name.
+HANDOFF_SOURCE_ddc_top ?= $(notdir $(TOP_ECO))
+HANDOFF_RUN_ddc_top    ?= ddc_top-eco
+handoff_source = $(or $(HANDOFF_SOURCE_$(1)),$(1))
+handoff_run    = $(or $(HANDOFF_RUN_$(1)),$(1))
+
+# handoff_files LEVEL
+handoff_files = $(addprefix build/$(call handoff_source,$(1))/,final.gds final.v extraction/parasitics/SS.spef) \
+                $(addprefix build/$(call handoff_source,$(1))/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 define collect_handoff
-test -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
-  { echo "FAIL  no $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef: the level's sign-off run has not been made"; exit 1; }
-$(SAME_SPEF) build/$(1)/extraction/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
+test -s $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/SS.spef || \
+  { echo "FAIL  no $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/SS.spef: the level's sign-off run has not been made"; exit 1; }
+$(SAME_SPEF) build/$(call handoff_source,$(1))/extraction/parasitics/SS.spef \
+  $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/SS.spef || \
   { echo "FAIL  the views' extraction of $(1) differs from the one that its sign-off run timed"; exit 1; }
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-cp build/$(1)/extraction/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
-cp $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) $(HANDOFF)/$(1)/
+cp build/$(call handoff_source,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp build/$(call handoff_source,$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+cp build/$(call handoff_source,$(1))/extraction/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
+cp $(addprefix build/$(call handoff_source,$(1))/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) \
+  $(HANDOFF)/$(1)/
 ls -l $(HANDOFF)/$(1)
 endef
 

@@ -104,7 +104,7 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             check-scan-tile check-scan-bad check-scan-stitch-bad check-reset-x check-reset-x-bad \
             check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-liberty-spef-bad \
             check-idle-power-bad check-handoff-manifest-bad check-handoff-spef-bad check-hold-cells-bad \
-            check-lef-views-bad check-stream-repeat-bad check-release-commits-bad
+            check-lef-views-bad check-stream-repeat-bad check-release-commits-bad check-eco-frozen-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
@@ -255,10 +255,11 @@ check-handoff-spef-bad:
 # ---------------------------------------------------------------- release commits
 # A scratch repository with a design commit and three record commits: one
 # that changes the record alone and an empty one must pass, and one that also
-# changes design.json must fail.
+# changes design.json must fail. A patch that the build reads but that was
+# never committed must fail too.
 RELEASE_BAD := $(CI_OUT)/release_bad
 RELEASE_GIT := git -c user.name=ci -c user.email=ci@localhost -c commit.gpgsign=false
-RELEASE_RUN  = (cd $(RELEASE_BAD)/repo && python3 $(abspath scripts/release_commits.py) ../summary.txt) >
+RELEASE_RUN  = (cd $(RELEASE_BAD)/repo && python3 $(abspath scripts/release_commits.py) ../summary.txt $(1)) >
 
 .PHONY: check-release-commits-bad
 
@@ -270,7 +271,10 @@ check-release-commits-bad:
 	cd $(RELEASE_BAD)/repo && $(RELEASE_GIT) commit -q --allow-empty -m "record, unchanged"
 	$(RELEASE_RUN) $(abspath $(RELEASE_BAD))/empty.log
 	cd $(RELEASE_BAD)/repo && echo 2 > runs/signoff.csv && $(RELEASE_GIT) commit -qam record
-	$(RELEASE_RUN) $(abspath $(RELEASE_BAD))/record.log
+	$(call RELEASE_RUN,--sources design.json) $(abspath $(RELEASE_BAD))/record.log
+	mkdir -p $(RELEASE_BAD)/repo/eco && : > $(RELEASE_BAD)/repo/eco/tb.patch
+	! $(call RELEASE_RUN,--sources design.json eco/tb.patch) $(abspath $(RELEASE_BAD))/untracked.log
+	grep -q "^FAIL  eco/tb.patch is not in the design commit" $(RELEASE_BAD)/untracked.log
 	cd $(RELEASE_BAD)/repo && echo 2 > design.json && $(RELEASE_GIT) commit -qam "record and design"
 	! $(RELEASE_RUN) $(abspath $(RELEASE_BAD))/check.log
 	grep -q "^FAIL  design.json differs between the design commit and HEAD" $(RELEASE_BAD)/check.log

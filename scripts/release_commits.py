@@ -19,6 +19,8 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the design commit of make signoff with HEAD.")
     parser.add_argument("summary", type=Path, help="summary.txt of make signoff")
     parser.add_argument("--record", default="runs/signoff.csv")
+    parser.add_argument("--sources", nargs="*", default=[],
+                        help="files that the build reads, each of which the design commit must hold")
     arguments = parser.parse_args()
 
     failures = []
@@ -53,6 +55,10 @@ def main():
                              f"so the record runs wrote the committed figures again")
             for name in others:
                 failures.append(f"{name} differs between the design commit and HEAD")
+            held = set(git("ls-tree", "-r", "--name-only", design).splitlines())
+            for name in arguments.sources:
+                if name not in held:
+                    failures.append(f"{name} is not in the design commit")
     except RuntimeError as error:
         failures.append(str(error))
         head = head if "head" in locals() else "unknown"
