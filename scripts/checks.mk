@@ -178,13 +178,16 @@ check-scan-stitch-bad:
 	@echo "scan stitch check passed the case and failed on the missing lockup latch"
 
 # ---------------------------------------------------------------- reset with unknown start
-RESET_XCHECK := python3 scripts/reset_xcheck.py --design design.json --bench scripts/reset_xcheck_tb.sv \
+# The check runs on the ECO's patched copy of the RTL, which make brings up to
+# date; the bad case swaps a file of the release's own RTL.
+RESET_XCHECK := python3 scripts/reset_xcheck.py --bench scripts/reset_xcheck_tb.sv \
                 --liberty $(LIBS_SS) --simulator '$(SIMULATE)'
+RESET_DESIGN ?= eco/design.json
 
 .PHONY: check-reset-x check-reset-x-bad
 
-check-reset-x:
-	$(RESET_XCHECK) --out build/reset_xcheck
+check-reset-x: $(if $(filter eco/design.json,$(RESET_DESIGN)),build/eco/source.done)
+	$(RESET_XCHECK) --design $(RESET_DESIGN) --out build/reset_xcheck
 
 # A copy of the tile control without the reset of out_valid must leave
 # jesd_valid unknown once run rises.
@@ -192,7 +195,7 @@ check-reset-x-bad:
 	@mkdir -p build/reset_xcheck_bad
 	sed "/^ *out_valid <= 1'b0;/d" rtl/tile/ddc_tile_ctrl.sv > build/reset_xcheck_bad/ddc_tile_ctrl.sv
 	! cmp -s rtl/tile/ddc_tile_ctrl.sv build/reset_xcheck_bad/ddc_tile_ctrl.sv
-	! $(RESET_XCHECK) --swap rtl/tile/ddc_tile_ctrl.sv=build/reset_xcheck_bad/ddc_tile_ctrl.sv \
+	! $(RESET_XCHECK) --design design.json --swap rtl/tile/ddc_tile_ctrl.sv=build/reset_xcheck_bad/ddc_tile_ctrl.sv \
 	  --out build/reset_xcheck_bad > build/reset_xcheck_bad/check.log
 	grep -q "^FAIL  [0-9]* unknown control output bits after reset" build/reset_xcheck_bad/check.log
 	@echo "reset check failed on the copy without the out_valid reset"
@@ -278,7 +281,7 @@ check-release-commits-bad:
 	cd $(RELEASE_BAD)/repo && echo 2 > design.json && $(RELEASE_GIT) commit -qam "record and design"
 	! $(RELEASE_RUN) $(abspath $(RELEASE_BAD))/check.log
 	grep -q "^FAIL  design.json differs between the design commit and HEAD" $(RELEASE_BAD)/check.log
-	@echo "release commit check passed the record commits and failed on a changed design file"
+	@echo "release commit check passed the record commits and failed on a changed design file and an uncommitted patch"
 
 # ---------------------------------------------------------------- stream repeat
 # The placed tile is streamed twice and must give the same bytes both times,

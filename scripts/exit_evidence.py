@@ -50,6 +50,20 @@ def utc(seconds=None):
     return moment.strftime("%Y-%m-%d %H:%M:%S UTC")
 
 
+def design_runs(path):
+    """The bench runs of a design file, by the name after +test=."""
+    with open(path) as handle:
+        plusargs = json.load(handle)["bench"]["plusargs"]
+    return [word[len("+test="):] for word in plusargs if word.startswith("+test=")]
+
+
+def design_sources(path):
+    """RTL and bench files of a design file, and the file itself."""
+    with open(path) as handle:
+        design = json.load(handle)
+    return {os.path.normpath(name) for name in design["files"] + design["bench"]["files"] + [path]}
+
+
 def commit_state():
     head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
     status = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True)
@@ -66,6 +80,9 @@ def commit_state():
 # Top bench on the final netlists of both levels
 # ============================================================================
 def simulate(args):
+    if args.tests is None:
+        tests = design_runs(args.design) if args.design else list(RUNS)
+        args.tests = tests + [test for test in RUNS if test not in tests]
     for path in (args.top_netlist, args.tile_netlist, args.bench):
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             print(f"FAIL  missing input {path}")
@@ -176,8 +193,11 @@ def read_limits(path):
 def collect(args):
     failures = []
     signoff = Path(args.signoff)
-    top = signoff / "ddc_top"
+    top = signoff / args.run
     out_lines = []
+    runs = dict(RUNS)
+    if args.design:
+        runs.update({test: [] for test in design_runs(args.design) if test not in RUNS})
 
     # Sign-off run and the sources that it read
     report = top / "report.json"
@@ -186,8 +206,13 @@ def collect(args):
         data = json.loads(report.read_text())
         header.append(f"sign-off run    {top}: SIGNOFF {data['verdict']}, signoff {data['version']}, "
                       f"report written {utc(report.stat().st_mtime)}")
-        sources = {name: digest for name, digest in data.get("inputs", {}).items()
-                   if name.startswith(("rtl/", "tb/")) or name == "design.json"}
+        if args.design:
+            wanted = design_sources(args.design)
+            sources = {name: digest for name, digest in data.get("inputs", {}).items()
+                       if os.path.normpath(name) in wanted}
+        else:
+            sources = {name: digest for name, digest in data.get("inputs", {}).items()
+                       if name.startswith(("rtl/", "tb/")) or name == "design.json"}
         changed = [name for name, digest in sorted(sources.items())
                    if not os.path.isfile(name) or file_sum(name) != digest]
         if not sources:
@@ -234,7 +259,7 @@ def collect(args):
     blocks = []
     for index, run_set in enumerate(run_sets):
         blocks += ["", f"---- {run_set.label} ({run_set.folder})"] + run_set.notes
-        for test, patterns in RUNS.items():
+        for test, patterns in runs.items():
             logs = run_set.logs(test)
             if not logs:
                 failures.append(f"{run_set.label}: no run of {test} in {run_set.folder}")
@@ -286,7 +311,7 @@ def collect(args):
         table.append(f"{name:<22}{'' if limit is None else f'<= {limit}':>7}"
                      + "".join(f"  {cell:>10}" for cell in cells))
     for index, run_set in enumerate(run_sets):
-        count = sum(len(run_set.logs(test)) for test in RUNS)
+        count = sum(len(run_set.logs(test)) for test in runs)
         table.append(f"  set {index + 1}: {run_set.label}, {count} runs")
 
     verdict = "FAIL" if failures else "PASS"
@@ -301,7 +326,7 @@ def collect(args):
         "",
         "The top bench prints each latency of tile 0 and fails the run if any tile",
         "differs. hop_mismatched_words counts settled words that differ between",
-        "tiles given the same settings. Limits are those of signoff/ddc_top.limits.toml.",
+        f"tiles given the same settings. Limits are those of {args.limits}.",
         "",
     ] + table + blocks + [""] + [f"FAIL  {failure}" for failure in failures] + [
         f"exit_evidence: {verdict}, {len(failures)} failed"]
@@ -329,11 +354,14 @@ def main():
     run.add_argument("--simulator", required=True,
                      help="command with {files} and {top} in place of the file list and top")
     run.add_argument("--out", required=True)
-    run.add_argument("--tests", nargs="+", default=list(RUNS))
+    run.add_argument("--design", help="design file whose bench runs are simulated")
+    run.add_argument("--tests", nargs="+", help="runs to simulate, in place of the design file's")
     run.add_argument("--timeout", type=int, default=RUN_LIMIT_S)
 
     gather = commands.add_parser("collect", help="collect the lines of every run into one record")
     gather.add_argument("--signoff", required=True)
+    gather.add_argument("--run", default="ddc_top", help="folder of the top's run under --signoff")
+    gather.add_argument("--design", help="design file whose sources and bench runs the run read")
     gather.add_argument("--netlist-runs", required=True)
     gather.add_argument("--limits", required=True)
     gather.add_argument("--handoff")
