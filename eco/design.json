@@ -68,7 +68,8 @@
       "+test=axi",
       "+test=resets",
       "+test=meeting",
-      "+test=runlow"
+      "+test=runlow",
+      "+test=stop"
     ]
   },
   "spec": "doc/spec.rst",
