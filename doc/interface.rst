@@ -416,20 +416,24 @@ and its datapath edges are those of the running channels again from edge
 *E*\ :sub:`r` + 3 on, the edge at which its accumulator is loaded with PHASE
 like every other tile's. Run acts on it as on every channel from then on.
 The first word accepted after the load is the first word mixed with the new
-settings (section 5.3), and from the 30th word delivered after the load on
-the lane delivers the same words, at the same edges, as every running tile
-with the same FREQ, PHASE and SOURCE.
+settings (section 5.3), and the lane delivers the same words, at the same
+edges, as every running tile with the same FREQ, PHASE and SOURCE from the
+edge at which those tiles deliver their 30th word after the load (stated in
+full below).
 
 The tile's output phase counts the tile's own datapath edges (section 5.6).
-If the tile has had an odd number of datapath edges fewer than the running
-tiles of its half when the resume takes effect, counting edge
+The running tiles of its half are those of the same half of the array
+(tiles 0 to 7 or 8 to 15 for 16 tiles), which share its spine-centre copy
+of run. If the tile has had an odd number of datapath edges fewer than
+those tiles when the resume takes effect, counting edge
 *E*\ :sub:`r` + 2, the tile alone takes one extra datapath edge at
 *E*\ :sub:`r` + 2, one edge before the load, whether run is high or low.
 Its output phase then equals the running tiles'. The source select and the
 egress do not take that edge, and its word is stale. With an even
 difference the tile takes no extra edge. An extra edge counts as a
 difference too, so a later stop and resume is judged on the tiles' edges
-alone.
+alone. ``rst_n`` clears the count of the difference with the tiles' output
+phase, from *E* + 2 to *H* + 1.
 
 After the resume the lane delivers at the edges at which the running lanes
 deliver, once the tile's own fill count has reached 64 datapath edges
@@ -661,8 +665,11 @@ for a write means the later of its AW and W handshakes.
      - STOP is cleared in all three copies from edge *E* + 3, and the reset
        acts as in section 5.4. A stopped channel runs from edge *E* + 5 on
        if run is high, and its lane delivers again with the others after the
-       reset (section 5.6). A read of CONTROL after the reset returns 0. A
-       sync during the reset loads STOP = 0.
+       reset (section 5.6). A read of CONTROL after the reset returns 0.
+       A sync sampled at *E* or *E* + 1 loads the active STOP from the staged
+       STOP as it stands and acts as usual at *E* + 3 (a stop or a resume),
+       and the reset then releases the channel at *E* + 5. A sync sampled
+       from *E* + 2 on loads STOP = 0.
    * - ``axi_aresetn`` while channels are stopped
      - STOP is unchanged in all three copies, and the channels stay stopped.
        A read of CONTROL after the AXI reset returns the value last written,
