@@ -255,21 +255,31 @@ class ChannelStop:
         self.staged = None
         self.active = None
         self.behind = None
+        self.resets = [None, None]
 
     def edge(self, enabled, reset, sync, write, resume_next, correction=True):
         """Run of the channel (source select and egress) and of its tile."""
-        if reset is None:
-            self.staged = self.active = self.behind = None
-            return _and3(enabled, None), _and3(enabled, None)
-        if reset:
-            self.staged = self.active = self.behind = False
-            return enabled, enabled
 
-        if sync:
-            self.active = self.staged
-        if write is not None:
-            self.staged = bool(write)
+        # The reset clears the copies at the edges at which it acts on the
+        # register file, and the cleared active STOP reaches the run registers
+        # two edges later, so a stopped channel runs again from E + 5.
+        cleared = self.resets.pop(0)
+        self.resets.append(reset)
+        if cleared is None:
+            self.staged = self.active = None
+        elif cleared:
+            self.staged = self.active = False
+        else:
+            if sync:
+                self.active = self.staged
+            if write is not None:
+                self.staged = bool(write)
         running = _and3(enabled, None if self.active is None else not self.active)
+
+        # parity held clear while the tiles' reset acts
+        if reset is None or reset:
+            self.behind = None if reset is None else False
+            return running, running
         if running is None or self.behind is None:
             self.behind = None
             return running, running

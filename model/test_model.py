@@ -284,9 +284,9 @@ CONTROL = 3
 STOPPED, REFERENCE, OTHER = 6, 2, 11
 
 
-def stop_scenario(span, run_low=None, stop_value=1):
+def stop_scenario(span, run_low=None, stop_value=1, lines=1100):
     # Tiles 2 and 6 take the same settings, and the sync after them stops tile 6.
-    scenario = gen_vectors.TopScenario(1100, seed=206)
+    scenario = gen_vectors.TopScenario(lines, seed=206)
     for channel in (STOPPED, REFERENCE):
         scenario.write(channel, gen_vectors.FREQ, 0x1B4E81B5)
         scenario.write(channel, gen_vectors.PHASE, 0x6A000000)
@@ -422,22 +422,79 @@ def test_resume_needs_phase_correction():
 
 
 def test_reset_releases_stopped_channel():
-    scenario, stop, _, _ = stop_scenario(1)
+    # The stop misses an odd number of edges before the reset, and a second
+    # stop after it misses an even number, so a parity kept across the reset
+    # would give the second resume an extra edge.
+    scenario, stop, _, _ = stop_scenario(1, lines=1500)
     scenario.signals["nco_sync"][stop + 1] = 0
-    reset = stop + 200
+    reset = stop + 201
     scenario.reset(reset, gen_vectors.RESET_CYCLES)
     scenario.read(STOPPED, CONTROL)
+    scenario.write(STOPPED, CONTROL, 1)
+    second = scenario.sync_after_operations()
+    scenario.write(STOPPED, CONTROL, 0)
+    resume = second + 100
+    scenario.signals["nco_sync"][resume] = 1
     result = simulate_stop(scenario, [])
-    assert result["channel_run"][reset + model.CONTROL_DEPTH - 1][STOPPED] is False
-    assert all(result["channel_run"][c][STOPPED] == result["edges"][c]["enabled"]
-               for c in range(reset + model.CONTROL_DEPTH, len(result["edges"])))
-    assert result["axi"][-1][3:] == (model.OKAY, 0x10 * STOPPED + 0xC, 0)
+    first = stop + model.CONTROL_DEPTH
+    released = reset + model.CONTROL_DEPTH + 2
+    assert (released - 2 - first) % 2 == 1
+    assert missed_edges(result, STOPPED) == released - first + resume - second
 
-    # every setting is back to 0, so every lane delivers the same words
+    # stopped up to E + 4, running from E + 5
+    for line in range(first, released):
+        assert result["edges"][line]["enabled"] is True
+        assert result["channel_run"][line][STOPPED] is False
+        assert result["tile_run"][line][STOPPED] is False
+        assert result["jesd_valid"][line][STOPPED] is False
+    for line in range(released, second + model.CONTROL_DEPTH):
+        assert result["channel_run"][line][STOPPED] is True
+        assert result["tile_run"][line][STOPPED] is True
+    assert result["axi"][-3][3:] == (model.OKAY, 0x10 * STOPPED + 0xC, 0)
+
+    # every setting is back to 0, so every lane delivers the same words at the same edges
     after = reset + gen_vectors.RESET_CYCLES
-    streams = [delivered_lines(result, after, tile) for tile in (0, STOPPED, REFERENCE)]
-    assert len(streams[0]) > 200
+    streams = [[(line, word) for line, word in delivered_lines(result, after, tile)
+                if line < second + model.CONTROL_DEPTH]
+               for tile in (0, STOPPED, REFERENCE)]
+    assert len(streams[0]) > 10
     assert streams[1] == streams[0] and streams[2] == streams[0]
+
+    # the parity restarted with the reset
+    assert extra_edges(result, STOPPED) == []
+    check_resumed(result, resume)
+
+
+SYNC_DURING_RESET_CASES = {
+    "first_low": (0, [0, 1]),
+    "second_low": (1, [1]),
+    "third_low": (2, []),
+    "last_low": (gen_vectors.RESET_CYCLES - 1, []),
+    "first_high": (gen_vectors.RESET_CYCLES, []),
+}
+
+
+@pytest.mark.parametrize("case", sorted(SYNC_DURING_RESET_CASES))
+def test_sync_during_reset(case):
+    # CONTROL is staged 1 but never loaded before the reset. A sync sampled
+    # with the reset's first two low samples loads the active STOP at E + 1 or
+    # E + 2, before the reset clears it, so the channel misses E + 3 or E + 4.
+    offset, stopped = SYNC_DURING_RESET_CASES[case]
+    scenario = gen_vectors.TopScenario(500, seed=206)
+    scenario.write(STOPPED, CONTROL, 1)
+    reset = scenario.next_issue + model.OPERATION_GUARD_CYCLES
+    scenario.reset(reset, gen_vectors.RESET_CYCLES)
+    scenario.signals["nco_sync"][reset + offset] = 1
+    scenario.next_issue += 1
+    scenario.read(STOPPED, CONTROL)
+    scenario.sync_after_operations()
+    result = simulate_stop(scenario, [])
+    first = reset + model.CONTROL_DEPTH
+    missed = [line - first for line, edge in enumerate(result["edges"])
+              if edge["enabled"] and not result["channel_run"][line][STOPPED]]
+    assert missed == stopped
+    assert extra_edges(result, STOPPED) == []
+    assert result["axi"][-1][3:] == (model.OKAY, 0x10 * STOPPED + 0xC, 0)
 
 
 @pytest.mark.parametrize("name", ["top_hop", "top_hop_runlow", "top_impulse", "top_pause", "control_zero"])
