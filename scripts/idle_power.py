@@ -16,6 +16,11 @@ from scan_shift import CheckError, cell_model, read_liberty
 # filled. The two run-low cases are judged by the larger ratio.
 CASES = (("full", "+test=workload"), ("idle", "+test=idle"), ("runlow", "+test=runlow"))
 IDLE_CASES = ("idle", "runlow")
+
+# From release 1.2 a case with some channels stopped on the workload can be
+# added; its bench run names the stopped channels.
+STOPPED_CASE = "stopped"
+STOPPED_LINE = re.compile(r"^stopped channels ((?:\d+ ?)+)$", re.M)
 BENCH_TOP = "ddc_top_tb"
 TRACE_TOP = "idle_power_trace"
 SCOPE = f"{TRACE_TOP}/bench/dut"
@@ -122,10 +127,15 @@ def simulate(case, plusarg, args, models, folder):
     stop = STOP_LINE.search(text)
     if case == "runlow" and not stop:
         raise CheckError(f"{case}: the bench did not say where run_en dropped (see {log_path})")
+    channels = STOPPED_LINE.search(text)
+    if case == STOPPED_CASE and not channels:
+        raise CheckError(f"{case}: the bench did not name the stopped channels (see {log_path})")
     if not os.path.isfile(vcd) or os.path.getsize(vcd) == 0:
         raise CheckError(f"{case}: no activity written to {vcd}")
     print(f"{case}: simulated in {elapsed:.0f} s, activity {os.path.getsize(vcd) / 1e6:.0f} MB")
     stopped_from = int(stop.group(1)) if stop else None
+    if case == STOPPED_CASE:
+        stopped_from = channels.group(1).split()
     return vcd, (int(window.group(1)), int(window.group(2))), stopped_from
 
 
@@ -154,7 +164,9 @@ def power_session(case, plusarg, args, vcd, window_ps, stopped_from, folder):
                        IDLE_TOP_NETLIST=args.top_netlist, IDLE_TILE_NETLIST=args.tile_netlist,
                        IDLE_TOP_SPEF=args.top_spef, IDLE_TILE_SPEF=args.tile_spef,
                        IDLE_SDC=args.sdc, IDLE_RUN=plusarg)
-    if stopped_from is not None:
+    if case == STOPPED_CASE:
+        environment["IDLE_STOPPED_TILES"] = " ".join(stopped_from)
+    elif stopped_from is not None:
         environment["IDLE_STOPPED_FROM"] = str(stopped_from)
     if "LIBS_TT" not in environment:
         raise CheckError("LIBS_TT is not set, so the typical libraries are unknown")
@@ -178,9 +190,10 @@ def power_session(case, plusarg, args, vcd, window_ps, stopped_from, folder):
 # ============================================================================
 HEADER_KEYS = {"case", "run", "top_netlist", "tile_netlist", "vcd", "window", "vcd_unit_s", "cycles",
                "leaf_instances", "tiles", "time_unit"}
-OPTIONAL_KEYS = {"stopped_from"}
+OPTIONAL_KEYS = {"stopped_from", "stopped_tiles"}
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 NUMBER = r"([-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)"
+TILE_ROW = re.compile(rf"^(g_tile\[\d+\]\.u_tile)\s+{NUMBER}$")
 POWER_ROW = re.compile(rf"^({'|'.join(GROUPS)})\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}(?:\s+\S+%)?$")
 POWER_FURNITURE = re.compile(r"^(Group\s+Internal\s+Switching\s+Leakage\s+Total"
                              r"|Power\s+Power\s+Power\s+Power \(Watts\)|-+|(?:\S+%\s*)+)$")
@@ -196,12 +209,12 @@ def read_report(path):
     if not lines or lines[-1] != "end":
         raise CheckError(f"{path} has no end line, so its session stopped early")
 
-    report = {"clock_period": {}, "activity": {}, "power": {}}
+    report = {"clock_period": {}, "activity": {}, "power": {}, "tile_power": {}}
     section = "header"
     for number, line in enumerate(lines[:-1], 1):
         where = f"{path}:{number}"
-        if line in ("== activity", "== power"):
-            section = line[3:]
+        if line in ("== activity", "== power", "== tiles"):
+            section = {"tiles": "tile_power"}.get(line[3:], line[3:])
             if report[section]:
                 raise CheckError(f"{where}: second {section} section")
             continue
@@ -218,6 +231,11 @@ def read_report(path):
                 report[key] = value
             else:
                 raise CheckError(f"{where}: cannot parse '{line}'")
+        elif section == "tile_power":
+            match = TILE_ROW.match(line)
+            if not match:
+                raise CheckError(f"{where}: cannot parse '{line}'")
+            report["tile_power"][match.group(1)] = figure(match.group(2), where)
         elif section == "activity":
             match = ACTIVITY_ROW.match(line)
             if not match:
@@ -253,10 +271,12 @@ def figure(text, where):
 # ============================================================================
 # Judge
 # ============================================================================
-def judge(full_path, idle_paths, limit_pct, annotated_pct):
+def judge(full_path, idle_paths, limit_pct, annotated_pct, stopped_path=None, stopped_limit_pct=None):
     failures = []
     reports = {}
     expected = [("full", full_path)] + [(None, path) for path in idle_paths]
+    if stopped_path:
+        expected.append((STOPPED_CASE, stopped_path))
     for case, path in expected:
         try:
             report = read_report(path)
@@ -383,6 +403,49 @@ def judge(full_path, idle_paths, limit_pct, annotated_pct):
         if ratios[case] > limit_pct:
             failures.append(f"idle power is {ratios[case]:.2f}% of full load in case {case}, "
                             f"above {limit_pct:g}%")
+    if stopped_path:
+        failures += judge_stopped(reports, rows, stopped_limit_pct)
+    return failures
+
+
+def judge_stopped(reports, rows, limit_pct):
+    """Power with some channels stopped against full load, and each stopped
+    tile's own power against the tiles with run low."""
+    failures = []
+    if "total" not in rows.get(STOPPED_CASE, {}):
+        return [f"no power of case {STOPPED_CASE}"]
+    stopped = reports[STOPPED_CASE]
+    names = [f"g_tile[{index}].u_tile" for index in stopped.get("stopped_tiles", "").split()]
+    if not names:
+        return [f"case {STOPPED_CASE} names no stopped tile"]
+    for case in ("full", "runlow", STOPPED_CASE):
+        if len(reports.get(case, {}).get("tile_power", {})) != int(reports[case]["tiles"]):
+            failures.append(f"case {case} gives the power of {len(reports[case]['tile_power'])} tiles "
+                            f"of {reports[case]['tiles']}")
+    if failures:
+        return failures
+    ratio = 100.0 * rows[STOPPED_CASE]["total"] / rows["full"]["total"]
+    print(f"stopped {' '.join(names)}")
+    print(f"ratio {STOPPED_CASE:8s}{ratio:6.2f}% of full load, limit {limit_pct:g}%")
+    if ratio > limit_pct:
+        failures.append(f"power with {len(names)} channels stopped is {ratio:.2f}% of full load, "
+                        f"above {limit_pct:g}%")
+    low = reports["runlow"]["tile_power"]
+    mean_low = sum(low.values()) / len(low)
+    full = reports["full"]["tile_power"]
+    print(f"{'tile':20s}{'full mW':>10s}{'stopped mW':>12s}{'run low mW':>12s}")
+    for name in sorted(full, key=lambda text: int(re.search(r"\d+", text).group())):
+        mark = " stopped" if name in names else ""
+        print(f"{name:20s}{full[name] * MILLIWATT:10.3f}{stopped['tile_power'][name] * MILLIWATT:12.3f}"
+              f"{low[name] * MILLIWATT:12.3f}{mark}")
+    for name in names:
+        if name not in full:
+            failures.append(f"stopped tile {name} is not in the reports")
+    own = rows[STOPPED_CASE]["total"] - sum(stopped["tile_power"].values())
+    print(f"top's own cells: full {(rows['full']['total'] - sum(full.values())) * MILLIWATT:.3f} mW, "
+          f"stopped {own * MILLIWATT:.3f} mW, run low {(rows['runlow']['total'] - sum(low.values())) * MILLIWATT:.3f} mW")
+    print(f"mean stopped tile {sum(stopped['tile_power'][n] for n in names) / len(names) * MILLIWATT:.3f} mW, "
+          f"mean tile with run low {mean_low * MILLIWATT:.3f} mW")
     return failures
 
 
@@ -404,7 +467,10 @@ def run(args):
     print(f"cell models: {connected} from Liberty, {empty} without pins")
 
     reports = {}
-    for case, plusarg in CASES:
+    cases = list(CASES)
+    if args.stopped_run:
+        cases.append((STOPPED_CASE, args.stopped_run))
+    for case, plusarg in cases:
         folder = os.path.join(args.out, case)
         os.makedirs(folder, exist_ok=True)
         for name in ("activity.vcd", "power.rpt", "simulation.log", "power.log"):
@@ -416,7 +482,7 @@ def run(args):
             os.remove(vcd)
 
     failures = judge(reports["full"], [reports[case] for case in IDLE_CASES], args.limit,
-                     args.min_annotated)
+                     args.min_annotated, reports.get(STOPPED_CASE), args.stopped_limit)
     print(f"time: {time.monotonic() - started:.0f} s in all")
     return failures
 
@@ -443,6 +509,9 @@ def main():
     measure.add_argument("--simulation-limit", type=int, default=SIMULATION_LIMIT_S)
     measure.add_argument("--power-limit", type=int, default=POWER_LIMIT_S)
     measure.add_argument("--keep-activity", action="store_true")
+    measure.add_argument("--stopped-run", help="bench plusargs of a workload with channels stopped")
+    measure.add_argument("--stopped-limit", type=float, default=80.0,
+                         help="its power in % of full load")
 
     check = commands.add_parser("judge", help="judge power reports against the full-load one")
     check.add_argument("full")

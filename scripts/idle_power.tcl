@@ -48,6 +48,9 @@ puts $channel "cycles            $::env(IDLE_CYCLES)"
 if {[info exists ::env(IDLE_STOPPED_FROM)]} {
   puts $channel "stopped_from      $::env(IDLE_STOPPED_FROM)"
 }
+if {[info exists ::env(IDLE_STOPPED_TILES)]} {
+  puts $channel "stopped_tiles     $::env(IDLE_STOPPED_TILES)"
+}
 puts $channel "window            $::env(IDLE_BEGIN) $::env(IDLE_END)"
 puts $channel "vcd_unit_s        $::env(IDLE_VCD_UNIT)"
 puts $channel "leaf_instances    [sta::network_leaf_instance_count]"
@@ -66,6 +69,27 @@ puts $channel "== power"
 close $channel
 
 report_power -digits 6 >> $partial
+
+# Each tile's power, summed over its leaf cells
+set scene [sta::cmd_scene]
+foreach tile $tiles {
+  set tile_power([get_full_name $tile]) 0.0
+}
+foreach leaf [get_cells -hierarchical *] {
+  set name [get_full_name $leaf]
+  set cut [string first / $name]
+  if {$cut < 0} continue
+  set owner [string range $name 0 [expr {$cut - 1}]]
+  if {[info exists tile_power($owner)]} {
+    set tile_power($owner) [expr {$tile_power($owner) + [lindex [sta::instance_power $leaf $scene] 3]}]
+  }
+}
+set channel [open $partial a]
+puts $channel "== tiles"
+foreach tile [lsort -dictionary [array names tile_power]] {
+  puts $channel [format "%-20s %.6e" $tile $tile_power($tile)]
+}
+close $channel
 
 # Written last, so a session that stopped early leaves no report.
 set channel [open $partial a]
