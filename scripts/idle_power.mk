@@ -20,6 +20,11 @@ IDLE_TO_CYCLE   ?= 2559
 IDLE_LIMIT_PCT     ?= 15
 IDLE_ANNOTATED_PCT ?= 95
 
+# Four channels stopped on the workload (release 1.2), against full load;
+# the bound is the request's (DDC specification, section 9.2).
+IDLE_STOPPED_RUN       ?= +test=stop_workload
+IDLE_STOPPED_LIMIT_PCT ?= 80
+
 IDLE_POWER := python3 scripts/idle_power.py
 
 .PHONY: check-idle-power check-idle-power-bad
@@ -33,7 +38,8 @@ check-idle-power: $(IDLE_BENCH)
 	  --simulator '$(SIMULATE)' \
 	  --layout-tool '$(LAYOUT_TOOL) -exit -no_splash -threads $(or $(THREADS),4)' \
 	  --from-cycle $(IDLE_FROM_CYCLE) --to-cycle $(IDLE_TO_CYCLE) \
-	  --limit $(IDLE_LIMIT_PCT) --min-annotated $(IDLE_ANNOTATED_PCT) --out $(IDLE_OUT)
+	  --limit $(IDLE_LIMIT_PCT) --min-annotated $(IDLE_ANNOTATED_PCT) --out $(IDLE_OUT) \
+	  $(if $(IDLE_STOPPED_RUN),--stopped-run '$(IDLE_STOPPED_RUN)' --stopped-limit $(IDLE_STOPPED_LIMIT_PCT))
 
 # ---------------------------------------------------------------- bad inputs
 # Run-low reports at 20% of full load, from power-up and after the fill, one
@@ -58,4 +64,9 @@ check-idle-power-bad:
 	  > $(IDLE_OUT)/bad/early.log
 	grep -q "^FAIL  runlow: datapath stopped from cycle [0-9]*, after the window opens at 1560" \
 	  $(IDLE_OUT)/bad/early.log
+	! $(IDLE_JUDGE) $(IDLE_BAD)/full_tiles.rpt $(IDLE_BAD)/idle.rpt $(IDLE_BAD)/runlow_tiles.rpt \
+	  --stopped $(IDLE_BAD)/stopped_high.rpt --stopped-limit $(IDLE_STOPPED_LIMIT_PCT) \
+	  > $(IDLE_OUT)/bad/stopped.log
+	grep -q "^FAIL  power with 4 channels stopped is 90.00% of full load, above 80%" \
+	  $(IDLE_OUT)/bad/stopped.log
 	@echo "idle power check failed on its bad inputs"

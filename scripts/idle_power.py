@@ -516,6 +516,8 @@ def main():
     check = commands.add_parser("judge", help="judge power reports against the full-load one")
     check.add_argument("full")
     check.add_argument("idle", nargs="+", help="reports of the run-low cases")
+    check.add_argument("--stopped", help="report of the workload with channels stopped")
+    check.add_argument("--stopped-limit", type=float, default=80.0, help="its power in % of full load")
 
     for command in (measure, check):
         command.add_argument("--limit", type=float, required=True, help="idle power in % of full load")
@@ -527,7 +529,8 @@ def main():
         if args.command == "run":
             failures = run(args)
         else:
-            failures = judge(args.full, args.idle, args.limit, args.min_annotated)
+            failures = judge(args.full, args.idle, args.limit, args.min_annotated, args.stopped,
+                             args.stopped_limit)
     except (CheckError, OSError) as error:
         failures = [str(error)]
     for failure in failures:
