@@ -99,7 +99,7 @@ top-views:      $(TOP_VIEWS)
 eco-views:      $(TOP_ECO_VIEWS)
 
 clean:
-	rm -rf $(TILE) $(TOP)
+	rm -rf $(TILE) $(TOP) $(TOP_ECO) build/eco
 
 # ============================================================================
 # Stages

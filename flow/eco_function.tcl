@@ -705,10 +705,14 @@ foreach inst $new_registers {
 }
 close $out
 
-# The release's chain report with the new and removed registers counted in
+# The release's chain report with the new and removed registers counted in.
+# Its branch order stops short: each new register follows a register of
+# its own leaf net, so no chain changes branch, but the branch of each
+# register is not traced here.
 set in [open $::env(ECO_START_SCAN_REPORT)]
 set out [open $reports/scan_chains.rpt w]
 while {[gets $in line] >= 0} {
+  if {$line eq "branch order"} break
   if {[regexp {^chain +([0-9]+) +flops +([0-9]+) +(.*)$} $line -> chain flops rest]} {
     set counts [expr {[dict exists $chain_counts $chain] ? [dict get $chain_counts $chain] : {}}]
     dict for {clock step} $counts {
