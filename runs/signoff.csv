@@ -31,3 +31,21 @@ ddc_top,setup_slack_ns,0.018528
 ddc_top,synth_cells,11644
 ddc_top,timed_endpoints,19136
 ddc_top,wire_length_um,410668
+ddc_top-eco,bench_adc_latency_cycles,19
+ddc_top-eco,bench_cycles,2560
+ddc_top-eco,bench_hop_mismatched_words,0
+ddc_top-eco,bench_output_samples_per_1000_cycles,500
+ddc_top-eco,bench_run_latency_cycles,4
+ddc_top-eco,bench_sync_latency_cycles,4
+ddc_top-eco,cell_area_um2,3213.87
+ddc_top-eco,core_area_um2,132362
+ddc_top-eco,die_area_um2,134185
+ddc_top-eco,excepted_endpoints,0
+ddc_top-eco,exceptions,1
+ddc_top-eco,hold_slack_ns,0.004707
+ddc_top-eco,period_ns,0.90422
+ddc_top-eco,power_mw,293.676
+ddc_top-eco,setup_slack_ns,0.01597
+ddc_top-eco,synth_cells,12117
+ddc_top-eco,timed_endpoints,19576
+ddc_top-eco,wire_length_um,431489
