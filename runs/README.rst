@@ -33,18 +33,21 @@ r15    both   bc5ec30  SIGNOFF PASS, both,   +10.4     0         +4.7    0      
                        release bars, views
 r16    both   61e3c15  SIGNOFF PASS, both,   +18.5     0         +5.4    0         0    3,117 own cells; tile 3,317 (54.3%)
                        release bars, clock
+r17    both   4d4fba6  SIGNOFF PASS, both,   +16.0     0         +4.7    0         0    3,214 own cells; tile 3,317 (54.3%)
+                       release bars, ECO
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
 its first value, as its record explains. Runs r04, r07 and r09 were made on
 working trees, which became commits ``945d7d3``, ``1aaf840`` and ``24ae442``.
 Hold is at FF, at the sign-off run where there is one. ``signoff.csv`` is written by the sign-off command's ``--record``
-(runs r14 and r15, both levels, with the same rows, and run r16, which
-changed the top's rows) and holds the figures that later runs are held to.
-Setup in rows r09, r10, r12, r14, r15 and r16 is the top's; r09's is the layout
+(runs r14 and r15, both levels, with the same rows, run r16, which
+changed the top's rows, and run r17, which added the rows of the ECO'd top,
+``ddc_top-eco``) and holds the figures that later runs are held to.
+Setup in rows r09, r10, r12, r14, r15, r16 and r17 is the top's (in r17 the ECO'd top's); r09's is the layout
 tool's own extraction and the others' the sign-off command's, and their
 areas are the layout tool's design area less the tiles (r09) and
-sign-off's cell area (r10, r14, r15, r16). Run r13 ran the IR check alone, on the
+sign-off's cell area (r10, r14, r15, r16, r17). Run r13 ran the IR check alone, on the
 layout of r10. Run r14's tile was built and recorded at ``37ef171``, and its
 top at ``b834c36`` in the same clone (see its record).
 
@@ -76,6 +79,8 @@ Record                             Subject
 `r16_release.rst`_                 release 1.1: the top's clock structure,
                                    branch-wise scan stitching, hold recovery,
                                    views on sign-off's extraction
+`r17_release.rst`_                 release 1.2: the channel stop as a
+                                   functional ECO on release 1.1's routed top
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -94,3 +99,4 @@ Record                             Subject
 .. _r14_release.rst: r14_release.rst
 .. _r15_release.rst: r15_release.rst
 .. _r16_release.rst: r16_release.rst
+.. _r17_release.rst: r17_release.rst
