@@ -397,6 +397,54 @@ antennas stay aligned. The run enable and the ADC words of every device that
 takes part must be aligned to the same SYSREF edge for their outputs to
 match.
 
+7.1  Three-band operation
+-------------------------
+
+From release 1.2 a channel whose band is not used can be stopped alone, so
+that its tile draws the power of run low while the other channels and the
+ADC ingress run on. The control is bit 0 (STOP) of the channel's CONTROL
+register at offset 0xC (DDC interface, section 6.1). The sequence is the
+same as for a hop.
+
+1. Write CONTROL = 1 to each channel to be stopped, and CONTROL = 0 to each
+   channel to be used, and wait for every write response.
+2. Pulse ``nco_sync`` as in section 7.
+
+The stop takes effect at the sync's load edge, at the same edge as the
+sync's FREQ, PHASE and SOURCE, whether ``run_en`` is high or low. From then
+the stopped lane's ``jesd_valid`` is low and its data hold. A channel that
+is to serve again is given CONTROL = 0, its FREQ, PHASE and SOURCE, and a
+sync. It loads its accumulator at that sync like every other channel, and
+from the edge at which the running lanes deliver their 30th word after the
+load it delivers the same words as every running lane with the same
+settings (DDC interface, section 5.7). A core reset clears STOP in every
+channel. ``axi_aresetn`` alone leaves it.
+
+The power measured on the ECO'd routed top at TT, with sign-off's
+extraction and the workload's activity over cycles 1,559 to 2,559 (run
+r17, ``make check-idle-power``), is given below. In the stopped case the
+workload runs with channels 3, 4, 9 and 14 stopped at its sync.
+
+=============================================  ==========  ==================
+Case                                           Power       Share of full load
+=============================================  ==========  ==================
+Every channel running (full load)              295.5 mW    100%
+Channels 3, 4, 9 and 14 stopped                224.3 mW    75.9% (bound 80%)
+Run low after the pipelines filled             11.9 mW     4.04% (bound 15%)
+One stopped tile                               0.321 mW
+One tile with run low                          0.323 mW
+The top's own cells, full load                 22.6 mW
+The top's own cells, four channels stopped     20.5 mW
+The top's own cells, run low                   6.8 mW
+=============================================  ==========  ==================
+
+A stopped tile draws the power of a tile with run low, and a running tile
+draws the same with or without stopped neighbours. Each stopped channel
+therefore saves its tile's full-load power (about 17.5 mW on the workload)
+and a little over 0.5 mW of the top's own. The sign-off command's power
+figure of the same top, every channel running, is 293.7 mW (release 1.1:
+293.3 mW); the two methods differ as described in run r17.
+
 8  Hand-off record
 ==================
 
@@ -405,7 +453,8 @@ match.
 
 The conditions that the transceiver's top level must meet are listed below
 with the section that states each, the run that measured it and what no run
-has checked. Figures come from run r16, the run of release 1.1.
+has checked. Figures come from run r17, the run of release 1.2, whose top
+is the channel stop ECO on release 1.1's routed top.
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +462,7 @@ has checked. Figures come from run r16, the run of release 1.1.
 
    * - Condition
      - Section
-     - Measured (r16)
+     - Measured (r17)
      - Not checked
    * - Clock ports and their periods
      - 2.1
@@ -435,8 +484,8 @@ has checked. Figures come from run r16, the run of release 1.1.
    * - Port budgets against the mean arrival at the port registers
      - 2.2
      - Sign-off timing of every port in both modes at SS, TT and FF. The
-       worst margins are setup +18.5 ps at SS on an ADC input and output hold
-       +47.8 ps at FF on a JESD output
+       worst margins are setup +16.0 ps at SS on an ADC input and output hold
+       +47.1 ps at FF on a JESD output
      - The transceiver's launch and capture times, which rest on its own
        tree
    * - Bump grid and feed pitch
@@ -486,14 +535,18 @@ The records that go with the views are listed below with the targets that
 write them.
 
 =================================  ==========================  ======================================  ==========================
-Record                             Target                      File                                    Result (r16)
+Record                             Target                      File                                    Result (r17)
 =================================  ==========================  ======================================  ==========================
 Sign-off of the tile               ``make signoff``            ``build/signoff/ddc_tile/report.json``  SIGNOFF PASS, signoff 1.6d
-Sign-off of the top                ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
-Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``61e3c15``
+Sign-off of the ECO'd top          ``make signoff``            ``build/signoff/ddc_top-eco/``          SIGNOFF PASS, signoff 1.6d
+                                                               ``report.json``
+ECO stage and its cells            ``make signoff``            ``build/ddc_top_eco/reports/``          950 added, 153 removed
+                                                               ``eco_function.rpt``
+Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``4d4fba6``
 Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +17.4 ps (SS)
-Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +13.5 ps (SS)
-Idle-to-full-load power            ``make check-idle-power``   ``build/signoff/check-idle-power.log``  3.96%
+Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +12.1 ps (SS)
+Idle-to-full-load power, channels  ``make check-idle-power``   ``build/signoff/check-idle-power.log``  4.04%; 75.9% with four
+stopped                                                                                                channels stopped
 View checks                        ``make signoff``            ``build/view_checks/*/read.json``       all three passed
 Release runs of both levels        ``make release``            ``build/signoff/release/LEVEL``         SIGNOFF PASS, both
 Views, runs and checks that read   ``make signoff``,           ``build/handoff/MANIFEST``              18 views, every one read
@@ -505,10 +558,10 @@ Fixed latencies and coherent hop   ``make exit-bench-final``,  ``build/signoff/e
 8.3  Bench records of the fixed latencies and the hop
 -----------------------------------------------------
 
-``make exit-evidence`` collects the bench lines of the ``latency``,
-``stops``, ``workload``, ``pause``, ``hop``, ``hop_runlow``, ``axi``,
-``resets`` and ``meeting`` runs from the top's sign-off run and from ``make exit-bench-final`` (below), each with the
-command line that ran it. It fails if a run or one of its lines is missing, if a run reports
+``make exit-evidence`` collects the bench lines of every run of the release
+1.2 top bench (the twelve runs of the ECO's design file, from ``workload``
+to ``stop``) from the top's sign-off run and from ``make exit-bench-final``
+(below), each with the command line that ran it. It fails if a run or one of its lines is missing, if a run reports
 BENCH FAIL, if a figure is above its limit or differs between runs, or if
 the RTL or bench that the run read differs from the checkout. The bench
 prints the latencies of tile 0 and fails the run if any tile differs.
@@ -516,12 +569,13 @@ prints the latencies of tile 0 and fails the run if any tile differs.
 The sign-off command's gate-level runs of the top simulate the top's
 synthesized and final netlists with the tiles compiled from RTL, and the
 tile's own gate-level runs use the tile bench, which prints none of these
-figures. ``make exit-bench-final`` therefore runs the same nine runs of the
-top bench on the final netlists of both levels together, from an unknown
-start in the four-state simulator. On the final netlists of run r16 this
-took 13 minutes. The figures found are listed below with their limits,
-each an upper bound. The ``axi``, ``resets`` and ``meeting`` runs print no
-figure and count by their BENCH PASS.
+figures. ``make exit-bench-final`` therefore runs the same twelve runs of
+the top bench on the final netlists of both levels together, the ECO'd top
+with release 1.1's tile, from an unknown start in the four-state simulator.
+On the final netlists of run r17 this took 30 minutes, 16 of them in the
+``stop`` run. The figures found are listed below with their limits,
+each an upper bound. Runs that print no figure, such as ``axi``,
+``resets``, ``meeting`` and ``runlow``, count by their BENCH PASS.
 
 ====================================  ======  =====  ==============  ==============  ==============
 Figure                                Limit   RTL    Top netlist     Top netlist     Final netlists
@@ -533,7 +587,7 @@ Figure                                Limit   RTL    Top netlist     Top netlist
 ``sync_latency_cycles``               4       4      4               4               4
 ``run_latency_cycles``                4       4      4               4               4
 ``hop_mismatched_words``              0       0      0               0               0
-Runs (starts)                                 9      36 (4)          36 (4)          9 (1)
+Runs (starts)                                 12     48 (4)          48 (4)          12 (1)
 ====================================  ======  =====  ==============  ==============  ==============
 
 The gate-level runs of the sign-off command start each run from three random
@@ -551,10 +605,10 @@ hand-off.
   their own tolerances, which the section derives.
 * The Liberty views and the SPEF are both sign-off's extraction. The
   Liberty check reads each view against its netlist within 4 ps; the largest
-  difference was 1.05 ps on a port group at SS (run r16).
+  difference was 1.11 ps on a port group at SS (run r17).
 * DRC ran on 36 of the tile's 70 windows and on 282 of the top's 1,408, and
   LVS traced metal to the cell pins without extracting devices, as the
-  sign-off command does for this kit (run r16).
+  sign-off command does for this kit (run r17).
 
 9  Releases
 ===========
@@ -566,8 +620,9 @@ A release is made on a clean clone of one design commit, with an empty
 ``build/``, in the three steps below. A checkout of the design commit
 therefore rebuilds the release.
 
-1. ``make signoff`` rebuilds both levels, runs the sign-off command whole on
-   the tile and on the top with ``--record``, collects the hand-off, runs
+1. ``make signoff`` rebuilds both levels, from release 1.2 applies the
+   channel stop ECO to the routed top, runs the sign-off command whole on
+   the tile and on the ECO'd top with ``--record``, collects the hand-off, runs
    the view checks and the own checks, and writes
    ``build/signoff/summary.txt``, which starts with the design commit and
    the state of the tree.
@@ -708,10 +763,43 @@ attempt's figures).
        after legalisation, and the repair that followed filled the top's
        own regions to 71%, over the floorplan check's 68%
 
+9.5  Release 1.2
+----------------
+
+Release 1.2 is the design of commit ``4d4fba6`` with the record commit
+``7cb265e``, which adds the rows of the ECO'd top, ``ddc_top-eco``, to
+``runs/signoff.csv``; the tile's and release 1.1's top's rows did not
+change. Run r17 followed the procedure of section 9.1 on a clean clone
+with an empty build folder. ``make signoff`` took 111 minutes and
+``make release`` took 46 minutes on the same build.
+
+The release adds the channel stop of section 7.1 (DDC specification,
+section 4.9; DDC interface, section 5.7) as a functional ECO on release
+1.1's routed top (DDC specification, section 9). The frozen RTL, the
+release's scripts and the locked testbench are unchanged, and ``make``
+still builds release 1.1's databases; the ECO is a patch to copies of the
+RTL and of the top testbench in ``eco/`` and a scripted stage on the routed
+top's database. The tile is release 1.1's database, GDS and views in all
+sixteen instances. From this release the top's hand-off is the ECO'd top,
+built in ``build/ddc_top_eco`` and signed off by the variant
+``ddc_top-eco``, whose configuration includes the top's locked limits and
+adds a frozen table.
+
+Both levels are signed off with the record and with the release bars, and
+every own check and view check passed on the same layouts. The ECO added
+950 cells and removed 153, each removal listed with its cause, moved and
+resized no release cell and rerouted 2,054 nets; ports, pins, pin order,
+outline, placement, the clock tree apart from the 112 new registers, and
+M8 and M9 are release 1.1's (run r17). The ECO costs 2.6 ps of setup and
+0.7 ps of hold at the top (+16.0 and +4.7 ps) and 1.4 and 0.7 ps flat on
+the delivered SPEF (+12.1 and +4.7 ps); run r17 names the paths and the
+causes. The crossing-class hold cells of release 1.1 stay open
+(``signoff/pending``).
+
 10  Known weaknesses
 ====================
 
-The weaknesses below remain in release 1.0.1. None of them is open in
+The weaknesses below remain in release 1.2. None of them is open in
 sign-off or the hand-off, and each stays listed until it is answered.
 
 10.1  Verification
@@ -726,6 +814,12 @@ The power-up idle case of the power ratio still starts the datapath from
 unknown state. The ratio that is judged is the larger of it and the
 run-low case with every pipeline filled.
 
+In the release 1.2 bench, one mutant of the channel stop survives the draw
+of ``--seed 2``: ``stop_active`` held at 1 in the term that adds the extra
+edge after a resume. While a channel runs, its parity of missed edges is
+zero, so the term's value never reaches a port; no run can tell the mutant
+from the design (run r17).
+
 10.2  Scan and reset
 --------------------
 
@@ -739,14 +833,20 @@ edge, an access in the first cycle after the reset is answered with SLVERR
 10.3  Timing and clock
 ----------------------
 
-The window of the ADC inputs is 26.3 ps at sign-off (setup +18.5 ps at SS,
-hold +7.8 ps at FF, run r16; 25.7 ps in run r15 with +10.4 and +15.3 ps).
+The window of the ADC inputs is 23.8 ps at sign-off on the ECO'd top (setup
++16.0 ps at SS, hold +7.8 ps at FF, run r17; 26.3 ps in run r16 with +18.5
+and +7.8 ps, 25.7 ps in run r15 with +10.4 and +15.3 ps). The ECO's new
+registers moved the mean ``clk`` arrival, against which the ADC inputs'
+budget is set, 2.0 ps later, and took 2.6 ps of the setup side.
 The ADC ingress branches are balanced 12 ps ahead of the others, which moves
 the window toward setup, where a hold cell costs 1.6 times its FF delay.
 
-The top holds 1,105 hold cells (2,741 in release 1.0.1): 637 on the ADC
-inputs, 295 on the ``clk`` and ``axi_aclk`` crossing, 8 on scan links and
-165 on other paths (run r16). The crossing's cells are not removed at their
+The ECO'd top holds 1,134 hold cells (1,105 in release 1.1, 2,741 in
+release 1.0.1): 637 on the ADC inputs, 319 on the ``clk`` and ``axi_aclk``
+crossing, 13 on scan links and 165 on other paths (run r17). The ECO added
+39, 31 of them on crossing paths into its new CONTROL selects and on
+crossing paths its cones changed, and removed 10 with the cones it
+replaced. The crossing's cells are not removed at their
 cause. The two trees reach the crossing registers within 9.3 ps of each
 other (section 2.2), but the constraints add the 20 ps allowed between the
 two clock ports to the 8-ps hold uncertainty of every crossing path
@@ -756,7 +856,8 @@ holds stable would need a bench assertion of that stability, which the
 locked bench does not have. ``signoff/pending`` lists the item.
 
 The sign-off command's clock skew figure over all the top's clock pins is
-248.6 ps at SS, because it counts the scan lockup latches: those at the tile
+249.2 ps at SS on the ECO'd top (248.6 ps in release 1.1), because it
+counts the scan lockup latches: those at the tile
 exits take the column net ahead of the tile tap (239 ps) and some of those
 between two branches sit on a late branch (up to 488 ps). The top's
 registers alone spread from 423 to 451 ps, and flat timing reads 17.8 ps
@@ -768,6 +869,26 @@ after the groups are balanced again, and it aims 9 ps past the constraints
 because sign-off read the ADC inputs' hold 2.5 ps below the layout tool's
 extraction. The setup repair at the tree stage still adds 96 hold buffers
 on the ADC inputs where its own sizing would break hold.
+
+The ECO'd top's hold at FF is +4.707 ps against the target of +4.7 ps, on
+a source-select path whose capture branch gained wire beside the ECO's new
+nets; the layout tool's extraction reads that path 5.7 ps higher, so the
+ECO's own hold repair does not see it (run r17).
+
+Two findings of the base flow wait for a later layout release, since the
+base flow is not changed in release 1.2:
+
+* The place stage's second setup repair sizes every cell once any end
+  fails, so the top's own regions reach 67.7% at placement against a 58%
+  start, near the floorplan check's bound of 68%. With the ECO's cells the
+  final layout holds 68.2% in those regions (run r17).
+* The routed hold repair aims 9 ps past the constraints to cover the gap
+  between the layout tool's extraction and sign-off's, and no model of
+  that gap derives the margin.
+
+Most of the ECO's cells stand in the buffer bands beside the spine's fence
+and in the channels, outside any fence, because the fence is full
+(DDC specification, section 9.1).
 
 The skew shares of the DDC specification, section 6, are at the first split
 again (20 ps in a tile, 40 ps for the top's tree, 20 ps of mismatch and a

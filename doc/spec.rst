@@ -961,3 +961,36 @@ ratio within its limit, no mismatched word after a coherent hop, an ADC
 latency of 19 cycles, and run and sync latencies of 4 in every running
 channel, also while four channels are stopped. The measured figures are
 given in the DDC integration notes.
+
+9.3  Testbench runs of release 1.2
+----------------------------------
+
+The release 1.2 testbench is the release's top testbench with a patch in
+``eco/``, applied to a copy. Its runs, listed in the ECO's design file, are
+given below. The runs of the release that wrote 0xFFFFFFFF to offset 0xC
+were made for a reserved word, so their 1.2 versions write CONTROL with bit 0
+clear and expect the 1.2 answers.
+
+=====================  ===================================================================
+Run                    Content
+=====================  ===================================================================
+``workload``           the release's workload, with a copy of its AXI list under a new
+                       name in which CONTROL 3 is written 0xFFFFFFFE, so every channel
+                       runs and bits 31:1 are still read as zero
+``runlow``, ``idle``   run-low cases on that copy (``idle`` serves the power check only)
+``axi``                the release's register run, with CONTROL written with bit 0 clear
+                       and read, answered and timed as in release 1.2
+``latency`` to         the release's other runs, unchanged
+``meeting``
+``stop``               in sequence, each from a reset: CONTROL's reset value, strobes,
+                       readback, answers and latencies and the cases of section 7 of the
+                       DDC interface; four channels stopped in traffic with the others
+                       exact; resumes after odd and even counts, with run low and at
+                       consecutive syncs, and twelve random sets of syncs and run pauses;
+                       stops with run low and before a tile has filled; each reset alone
+                       with channels stopped and the first access after it; the hop
+                       vectors with four tiles stopped and resumed
+``stop_workload``      the workload with channels 3, 4, 9 and 14 stopped at its sync, the
+                       twelve others exact; the power check's stopped case (not in the
+                       design file's list of twelve)
+=====================  ===================================================================
