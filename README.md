@@ -150,9 +150,8 @@ routing and views on sign-off's extraction, the top's placement on them,
 the early sign-off of both levels,
 the floorplan, utilization and SLVT checks, the tile's scan shift
 simulation, the four-state reset check and the own checks' runs on bad
-inputs, and ends with a line `N passed, M failed` (28 steps; 29 minutes
-on a clean clone of `4d4fba6` with an empty HOME, run beside `make
-signoff`, run r17). Other targets:
+inputs, and ends with a line `N passed, M failed` (28 steps; 19 minutes
+with the installs on a clean clone of `3354d92` with an empty HOME). Other targets:
 
 | Target | What it builds or checks |
 |---|---|
