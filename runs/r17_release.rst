@@ -357,9 +357,14 @@ sign-off is named. Each attempt keeps the changes of the ones before.
   section of release 1.1's report is not written for the new chain
   lengths, and the scan shift simulation does not read it.
 * The runlow case reads 0.77 mW more leakage than the idle case at equal
-  dynamic power; not traced.
+  dynamic power; not traced. Run r16's two cases differed by 0.8 mW
+  (11.7 and 10.9 mW), so the gap is not the ECO's.
 * Tile 15 draws 10.7 mW on the workload against about 17.5 mW for the other
-  tiles, in both the full and the stopped case; not traced.
+  tiles, in both the full and the stopped case. The workload tunes it to
+  FREQ = 0x7FFFFFFF, so each lane's NCO phase moves by only 4 LSB from one
+  word to the next (four samples advance 2^33 - 4), and its NCO and mixer
+  switch far less. This is reasoned from the settings; the power of the
+  tile's units was not measured.
 * DRC ran on the windows that the sign-off command draws (282 of the top's
   1,408) and LVS traced metal to the cell pins without extracting devices,
   as in every release.
