@@ -19,6 +19,7 @@
     "rtl/top/ddc_register_file.sv",
     "rtl/top/ddc_axi_slave.sv",
     "rtl/top/ddc_jesd_egress.sv",
+    "rtl/top/ddc_channel_stop.sv",
     "rtl/top/ddc_top.sv"
   ],
   "inc": [],
@@ -47,7 +48,8 @@
       "+test=axi",
       "+test=resets",
       "+test=meeting",
-      "+test=runlow"
+      "+test=runlow",
+      "+test=stop"
     ]
   },
   "spec": "doc/spec.rst",

@@ -489,7 +489,7 @@ TOP_SCENARIOS = {
 # AXI lists of release 1.2 for the lanes of a release 1.1 scenario
 AXI_V12 = {
     "top_workload": (top_workload_v12,
-                     "AXI4-Lite operations of top_workload for release 1.2, with the expected "
+                     "AXI4-Lite operations of top_workload from release 1.2, with the expected "
                      "responses. CONTROL of channel 3 is written with 0xFFFFFFFE, so every "
                      "channel runs and the lanes are those of top_workload.hex."),
 }
@@ -520,12 +520,15 @@ def generate(folder):
                 raise AssertionError(f"{name}: pauses cover only {sorted(covered)}")
         lines = top_lines(scenario.signals, result)
         write_file(folder, f"{name}.hex", description, lines)
-        write_file(folder, f"{name}_axi.hex", "AXI4-Lite operations for " + name,
-                   axi_lines(result["axi"], len(lines)))
         delivered = sum(1 for v in result["jesd_valid"] if v[0])
         summary.append((f"{name}.hex", len(lines), delivered, detail))
-        summary.append((f"{name}_axi.hex", len(result["axi"]) + 1, None,
-                        "AXI4-Lite operations of " + name + ", with the expected responses."))
+        # A scenario with a list from release 1.2 on has no other list: the
+        # release 1.1 list is still simulated, to compare, but no run reads it.
+        if name not in AXI_V12:
+            write_file(folder, f"{name}_axi.hex", "AXI4-Lite operations for " + name,
+                       axi_lines(result["axi"], len(lines)))
+            summary.append((f"{name}_axi.hex", len(result["axi"]) + 1, None,
+                            "AXI4-Lite operations of " + name + ", with the expected responses."))
 
         if name in AXI_V12:
             build_v12, detail_v12 = AXI_V12[name]

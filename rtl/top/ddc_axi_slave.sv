@@ -86,7 +86,6 @@ module ddc_axi_slave #(
   logic       aw_held;
   logic       w_held;
   logic       write_unmapped;
-  logic       write_reserved;
   logic       write_pending;
   logic       write_handover;
   logic       write_done;
@@ -123,8 +122,6 @@ module ddc_axi_slave #(
       bvalid_next  = 1'b1;
       if (write_unmapped)
         bresp_next = RESP_DECERR;
-      else if (write_reserved)
-        bresp_next = RESP_OKAY;
       else if (hold | core_reset)
         bresp_next = RESP_SLVERR;
       else begin
@@ -170,7 +167,6 @@ module ddc_axi_slave #(
       write_channel  <= s_axi_awaddr[7:4];
       write_register <= s_axi_awaddr[3:2];
       write_unmapped <= s_axi_awaddr[11:4] > LAST_BLOCK;
-      write_reserved <= s_axi_awaddr[3:2] == 2'd3;
     end
     if (w_take) begin
       write_data   <= s_axi_wdata;
@@ -184,7 +180,6 @@ module ddc_axi_slave #(
 
   logic        ar_held;
   logic        read_unmapped;
-  logic        read_reserved;
   logic        read_pending;
   logic        read_handover;
   logic        read_done;
@@ -219,8 +214,6 @@ module ddc_axi_slave #(
       rdata_next   = '0;
       if (read_unmapped)
         rresp_next = RESP_DECERR;
-      else if (read_reserved)
-        rresp_next = RESP_OKAY;
       else if (hold | core_reset)
         rresp_next = RESP_SLVERR;
       else begin
@@ -264,7 +257,6 @@ module ddc_axi_slave #(
       read_channel  <= s_axi_araddr[7:4];
       read_register <= s_axi_araddr[3:2];
       read_unmapped <= s_axi_araddr[11:4] > LAST_BLOCK;
-      read_reserved <= s_axi_araddr[3:2] == 2'd3;
     end
   end
 

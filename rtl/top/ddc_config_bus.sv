@@ -35,8 +35,10 @@ module ddc_config_bus #(
 
     assign selected = write & (channel == 4'(FIRST_TILE + t));
 
+    // Only FREQ and PHASE go to the tile, which decodes select bit 0 alone,
+    // so a CONTROL write would otherwise land in its PHASE.
     always_ff @(posedge clk) begin
-      tile_write[t]   <= selected & (register_select != SELECT_SOURCE);
+      tile_write[t]   <= selected & ~register_select[1];
       source_write[t] <= selected & (register_select == SELECT_SOURCE);
     end
   end

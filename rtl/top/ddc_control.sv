@@ -14,6 +14,7 @@ module ddc_control (
   output logic east_run_en,
   output logic east_nco_sync,
   output logic pin_rst_n,
+  output logic pin_nco_sync,
   output logic register_reset,
   output logic core_reset
 );
@@ -23,7 +24,6 @@ module ddc_control (
   // ==========================================================================
 
   logic pin_run_en;
-  logic pin_nco_sync;
 
   always_ff @(posedge clk) begin
     pin_rst_n    <= rst_n;

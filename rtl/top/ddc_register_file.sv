@@ -28,9 +28,10 @@ module ddc_register_file #(
   output logic [31:0] cfg_data
 );
 
-  localparam logic [1:0] SELECT_FREQ   = 2'd0;
-  localparam logic [1:0] SELECT_PHASE  = 2'd1;
-  localparam logic [1:0] SELECT_SOURCE = 2'd2;
+  localparam logic [1:0] SELECT_FREQ    = 2'd0;
+  localparam logic [1:0] SELECT_PHASE   = 2'd1;
+  localparam logic [1:0] SELECT_SOURCE  = 2'd2;
+  localparam logic [1:0] SELECT_CONTROL = 2'd3;
 
   // ==========================================================================
   // Reset copies
@@ -49,9 +50,10 @@ module ddc_register_file #(
   // Settings
   // ==========================================================================
 
-  logic [31:0] freq   [NUM_TILES];
-  logic [31:0] phase  [NUM_TILES];
-  logic [1:0]  source [NUM_TILES];
+  logic [31:0] freq    [NUM_TILES];
+  logic [31:0] phase   [NUM_TILES];
+  logic [1:0]  source  [NUM_TILES];
+  logic        control [NUM_TILES];
 
   // ==========================================================================
   // Command intake
@@ -75,20 +77,24 @@ module ddc_register_file #(
   logic [NUM_TILES-1:0] write_freq;
   logic [NUM_TILES-1:0] write_phase;
   logic [NUM_TILES-1:0] write_source;
+  logic [NUM_TILES-1:0] write_control;
   logic [31:0]          write_data_q;
   logic [31:0]          write_mask;
   logic [NUM_TILES-1:0] read_freq;
   logic [NUM_TILES-1:0] read_phase;
   logic [NUM_TILES-1:0] read_source;
+  logic [NUM_TILES-1:0] read_control;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < NUM_TILES; n++) begin
-      write_freq[n]   <= (write_channel == 4'(n)) & (write_register == SELECT_FREQ);
-      write_phase[n]  <= (write_channel == 4'(n)) & (write_register == SELECT_PHASE);
-      write_source[n] <= (write_channel == 4'(n)) & (write_register == SELECT_SOURCE);
-      read_freq[n]    <= (read_channel == 4'(n)) & (read_register == SELECT_FREQ);
-      read_phase[n]   <= (read_channel == 4'(n)) & (read_register == SELECT_PHASE);
-      read_source[n]  <= (read_channel == 4'(n)) & (read_register == SELECT_SOURCE);
+      write_freq[n]    <= (write_channel == 4'(n)) & (write_register == SELECT_FREQ);
+      write_phase[n]   <= (write_channel == 4'(n)) & (write_register == SELECT_PHASE);
+      write_source[n]  <= (write_channel == 4'(n)) & (write_register == SELECT_SOURCE);
+      write_control[n] <= (write_channel == 4'(n)) & (write_register == SELECT_CONTROL);
+      read_freq[n]     <= (read_channel == 4'(n)) & (read_register == SELECT_FREQ);
+      read_phase[n]    <= (read_channel == 4'(n)) & (read_register == SELECT_PHASE);
+      read_source[n]   <= (read_channel == 4'(n)) & (read_register == SELECT_SOURCE);
+      read_control[n]  <= (read_channel == 4'(n)) & (read_register == SELECT_CONTROL);
     end
     cfg_channel  <= write_channel;
     cfg_register <= write_register;
@@ -112,10 +118,12 @@ module ddc_register_file #(
     for (int n = 0; n < NUM_TILES; n++) begin
       write_old  = write_old  | ({32{write_freq[n]}}  & freq[n])
                               | ({32{write_phase[n]}} & phase[n])
-                              | ({32{write_source[n]}} & {30'd0, source[n]});
+                              | ({32{write_source[n]}} & {30'd0, source[n]})
+                              | ({32{write_control[n]}} & {31'd0, control[n]});
       read_value = read_value | ({32{read_freq[n]}}  & freq[n])
                               | ({32{read_phase[n]}} & phase[n])
-                              | ({32{read_source[n]}} & {30'd0, source[n]});
+                              | ({32{read_source[n]}} & {30'd0, source[n]})
+                              | ({32{read_control[n]}} & {31'd0, control[n]});
     end
   end
 
@@ -127,7 +135,7 @@ module ddc_register_file #(
   //   S    command copied
   //   S+1  merged value (cfg_data)
   //   S+2  settings written, cfg_write loaded
-  //   S+3  spine register (ddc_config_bus)
+  //   S+3  spine register (ddc_config_bus), staged STOP
   //   S+4  tile or source-select input register
   //   S+5  staged register written, acknowledge toggled
   logic [4:0] write_stage;
@@ -165,23 +173,26 @@ module ddc_register_file #(
   // ==========================================================================
 
   // Per-channel copies of the reset and registered write strobes keep the
-  // reset and enable nets of the 1,056 setting bits to one word each.
+  // reset and enable nets of the 1,072 setting bits to one word each.
   logic [NUM_TILES-1:0] freq_write;
   logic [NUM_TILES-1:0] phase_write;
   logic [NUM_TILES-1:0] source_write;
+  logic [NUM_TILES-1:0] control_write;
 
   always_ff @(posedge clk) begin
     freq_write    <= write_freq & {NUM_TILES{write_stage[0]}};
     phase_write   <= write_phase & {NUM_TILES{write_stage[0]}};
     source_write  <= write_source & {NUM_TILES{write_stage[0]}};
+    control_write <= write_control & {NUM_TILES{write_stage[0]}};
   end
 
   for (genvar n = 0; n < NUM_TILES; n++) begin : g_channel
     always_ff @(posedge clk) begin
       if (channel_reset[n]) begin
-        freq[n]   <= '0;
-        phase[n]  <= '0;
-        source[n] <= '0;
+        freq[n]    <= '0;
+        phase[n]   <= '0;
+        source[n]  <= '0;
+        control[n] <= 1'b0;
       end
       else begin
         if (freq_write[n])
@@ -190,6 +201,8 @@ module ddc_register_file #(
           phase[n] <= cfg_data;
         if (source_write[n])
           source[n] <= cfg_data[1:0];
+        if (control_write[n])
+          control[n] <= cfg_data[0];
       end
     end
   end

@@ -71,6 +71,7 @@ module ddc_top #(
   logic east_run_en;
   logic east_nco_sync;
   logic pin_rst_n;
+  logic pin_nco_sync;
   logic register_reset;
   logic core_reset;
 
@@ -86,6 +87,7 @@ module ddc_top #(
     .east_run_en    (east_run_en),
     .east_nco_sync  (east_nco_sync),
     .pin_rst_n      (pin_rst_n),
+    .pin_nco_sync   (pin_nco_sync),
     .register_reset (register_reset),
     .core_reset     (core_reset)
   );
@@ -221,6 +223,32 @@ module ddc_top #(
   );
 
   // ==========================================================================
+  // Channel stop
+  // ==========================================================================
+
+  logic [NUM_TILES-1:0] channel_run;
+  logic [NUM_TILES-1:0] tile_run;
+
+  ddc_channel_stop #(
+    .NUM_TILES  (NUM_TILES),
+    .WEST_TILES (WEST_TILES)
+  ) u_channel_stop (
+    .clk          (clk),
+    .reset        (crossing_reset),
+    .pin_nco_sync (pin_nco_sync),
+    .west_rst_n   (west_rst_n),
+    .west_run_en  (west_run_en),
+    .east_rst_n   (east_rst_n),
+    .east_run_en  (east_run_en),
+    .cfg_write    (cfg_write),
+    .cfg_channel  (cfg_channel),
+    .cfg_register (cfg_register),
+    .cfg_stop     (cfg_data[0]),
+    .channel_run  (channel_run),
+    .tile_run     (tile_run)
+  );
+
+  // ==========================================================================
   // ADC ingress and broadcast
   // ==========================================================================
 
@@ -278,7 +306,7 @@ module ddc_top #(
     logic [3:0]  tile_scan_out;
 
     assign tile_rst_n    = WEST ? west_rst_n       : east_rst_n;
-    assign tile_run_en   = WEST ? west_run_en      : east_run_en;
+    assign tile_run_en   = tile_run[i];
     assign tile_nco_sync = WEST ? west_nco_sync    : east_nco_sync;
     assign cfg_address   = WEST ? west_cfg_address : east_cfg_address;
     assign tile_cfg_data = WEST ? west_cfg_data    : east_cfg_data;
@@ -287,7 +315,7 @@ module ddc_top #(
       .clk          (clk),
       .scan_en      (scan_en),
       .rst_n        (tile_rst_n),
-      .run_en       (tile_run_en),
+      .run_en       (channel_run[i]),
       .nco_sync     (tile_nco_sync),
       .source_write (source_write[i]),
       .source_data  (tile_cfg_data[1:0]),
@@ -318,7 +346,7 @@ module ddc_top #(
     ddc_jesd_egress u_egress (
       .clk        (clk),
       .scan_en    (scan_en),
-      .run_en     (tile_run_en),
+      .run_en     (channel_run[i]),
       .tile_data  (out_data),
       .tile_valid (out_valid),
       .jesd_data  (jesd_data[32*i +: 32]),
