@@ -316,34 +316,21 @@ $(TOP_ECO)/views/ddc_top_%.sdc: $(TOP_ECO)/views/sdc.stamp
 # up to 6.7 ps at SS in run r15.
 HANDOFF := build/handoff
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_LEVELS  := ddc_tile ddc_top
 SAME_SPEF := python3 scripts/same_bytes.py --except-prefix '*DATE'
 
-# The folder under build that each level is collected from, and its run under
-# HANDOFF_SIGNOFF, where they are not the level's name. From release 1.2 the
-# top is the ECO's, whose configuration names its run ddc_top-eco. The files
-# keep the level's name.
-HANDOFF_SOURCE_ddc_top ?= $(notdir $(TOP_ECO))
-HANDOFF_RUN_ddc_top    ?= ddc_top-eco
-handoff_source = $(or $(HANDOFF_SOURCE_$(1)),$(1))
-handoff_run    = $(or $(HANDOFF_RUN_$(1)),$(1))
-
-# handoff_files LEVEL
-handoff_files = $(addprefix build/$(call handoff_source,$(1))/,final.gds final.v extraction/parasitics/SS.spef) \
-                $(addprefix build/$(call handoff_source,$(1))/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
+handoff_files = $(addprefix build/$(1)/,final.gds final.v extraction/parasitics/SS.spef) \
+                $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc)
 
 define collect_handoff
-test -s $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/SS.spef || \
-  { echo "FAIL  no $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/SS.spef: the level's sign-off run has not been made"; exit 1; }
-$(SAME_SPEF) build/$(call handoff_source,$(1))/extraction/parasitics/SS.spef \
-  $(HANDOFF_SIGNOFF)/$(call handoff_run,$(1))/parasitics/SS.spef || \
+test -s $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
+  { echo "FAIL  no $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef: the level's sign-off run has not been made"; exit 1; }
+$(SAME_SPEF) build/$(1)/extraction/parasitics/SS.spef $(HANDOFF_SIGNOFF)/$(1)/parasitics/SS.spef || \
   { echo "FAIL  the views' extraction of $(1) differs from the one that its sign-off run timed"; exit 1; }
 rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
-cp build/$(call handoff_source,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
-cp build/$(call handoff_source,$(1))/final.v $(HANDOFF)/$(1)/$(1).v
-cp build/$(call handoff_source,$(1))/extraction/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
-cp $(addprefix build/$(call handoff_source,$(1))/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) \
-  $(HANDOFF)/$(1)/
+cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+cp build/$(1)/extraction/parasitics/SS.spef $(HANDOFF)/$(1)/$(1).spef
+cp $(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib _func.sdc _shift.sdc) $(HANDOFF)/$(1)/
 ls -l $(HANDOFF)/$(1)
 endef
 

@@ -110,7 +110,7 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-eco-bench ci-tile-place ci-ti
             check-scan-tile check-scan-bad check-scan-stitch-bad check-reset-x check-reset-x-bad \
             check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-liberty-spef-bad \
             check-idle-power-bad check-handoff-manifest-bad check-handoff-spef-bad check-hold-cells-bad \
-            check-lef-views-bad check-stream-repeat-bad check-release-commits-bad check-eco-frozen-bad
+            check-lef-views-bad check-stream-repeat-bad check-release-commits-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:
@@ -184,16 +184,13 @@ check-scan-stitch-bad:
 	@echo "scan stitch check passed the case and failed on the missing lockup latch"
 
 # ---------------------------------------------------------------- reset with unknown start
-# The check runs on the ECO's patched copy of the RTL, which make brings up to
-# date; the bad case swaps a file of the release's own RTL.
-RESET_XCHECK := python3 scripts/reset_xcheck.py --bench scripts/reset_xcheck_tb.sv \
+RESET_XCHECK := python3 scripts/reset_xcheck.py --design design.json --bench scripts/reset_xcheck_tb.sv \
                 --liberty $(LIBS_SS) --simulator '$(SIMULATE)'
-RESET_DESIGN ?= eco/design.json
 
 .PHONY: check-reset-x check-reset-x-bad
 
-check-reset-x: $(if $(filter eco/design.json,$(RESET_DESIGN)),build/eco/source.done)
-	$(RESET_XCHECK) --design $(RESET_DESIGN) --out build/reset_xcheck
+check-reset-x:
+	$(RESET_XCHECK) --out build/reset_xcheck
 
 # A copy of the tile control without the reset of out_valid must leave
 # jesd_valid unknown once run rises.
@@ -201,7 +198,7 @@ check-reset-x-bad:
 	@mkdir -p build/reset_xcheck_bad
 	sed "/^ *out_valid <= 1'b0;/d" rtl/tile/ddc_tile_ctrl.sv > build/reset_xcheck_bad/ddc_tile_ctrl.sv
 	! cmp -s rtl/tile/ddc_tile_ctrl.sv build/reset_xcheck_bad/ddc_tile_ctrl.sv
-	! $(RESET_XCHECK) --design design.json --swap rtl/tile/ddc_tile_ctrl.sv=build/reset_xcheck_bad/ddc_tile_ctrl.sv \
+	! $(RESET_XCHECK) --swap rtl/tile/ddc_tile_ctrl.sv=build/reset_xcheck_bad/ddc_tile_ctrl.sv \
 	  --out build/reset_xcheck_bad > build/reset_xcheck_bad/check.log
 	grep -q "^FAIL  [0-9]* unknown control output bits after reset" build/reset_xcheck_bad/check.log
 	@echo "reset check failed on the copy without the out_valid reset"
@@ -209,15 +206,9 @@ check-reset-x-bad:
 # ---------------------------------------------------------------- hand-off manifest
 # A hand-off with one view missing and one empty must fail and leave no
 # manifest. One whose tile GDS differs from what a run read, and whose top
-# netlist nothing read, must fail on both. A top built in build/ddc_top_eco
-# must pass with the ECO's run and fail with release 1.1's, which read its
-# layout from build/ddc_top.
+# netlist nothing read, must fail on both.
 HANDOFF_BAD       := tests/cases/handoff/missing_view
 HANDOFF_DIFFERING := tests/cases/handoff/differing_view
-HANDOFF_ECO_RUN   := tests/cases/handoff/eco_run
-HANDOFF_ECO       := python3 scripts/handoff_manifest.py $(HANDOFF_DIFFERING) --levels ddc_tile ddc_top \
-                     --signoff $(HANDOFF_ECO_RUN)/signoff --checks $(HANDOFF_DIFFERING)/checks/read.json \
-                     --source ddc_top=ddc_top_eco
 
 .PHONY: check-handoff-manifest-bad
 
@@ -235,11 +226,7 @@ check-handoff-manifest-bad:
 	  $(CI_OUT)/handoff_bad/MANIFEST.differing
 	grep -q "^FAIL  .*ddc_top/ddc_top.v is read by no sign-off run and no view check" \
 	  $(CI_OUT)/handoff_bad/MANIFEST.differing
-	$(HANDOFF_ECO) --run ddc_top=ddc_top-eco --out $(CI_OUT)/handoff_bad/MANIFEST.eco > $(CI_OUT)/handoff_bad/eco.log
-	! $(HANDOFF_ECO) --out $(CI_OUT)/handoff_bad/MANIFEST.stale > $(CI_OUT)/handoff_bad/stale.log
-	grep -q "^FAIL  ddc_top sign-off run read nothing from build/ddc_top_eco/, where ddc_top was built" \
-	  $(CI_OUT)/handoff_bad/MANIFEST.stale
-	@echo "hand-off manifest failed on the missing, empty, differing and unread views and on the stale top run"
+	@echo "hand-off manifest failed on the missing, empty, differing and unread views"
 
 # ---------------------------------------------------------------- hand-off SPEF
 # The hand-off takes the views' extraction only where it equals the sign-off
@@ -264,8 +251,8 @@ check-handoff-spef-bad:
 # ---------------------------------------------------------------- release commits
 # A scratch repository with a design commit and three record commits: one
 # that changes the record alone and an empty one must pass, and one that also
-# changes design.json must fail. A patch that the build reads but that was
-# never committed must fail too.
+# changes design.json must fail. A bench file that the build reads but that
+# was never committed must fail too.
 RELEASE_BAD := $(CI_OUT)/release_bad
 RELEASE_GIT := git -c user.name=ci -c user.email=ci@localhost -c commit.gpgsign=false
 RELEASE_RUN  = (cd $(RELEASE_BAD)/repo && python3 $(abspath scripts/release_commits.py) ../summary.txt $(1)) >
@@ -281,13 +268,13 @@ check-release-commits-bad:
 	$(RELEASE_RUN) $(abspath $(RELEASE_BAD))/empty.log
 	cd $(RELEASE_BAD)/repo && echo 2 > runs/signoff.csv && $(RELEASE_GIT) commit -qam record
 	$(call RELEASE_RUN,--sources design.json) $(abspath $(RELEASE_BAD))/record.log
-	mkdir -p $(RELEASE_BAD)/repo/eco && : > $(RELEASE_BAD)/repo/eco/tb.patch
-	! $(call RELEASE_RUN,--sources design.json eco/tb.patch) $(abspath $(RELEASE_BAD))/untracked.log
-	grep -q "^FAIL  eco/tb.patch is not in the design commit" $(RELEASE_BAD)/untracked.log
+	mkdir -p $(RELEASE_BAD)/repo/tb && : > $(RELEASE_BAD)/repo/tb/ddc_top_tb.sv
+	! $(call RELEASE_RUN,--sources design.json tb/ddc_top_tb.sv) $(abspath $(RELEASE_BAD))/untracked.log
+	grep -q "^FAIL  tb/ddc_top_tb.sv is not in the design commit" $(RELEASE_BAD)/untracked.log
 	cd $(RELEASE_BAD)/repo && echo 2 > design.json && $(RELEASE_GIT) commit -qam "record and design"
 	! $(RELEASE_RUN) $(abspath $(RELEASE_BAD))/check.log
 	grep -q "^FAIL  design.json differs between the design commit and HEAD" $(RELEASE_BAD)/check.log
-	@echo "release commit check passed the record commits and failed on a changed design file and an uncommitted patch"
+	@echo "release commit check passed the record commits and failed on a changed design file and an uncommitted bench file"
 
 # ---------------------------------------------------------------- stream repeat
 # The placed tile is streamed twice and must give the same bytes both times,

@@ -2,8 +2,8 @@
 # flat_timing.mk : flat timing and skew across the hierarchy
 # ============================================================================
 
-FLAT_TOP_NETLIST  ?= $(TOP_ECO)/final.v
-FLAT_TOP_SPEF     ?= $(TOP_ECO)/final.spef
+FLAT_TOP_NETLIST  ?= build/ddc_top/final.v
+FLAT_TOP_SPEF     ?= build/ddc_top/final.spef
 FLAT_TILE_NETLIST ?= build/ddc_tile/final.v
 FLAT_TILE_SPEF    ?= build/ddc_tile/final.spef
 FLAT_SDC          ?= constraints/ddc_top.sdc

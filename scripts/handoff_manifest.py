@@ -13,19 +13,17 @@ from pathlib import Path
 
 GENERATOR = "scripts/handoff_manifest.py"
 
-# Where make builds each view, as the sign-off reports name their inputs. A
-# level is built in build/{folder}, which is its own name unless --source
-# gives another.
+# Where make builds each view, as the sign-off reports name their inputs
 SOURCES = {
-    ".gds":       "build/{folder}/final.gds",
-    ".lef":       "build/{folder}/views/{level}.lef",
-    "_ss.lib":    "build/{folder}/views/{level}_ss.lib",
-    "_tt.lib":    "build/{folder}/views/{level}_tt.lib",
-    "_ff.lib":    "build/{folder}/views/{level}_ff.lib",
-    ".v":         "build/{folder}/final.v",
-    ".spef":      "build/{folder}/extraction/parasitics/SS.spef",
-    "_func.sdc":  "build/{folder}/views/{level}_func.sdc",
-    "_shift.sdc": "build/{folder}/views/{level}_shift.sdc",
+    ".gds":       "build/{level}/final.gds",
+    ".lef":       "build/{level}/views/{level}.lef",
+    "_ss.lib":    "build/{level}/views/{level}_ss.lib",
+    "_tt.lib":    "build/{level}/views/{level}_tt.lib",
+    "_ff.lib":    "build/{level}/views/{level}_ff.lib",
+    ".v":         "build/{level}/final.v",
+    ".spef":      "build/{level}/extraction/parasitics/SS.spef",
+    "_func.sdc":  "build/{level}/views/{level}_func.sdc",
+    "_shift.sdc": "build/{level}/views/{level}_shift.sdc",
 }
 
 
@@ -79,26 +77,10 @@ def summary_lines(folder):
            f"({summary}, written {utc(summary.stat().st_mtime)})"
 
 
-# ---------------------------------------------------------------- levels
-def level_names(pairs, levels, option):
-    """LEVEL=NAME pairs of --source or --run, for levels in --levels only."""
-    names = {}
-    for pair in pairs:
-        level, _, name = pair.partition("=")
-        if not level or not name or "/" in name:
-            raise SystemExit(f"handoff_manifest: {option} {pair}: expected LEVEL=NAME")
-        if level not in levels:
-            raise SystemExit(f"handoff_manifest: {option} {pair}: {level} is not among --levels")
-        if level in names:
-            raise SystemExit(f"handoff_manifest: {option} names {level} twice")
-        names[level] = name
-    return names
-
-
 # ---------------------------------------------------------------- sign-off runs
-def signoff_run(folder, run, label):
+def signoff_run(folder, level, label):
     """Report of one level's sign-off run, or None, and its line."""
-    report = folder / run / "report.json"
+    report = folder / level / "report.json"
     if not report.is_file():
         return None, f"none: no {report}"
     try:
@@ -133,17 +115,9 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="folder of the record runs")
     parser.add_argument("--release", type=Path, help="folder of the release runs")
     parser.add_argument("--checks", type=Path, nargs="*", default=[], help="read.json of each view check")
-    parser.add_argument("--source", nargs="*", default=[], metavar="LEVEL=FOLDER",
-                        help="level built in build/FOLDER rather than build/LEVEL")
-    parser.add_argument("--run", nargs="*", default=[], metavar="LEVEL=RUN",
-                        help="level signed off in the run folder RUN rather than LEVEL")
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
     out = arguments.out or arguments.handoff / "MANIFEST"
-    folders = level_names(arguments.source, arguments.levels, "--source")
-    run_names = level_names(arguments.run, arguments.levels, "--run")
-    folders = {level: folders.get(level, level) for level in arguments.levels}
-    run_names = {level: run_names.get(level, level) for level in arguments.levels}
 
     # A manifest left from an earlier call must not outlive a failed one.
     if out.exists():
@@ -172,30 +146,22 @@ def main():
         print(f"handoff_manifest: FAIL, {len(failures)} views missing, empty or unexpected, no manifest written")
         return 1
 
-    # Runs and checks. A run stands for its level only if it read the layout
-    # from the folder that the hand-off was collected from.
+    # Runs and checks
     runs = []
     run_lines = []
     for folder, kind in ((arguments.signoff, "sign-off run"), (arguments.release, "release run")):
         if folder is None:
             continue
         for level in arguments.levels:
-            run = run_names[level]
-            label = f"{level} {kind}" + (f" {run}" if run != level else "")
-            data, line = signoff_run(folder, run, label)
+            data, line = signoff_run(folder, level, f"{level} {kind}")
             run_lines.append(f"{level + ' ' + kind:<26}{line}")
             if data is None:
-                failures.append(f"{label}: {line}")
+                failures.append(f"{level} {kind}: {line}")
                 continue
             if data["verdict"] != "PASS":
-                failures.append(f"{label}: SIGNOFF {data['verdict']}")
+                failures.append(f"{level} {kind}: SIGNOFF {data['verdict']}")
             if kind == "release run" and not data.get("release"):
-                failures.append(f"{label}: the report was not made with the release bars")
-            if data.get("name", run) != run:
-                failures.append(f"{label}: the report is of run {data['name']}")
-            built = f"build/{folders[level]}/"
-            if not any(os.path.normpath(name).startswith(built) for name in data.get("inputs", {})):
-                failures.append(f"{label} read nothing from {built}, where {level} was built")
+                failures.append(f"{level} {kind}: the report was not made with the release bars")
             runs.append(data)
 
     checks = []
@@ -213,7 +179,7 @@ def main():
     for level, path in rows:
         digest = file_sum(path)
         suffix = path.name[len(level):]
-        source = SOURCES[suffix].format(level=level, folder=folders[level])
+        source = SOURCES[suffix].format(level=level)
         notes = []
         for data in runs:
             read = data.get("inputs", {}).get(source)
@@ -253,8 +219,6 @@ def main():
         lines.append(f"{'record commit':<26}{recorded or 'unknown (no summary of make release)'}")
         if design is None or recorded is None:
             failures.append("the design or record commit is unknown")
-    lines += [f"{level + ' built in':<26}build/{folders[level]}" for level in arguments.levels
-              if folders[level] != level]
     lines += run_lines
     lines += [f"{'view check':<26}{check['name']} {check['verdict']}" for check in checks]
     lines += ["", f"{'file':<{width}}  {'bytes':>10}  {'sha256':<64}  read by"]

@@ -2,7 +2,7 @@
 # hold_cells.mk : hold cells of a level by the paths they serve
 # ============================================================================
 
-HOLD_LEVEL   ?= $(notdir $(TOP_ECO))
+HOLD_LEVEL   ?= ddc_top
 HOLD_STAGES  ?= cts grt final
 HOLD_OUT     ?= build/hold_cells
 HOLD_THREADS ?= 2
@@ -18,7 +18,7 @@ HOLD_DB=$(1) HOLD_STAGE=$(2) HOLD_TABLE=$(3) \
 endef
 
 .PHONY: report-hold-cells check-hold-cells-bad $(TOP)/hold-cells $(TILE)/hold-cells \
-        $(TOP_ECO)/hold-cells $(TILE)/hold-cells-bad
+        $(TILE)/hold-cells-bad
 
 # ---------------------------------------------------------------- report
 # The work runs under a name in the level's build folder, so that it takes
@@ -32,21 +32,6 @@ $(TOP)/hold-cells $(TILE)/hold-cells:
 	  $(call hold_session,$(@D)/$(stage).odb,$(stage),$(HOLD_OUT)/$(DESIGN)_$(stage).tsv);)
 	@$(HOLD_TABLE) $(foreach stage,$(HOLD_STAGES),$(HOLD_OUT)/$(DESIGN)_$(stage).tsv) \
 	  > $(HOLD_OUT)/$(DESIGN).txt; status=$$?; cat $(HOLD_OUT)/$(DESIGN).txt; exit $$status
-
-# The ECO's top has no tree or global-route stage of its own. Release 1.1's
-# final database comes first, so that the cells first seen in the second
-# table are those of the ECO, counted against the margin of its repair.
-HOLD_ECO_START ?= $(TOP)/final.odb
-
-$(TOP_ECO)/hold-cells: HOLD_MARGIN = $(ECO_HOLD_MARGIN)
-$(TOP_ECO)/hold-cells:
-	@mkdir -p $(HOLD_OUT)
-	@echo "hold cells $(@D) start, $(HOLD_ECO_START)"; \
-	  $(call hold_session,$(HOLD_ECO_START),final,$(HOLD_OUT)/ddc_top_eco_start.tsv)
-	@echo "hold cells $(@D) final"; \
-	  $(call hold_session,$(@D)/final.odb,final,$(HOLD_OUT)/ddc_top_eco_final.tsv)
-	@$(HOLD_TABLE) $(HOLD_OUT)/ddc_top_eco_start.tsv $(HOLD_OUT)/ddc_top_eco_final.tsv \
-	  > $(HOLD_OUT)/ddc_top_eco.txt; status=$$?; cat $(HOLD_OUT)/ddc_top_eco.txt; exit $$status
 
 # ---------------------------------------------------------------- bad inputs
 # A database that is not there, and a placed DEF without hold cells; each

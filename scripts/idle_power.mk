@@ -2,12 +2,12 @@
 # idle_power.mk : idle-to-full-load power ratio of the routed top
 # ============================================================================
 
-IDLE_TOP_NETLIST  ?= $(TOP_ECO)/final.v
-IDLE_TOP_SPEF     ?= $(TOP_ECO)/final.spef
+IDLE_TOP_NETLIST  ?= build/ddc_top/final.v
+IDLE_TOP_SPEF     ?= build/ddc_top/final.spef
 IDLE_TILE_NETLIST ?= build/ddc_tile/final.v
 IDLE_TILE_SPEF    ?= build/ddc_tile/final.spef
 IDLE_SDC          ?= constraints/ddc_top.sdc
-IDLE_BENCH        ?= $(ECO_SOURCE)/tb/ddc_top_tb.sv
+IDLE_BENCH        ?= tb/ddc_top_tb.sv
 IDLE_OUT          ?= build/idle_power
 
 # Cycles of the workload's stimulus whose activity counts in every case:
@@ -30,8 +30,7 @@ IDLE_POWER := python3 scripts/idle_power.py
 .PHONY: check-idle-power check-idle-power-bad
 
 # ---------------------------------------------------------------- measurement
-# The bench is the ECO's patched copy, which make brings up to date.
-check-idle-power: $(IDLE_BENCH)
+check-idle-power:
 	$(IDLE_POWER) run --top-netlist $(IDLE_TOP_NETLIST) --tile-netlist $(IDLE_TILE_NETLIST) \
 	  --top-spef $(IDLE_TOP_SPEF) --tile-spef $(IDLE_TILE_SPEF) --sdc $(IDLE_SDC) \
 	  --liberty $(LIBS_TT) --bench $(IDLE_BENCH) --tcl scripts/idle_power.tcl \

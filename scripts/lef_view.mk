@@ -12,13 +12,11 @@ LEF_VIEW_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 .PHONY: check-lef-views check-lef-views-bad
 
 # ---------------------------------------------------------------- hand-off views
-# A % in LEF_VIEW_LEF stands for the level, and in LEF_VIEW_DEF for the
-# folder that the level's hand-off is collected from (the ECO's for the top).
+# A % in LEF_VIEW_LEF and LEF_VIEW_DEF stands for the level.
 check-lef-views:
 	python3 scripts/lef_view.py --record $(LEF_VIEW_OUT)/read.json \
 	  $(foreach level,$(LEF_VIEW_LEVELS),\
-	    --level $(level) $(subst %,$(level),$(LEF_VIEW_LEF)) \
-	    $(subst %,$(call handoff_source,$(level)),$(LEF_VIEW_DEF)))
+	    --level $(level) $(subst %,$(level),$(LEF_VIEW_LEF) $(LEF_VIEW_DEF)))
 
 # ---------------------------------------------------------------- bad input
 # CI routes nothing, so the tile's abstract of the placed database stands in

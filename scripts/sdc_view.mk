@@ -6,7 +6,6 @@ SDC_VIEW_HANDOFF   ?= build/handoff
 SDC_VIEW_SIGNOFF   ?= build/signoff
 SDC_VIEW_OUT       ?= build/view_checks/sdc
 SDC_VIEW_LEVELS    ?= ddc_tile ddc_top
-SDC_VIEW_RUNS      ?= $(foreach level,$(SDC_VIEW_LEVELS),$(level)=$(call handoff_run,$(level)))
 SDC_VIEW_MODES     ?= func shift
 SDC_VIEW_CORNERS   := SS FF
 SDC_VIEW_BLOCK     := ddc_tile
@@ -20,8 +19,8 @@ SDC_VIEW_HOLD_TOLERANCE     ?= 5
 SDC_VIEW_OPTIMISM_TOLERANCE ?= 5
 
 SDC_VIEW_JUDGE = python3 scripts/sdc_view.py --handoff $(SDC_VIEW_HANDOFF) --signoff $(SDC_VIEW_SIGNOFF) \
-                 --levels $(SDC_VIEW_LEVELS) --runs $(SDC_VIEW_RUNS) --modes $(SDC_VIEW_MODES) \
-                 --corners $(SDC_VIEW_CORNERS) --block $(SDC_VIEW_BLOCK) --setup-tolerance $(SDC_VIEW_SETUP_TOLERANCE) \
+                 --levels $(SDC_VIEW_LEVELS) --modes $(SDC_VIEW_MODES) --corners $(SDC_VIEW_CORNERS) \
+                 --block $(SDC_VIEW_BLOCK) --setup-tolerance $(SDC_VIEW_SETUP_TOLERANCE) \
                  --hold-tolerance $(SDC_VIEW_HOLD_TOLERANCE) --optimism-tolerance $(SDC_VIEW_OPTIMISM_TOLERANCE)
 
 # ---------------------------------------------------------------- libraries

@@ -145,8 +145,6 @@ def main():
     parser.add_argument("--handoff", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--levels", nargs="+", required=True)
-    parser.add_argument("--runs", nargs="*", default=[], metavar="LEVEL=RUN",
-                        help="sign-off run of a level whose folder is not named after it")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--block", required=True)
@@ -156,12 +154,6 @@ def main():
     parser.add_argument("--record", type=Path)
     arguments = parser.parse_args()
     tolerance = {"setup": arguments.setup_tolerance, "hold": arguments.hold_tolerance}
-    runs = {level: level for level in arguments.levels}
-    for pair in arguments.runs:
-        level, _, run = pair.partition("=")
-        if level not in runs or not run:
-            parser.error(f"--runs {pair}: expected LEVEL=RUN for a level of --levels")
-        runs[level] = run
 
     verdicts = []
 
@@ -186,7 +178,7 @@ def main():
     figures = {}
     for level in arguments.levels:
         try:
-            figures[level] = signoff_figures(arguments.signoff / runs[level] / "report.json")
+            figures[level] = signoff_figures(arguments.signoff / level / "report.json")
         except Unreadable as error:
             verdicts.append(("FAIL", f"{level}: {error}"))
 

@@ -1,70 +1,58 @@
 # ============================================================================
 # signoff.mk : rebuild, sign-off and own checks of every level
 # ============================================================================
-# make signoff builds both levels from the RTL to their hand-off views, with
-# the channel stop ECO on release 1.1's routed top, runs the sign-off command
-# whole on the tile and then on the ECO's top, and runs the own checks on the
-# final layouts. Every step runs even after a failure, and the verdicts are
-# collected in build/signoff/summary.txt. make release then runs the sign-off
-# command with the release bars on both levels, which it takes only in a run
-# of its own, after the record is written.
+# make signoff builds both levels from the RTL to their hand-off views, runs
+# the sign-off command whole on the tile and then on the top, and runs the
+# own checks on the final layouts. Every step runs even after a failure, and
+# the verdicts are collected in build/signoff/summary.txt. make release then
+# runs the sign-off command with the release bars on both levels, which it
+# takes only in a run of its own, after the record is written.
 
 RECORD ?= --record
 SIGNOFF_SUMMARY := build/signoff/summary.txt
 
-TILE_FINAL_DEF        := build/ddc_tile/final.def
-TOP_FINAL_DEF         := $(TOP_ECO)/final.def
-TILE_FINAL_V          := build/ddc_tile/final.v
-TOP_FINAL_V           := $(TOP_ECO)/final.v
-TOP_FINAL_SCAN_REPORT := $(TOP_ECO)/reports/scan_chains.rpt
+TILE_FINAL_DEF := build/ddc_tile/final.def
+TOP_FINAL_DEF  := build/ddc_top/final.def
+TILE_FINAL_V   := build/ddc_tile/final.v
+TOP_FINAL_V    := build/ddc_top/final.v
 
 # Bump grid that the integration notes give the transceiver
 BUMP_PITCH ?= 60
 BUMP_PAD   ?= 16
 
-feed_points = python3 scripts/feed_points.py $(1) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
-              --out signoff/ddc_top_power.toml
+FEED_POINTS := python3 scripts/feed_points.py $(TOP_FINAL_DEF) --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+               --out signoff/ddc_top_power.toml
 
-.PHONY: signoff release release-tile release-top release-top-eco release-manifest check-release-commits \
-        check-stream-repeat handoff-manifest signoff-tile signoff-top signoff-top-eco feed-points \
-        check-feed-points check-scan-tile-final check-scan-top-final check-utilization-final \
-        check-slvt-final check-eco-frozen check-eco-frozen-bad
+.PHONY: signoff release release-tile release-top release-manifest check-release-commits check-stream-repeat \
+        handoff-manifest signoff-tile signoff-top feed-points check-feed-points check-scan-tile-final \
+        check-scan-top-final check-utilization-final check-slvt-final
 
 # ---------------------------------------------------------------- sign-off runs
 # The tile's run stays under build/signoff, where the top's levels check
-# reads it. The ECO's run goes to build/signoff/ddc_top-eco, after the name
-# in its configuration.
+# reads it.
 signoff-tile: tile-deliverables
 	signoff run signoff/ddc_tile.toml $(RECORD)
 
-signoff-top-eco: top-deliverables check-feed-points
-	signoff run signoff/ddc_top_eco.toml $(RECORD)
-
-# Release 1.1's top, on its own views
-signoff-top: $(addprefix $(TOP)/,final.gds final.v views/ddc_top.lef views/ddc_top_ss.lib \
-               views/ddc_top_tt.lib views/ddc_top_ff.lib)
-	$(call feed_points,$(TOP)/final.def) --check
+signoff-top: top-deliverables check-feed-points
 	signoff run signoff/ddc_top.toml $(RECORD)
 
 # ---------------------------------------------------------------- feed points
 # The committed feed points must be those of the bump grid over the final
-# layout's M9 straps, which the ECO keeps.
+# layout's M9 straps.
 feed-points: $(TOP_FINAL_DEF)
-	$(call feed_points,$(TOP_FINAL_DEF))
+	$(FEED_POINTS)
 
 check-feed-points: $(TOP_FINAL_DEF)
-	$(call feed_points,$(TOP_FINAL_DEF)) --check
+	$(FEED_POINTS) --check
 
 # ---------------------------------------------------------------- own checks on the final layouts
 check-scan-tile-final: $(TILE_FINAL_V)
 	$(SCAN_SHIFT) --top ddc_tile --netlist $(TILE_FINAL_V) --report $(TILE_SCAN_REPORT) \
 	  --out build/scan_tile_final
 
-# The ECO stitches its new registers into the top's chains and writes the
-# chain report of its own layout.
 check-scan-top-final: $(TILE_FINAL_V) $(TOP_FINAL_V)
 	$(SCAN_SHIFT) --top ddc_top --netlist $(TILE_FINAL_V) --netlist $(TOP_FINAL_V) \
-	  --report $(TOP_FINAL_SCAN_REPORT) --block-report ddc_tile=$(TILE_SCAN_REPORT) --out build/scan_top_final
+	  --report $(TOP_SCAN_REPORT) --block-report ddc_tile=$(TILE_SCAN_REPORT) --out build/scan_top_final
 
 # Utilization is held to its start values on the placed layouts (floorplan
 # checks); the final figures are reported.
@@ -86,53 +74,26 @@ build/%/stream_repeat.txt: build/%/final.gds FORCE
 	python3 scripts/same_bytes.py $(@D)/final.gds $(STREAM_REPEAT)/$*.gds > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@ && cat $@
 
-check-stream-repeat: build/ddc_tile/stream_repeat.txt $(TOP_ECO)/stream_repeat.txt
-
-# ---------------------------------------------------------------- frozen table of the ECO
-# The cells that the ECO removes or adds, as its stage reported them, must
-# be those that the committed exceptions of the frozen check list.
-ECO_FROZEN_REPORT := $(TOP_ECO)/reports/eco_function.rpt
-ECO_FROZEN_FILE   := signoff/ddc_top_eco_frozen.toml
-
-check-eco-frozen:
-	@for input in $(ECO_FROZEN_REPORT) $(ECO_FROZEN_FILE); do \
-	  test -s $$input || { echo "eco_frozen: FAIL  $$input is missing"; exit 1; }; \
-	done
-	python3 scripts/eco_frozen.py $(ECO_FROZEN_REPORT) --out $(TOP_ECO)/frozen_except.toml \
-	  --check $(ECO_FROZEN_FILE)
-
-# A list from the case report with one removal taken out must fail.
-ECO_FROZEN_BAD := tests/cases/eco
-
-check-eco-frozen-bad:
-	@mkdir -p $(CI_OUT)/eco_frozen_bad
-	! python3 scripts/eco_frozen.py $(ECO_FROZEN_BAD)/eco_function.rpt \
-	  --out $(CI_OUT)/eco_frozen_bad/frozen_except.toml --check $(ECO_FROZEN_BAD)/frozen_except.toml \
-	  > $(CI_OUT)/eco_frozen_bad/check.log
-	grep -q "^eco_frozen: FAIL  .* 1 names only in the build, 0 only in the file" $(CI_OUT)/eco_frozen_bad/check.log
-	@echo "frozen table check failed on the list without one removal"
+check-stream-repeat: build/ddc_tile/stream_repeat.txt build/ddc_top/stream_repeat.txt
 
 # ---------------------------------------------------------------- hand-off manifest
 VIEW_CHECK_RECORDS = build/view_checks/lef/read.json build/view_checks/sdc/read.json \
                      $(foreach level,$(LIBERTY_VIEW_LEVELS),$(LIBERTY_VIEW_OUT)/$(level)/read.json)
 
 handoff-manifest:
-	python3 scripts/handoff_manifest.py $(HANDOFF) --levels $(HANDOFF_LEVELS) --signoff $(HANDOFF_SIGNOFF) \
-	  --source $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_source,$(level))) \
-	  --run $(foreach level,$(HANDOFF_LEVELS),$(level)=$(call handoff_run,$(level))) \
+	python3 scripts/handoff_manifest.py $(HANDOFF) --levels ddc_tile ddc_top --signoff $(HANDOFF_SIGNOFF) \
 	  $(MANIFEST_RELEASE) --checks $(VIEW_CHECK_RECORDS)
 
 # ---------------------------------------------------------------- whole sequence
 # The hand-off is collected after the runs, since its SPEF is the one that
 # sign-off timed, and each view is then read by the sign-off runs or by a view
 # check before the manifest is written. The bench evidence of the final
-# netlists closes the sequence. The floorplan checks read release 1.1's
-# placed layouts, which the ECO leaves as they are.
-SIGNOFF_STEPS := signoff-tile signoff-top-eco handoff check-stream-repeat check-lef-views check-sdc-views \
+# netlists closes the sequence.
+SIGNOFF_STEPS := signoff-tile signoff-top handoff check-stream-repeat check-lef-views check-sdc-views \
                  check-liberty-views handoff-manifest check-floorplan-tile check-floorplan-top \
                  check-utilization-final check-slvt-final check-scan-tile-final \
                  check-scan-top-final check-reset-x check-flat-timing check-flat-timing-delivered \
-                 check-idle-power check-eco-frozen exit-bench-final exit-evidence
+                 check-idle-power exit-bench-final exit-evidence
 
 # run_steps SUMMARY,FOLDER,STEPS: every step runs even after a failure, with
 # its verdict in the summary, which starts with the commit and its state.
@@ -168,28 +129,34 @@ signoff:
 # to build/signoff/release, and the top's levels check reads the tile's
 # recorded run, which stays in build/signoff/ddc_tile. make release stops
 # before the runs if HEAD differs from the design commit in anything but the
-# record, or if the design commit lacks a source of the ECO, and fails if any
-# view differs from what the runs and checks read.
+# record, or if the design commit lacks a source, and fails if any view
+# differs from what the runs and checks read.
 RELEASE_OUT     := build/signoff/release
 RELEASE_SUMMARY := $(RELEASE_OUT)/summary.txt
-RELEASE_STEPS   := release-tile release-top-eco release-manifest
+RELEASE_STEPS   := release-tile release-top release-manifest
 
-# The ECO's patches, design file and sign-off files must be in the design
-# commit, since an untracked file leaves the tree clean to git status.
-RELEASE_ECO_SOURCES = $(ECO_PATCHES) $(TOP_ECO_SIGNOFF) $(ECO_FROZEN_FILE)
+# design_files DESIGN: the RTL and bench files that a design file lists, and
+# every file in its bench's data folders
+design_files = $(shell python3 -c "import json, os, sys; data = json.load(open(sys.argv[1])); \
+                 bench = data.get('bench', {}); \
+                 found = [os.path.join(root, name) for folder in bench.get('data', []) \
+                          for root, _, names in os.walk(folder) for name in names]; \
+                 print(*data.get('files', []), *bench.get('files', []), *found)" $(1))
+
+# Synthesis takes the RTL by pattern, and sign-off the files that each
+# configuration includes or its design file lists. All of them must be in
+# the design commit, since git status does not show an untracked file.
+RELEASE_CONFIGS = $(foreach level,ddc_tile ddc_top,$(call signoff_files,signoff/$(level).toml))
+RELEASE_SOURCES = $(TILE_SOURCES) $(TOP_SOURCES) $(wildcard signoff/*.toml) $(RELEASE_CONFIGS) \
+                  $(foreach design,$(filter %.json,$(RELEASE_CONFIGS)),$(call design_files,$(design)))
 
 check-release-commits:
-	python3 scripts/release_commits.py $(SIGNOFF_SUMMARY) --sources $(sort $(RELEASE_ECO_SOURCES))
+	python3 scripts/release_commits.py $(SIGNOFF_SUMMARY) --sources $(sort $(RELEASE_SOURCES))
 
 release-tile:
 	signoff run signoff/ddc_tile.toml --release --out $(RELEASE_OUT)/ddc_tile
 
-release-top-eco: check-feed-points
-	signoff run signoff/ddc_top_eco.toml --release --out $(RELEASE_OUT)/$(call handoff_run,ddc_top)
-
-# Release 1.1's top
-release-top:
-	$(call feed_points,$(TOP)/final.def) --check
+release-top: check-feed-points
 	signoff run signoff/ddc_top.toml --release --out $(RELEASE_OUT)/ddc_top
 
 release-manifest:
