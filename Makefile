@@ -8,7 +8,6 @@ include flow/platform.mk
 include tools/tools.mk
 include flow/ddc_tile.mk
 include flow/ddc_top.mk
-include flow/ddc_top_eco.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/sdc_view.mk
@@ -71,8 +70,7 @@ VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl flow/tree_timin
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
         tile-equivalence top-synth top-floorplan top-place top-cts top-route top-final \
-        top-views eco-views views tile-deliverables top-deliverables tile-handoff top-handoff handoff \
-        clean FORCE
+        top-views views tile-deliverables top-deliverables tile-handoff top-handoff handoff clean FORCE
 
 .DEFAULT_GOAL := views
 
@@ -96,10 +94,8 @@ top-route:      $(TOP)/route.odb
 top-final:      $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.png
 top-views:      $(TOP_VIEWS)
 
-eco-views:      $(TOP_ECO_VIEWS)
-
 clean:
-	rm -rf $(TILE) $(TOP) $(TOP_ECO) build/eco
+	rm -rf $(TILE) $(TOP)
 
 # ============================================================================
 # Stages
@@ -133,11 +129,6 @@ build/%/place.odb build/%/place.def build/%/place.v: build/%/place.stamp
 
 build/%/place.png: build/%/place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(run_picture)
-
-# The placement stage writes the top's chain report, which the ECO stage
-# reads. Without this rule a build from scratch stops there, since make
-# looks for the report before placement has run.
-$(TOP)/reports/scan_chains.rpt: $(TOP)/place.odb ;
 
 # ---------------------------------------------------------------- clock tree
 build/%/cts.stamp: build/%/place.odb $(CTS_SCRIPTS) FORCE
@@ -208,10 +199,6 @@ build/%/gds.stamp: build/%/final.def flow/gds.py FORCE
 build/%/final.gds: build/%/gds.stamp
 	$(call run_stream,$(@D)/final.def,$@)
 
-# The ECO's stream merges the tile's GDS, so it waits for it, as release
-# 1.1's top does.
-$(TOP_ECO)/gds.stamp: $(TILE)/final.gds
-
 build/%/picture.stamp: build/%/final.def flow/picture.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
@@ -261,34 +248,6 @@ $(TOP)/views/ddc_top_%.lib: $(TOP)/views.stamp
 	mkdir -p $(@D)
 	$(call run_view,$*)
 
-# ---------------------------------------------------------------- ECO top views
-# The ECO's top is characterised as release 1.1's was, on the extraction of
-# its own sign-off configuration. That configuration is not named after the
-# folder and includes the top's files, so its extraction stamp lists them,
-# with the tile's views, which the extraction reads at every corner.
-TOP_ECO_VIEW_SPEF := $(TOP_ECO)/extraction/parasitics/SS.spef
-TOP_ECO_VIEWS     := $(TOP_ECO)/views/ddc_top.lef $(foreach corner,ss tt ff,$(TOP_ECO)/views/ddc_top_$(corner).lib)
-TOP_ECO_SIGNOFF   := $(call signoff_files,signoff/ddc_top_eco.toml)
-
-$(TOP_ECO)/%: export VIEW_SOURCE = final
-$(TOP_ECO)/%: export VIEW_SPEF   = $(TOP_ECO_VIEW_SPEF)
-
-$(TOP_ECO)/extraction.stamp: $(TOP_ECO)/final.def $(TILE_VIEWS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(RCX_RULES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
-	  $(TOP_ECO_SIGNOFF) -- $(call settings,DESIGN)
-
-$(TOP_ECO)/views.stamp: $(TOP_ECO)/final.odb $(TOP_ECO_VIEW_SPEF) $(VIEW_SCRIPTS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SS) $(MACRO_LIBS_TT) \
-	  $(MACRO_LIBS_FF) -- $(call settings,DESIGN VIEW_SOURCE ABSTRACT_OPTIONS)
-
-$(TOP_ECO)/views/ddc_top.lef: $(TOP_ECO)/views.stamp
-	mkdir -p $(@D)
-	$(call run_view,lef)
-
-$(TOP_ECO)/views/ddc_top_%.lib: $(TOP_ECO)/views.stamp
-	mkdir -p $(@D)
-	$(call run_view,$*)
-
 # ---------------------------------------------------------------- plain SDC of each level
 build/%/views/sdc.stamp: build/%/final.odb flow/sdc_view.tcl flow/load.tcl FORCE
 	@mkdir -p $(@D)
@@ -298,9 +257,6 @@ $(TILE)/views/ddc_tile_%.sdc: $(TILE)/views/sdc.stamp
 	$(call run_sdc_view,$*)
 
 $(TOP)/views/ddc_top_%.sdc: $(TOP)/views/sdc.stamp
-	$(call run_sdc_view,$*)
-
-$(TOP_ECO)/views/ddc_top_%.sdc: $(TOP_ECO)/views/sdc.stamp
 	$(call run_sdc_view,$*)
 
 # ============================================================================

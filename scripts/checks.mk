@@ -23,7 +23,7 @@ TILE_LEF           := build/ddc_tile/views/ddc_tile.lef
 bench_checks = lock,design,bench,coverage$(if $(filter 1,$(1)),$(comma)mutants)
 comma := ,
 
-.PHONY: ci ci-model ci-tile-bench ci-top-bench ci-eco-bench ci-tile-place ci-tile-equivalence \
+.PHONY: ci ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalence \
         ci-tile-early ci-top-early ci-tile-floorplan ci-top-floorplan ci-bad-inputs \
         check-floorplan-tile check-floorplan-top
 
@@ -38,12 +38,6 @@ ci-tile-bench:
 
 ci-top-bench:
 	signoff run signoff/ddc_top.toml --only $(call bench_checks,$(CI_MUTANTS_TOP)) --out $(CI_OUT)/top_bench
-
-# Release 1.2: the RTL and bench patches applied to copies, and the ECO's
-# bench on the patched RTL
-ci-eco-bench:
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/ddc_top_eco.toml --only lock,design,bench,coverage --out $(CI_OUT)/eco_bench
 
 # ---------------------------------------------------------------- flow to global placement
 ci-tile-place:
@@ -104,7 +98,7 @@ ci-bad-inputs:
 	@echo "every own check failed on its bad input"
 
 # ---------------------------------------------------------------- CI sequence
-CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-eco-bench ci-tile-place ci-tile-equivalence \
+CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalence \
             ci-tile-early ci-top-early ci-tile-floorplan \
             $(if $(filter 1,$(CI_TOP_PLACE)),ci-top-floorplan) ci-bad-inputs \
             check-scan-tile check-scan-bad check-scan-stitch-bad check-reset-x check-reset-x-bad \

@@ -1,95 +1,0 @@
-{
-  "top": "ddc_top",
-  "files": [
-    "build/eco/src/rtl/common/ddc_clock_gate.sv",
-    "build/eco/src/rtl/common/ddc_round_sat.sv",
-    "build/eco/src/rtl/tile/ddc_nco_lut.sv",
-    "build/eco/src/rtl/tile/ddc_nco.sv",
-    "build/eco/src/rtl/tile/ddc_mixer.sv",
-    "build/eco/src/rtl/tile/ddc_hb1.sv",
-    "build/eco/src/rtl/tile/ddc_hb2.sv",
-    "build/eco/src/rtl/tile/ddc_hb3.sv",
-    "build/eco/src/rtl/tile/ddc_tile_ctrl.sv",
-    "build/eco/src/rtl/tile/ddc_tile.sv",
-    "build/eco/src/rtl/top/ddc_adc_ingress.sv",
-    "build/eco/src/rtl/top/ddc_adc_broadcast.sv",
-    "build/eco/src/rtl/top/ddc_source_select.sv",
-    "build/eco/src/rtl/top/ddc_control.sv",
-    "build/eco/src/rtl/top/ddc_config_bus.sv",
-    "build/eco/src/rtl/top/ddc_register_file.sv",
-    "build/eco/src/rtl/top/ddc_axi_slave.sv",
-    "build/eco/src/rtl/top/ddc_jesd_egress.sv",
-    "build/eco/src/rtl/top/ddc_channel_stop.sv",
-    "build/eco/src/rtl/top/ddc_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.90422,
-      "target_ns": 0.90422
-    },
-    {
-      "port": "axi_aclk",
-      "period_ns": 1.80844,
-      "target_ns": 1.80844
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "axi_aresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "ddc_top_tb",
-    "files": [
-      "build/eco/src/tb/ddc_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 6,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=stops",
-      "+test=pause",
-      "+test=impulse",
-      "+test=hop",
-      "+test=hop_runlow",
-      "+test=axi",
-      "+test=resets",
-      "+test=meeting",
-      "+test=runlow",
-      "+test=stop"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "model/ddc_model.py",
-  "macros": [
-    "ddc_tile"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/ddc_top.mk",
-    "sdc": [
-      "constraints/ddc_top.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "area",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
