@@ -17,7 +17,9 @@ lane *n*.
 
 The block has no back-pressure. Settings are written over an AXI4-Lite slave
 and take effect at a sync. A run enable freezes all datapath state without
-losing a sample.
+losing a sample. From release 1.2 a channel can also be stopped alone, by
+bit 0 (STOP) of its CONTROL register at offset 0xC, which is staged like the
+settings and takes effect at the next sync (section 5.7).
 
 This document states what can be observed at the ports of ``ddc_top`` and
 ``ddc_tile``. The arithmetic, the filter coefficients and the structure are

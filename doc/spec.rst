@@ -25,7 +25,8 @@ ddc_top     1       ADC ingress and broadcast,      14,000 of its own   M1 to M7
                     source selects, AXI4-Lite
                     slave, register file,
                     configuration bus, control
-                    tree, JESD egress
+                    tree, channel stop logic,
+                    JESD egress
 ==========  ======  ==============================  ==================  ================
 
 ``NUM_TILES`` sets the number of tiles (12 to 16, 16 planned). Every figure in
@@ -502,8 +503,6 @@ The parity register is cleared by the half's spine-centre reset copy, from
 E + 2 to H + 1, which covers every edge up to the tiles' last reset edge R,
 so that it restarts with the tiles' output phase. A channel that resumes
 after a reset has had its edges E + 3 and E + 4 counted away by that clear.
-The logic of each channel is placed by the ECO near the pins that it drives
-(section 9).
 
 5  Floorplan
 ============
@@ -863,85 +862,30 @@ Figure line                                Measured on                         L
                                            ``hop_runlow`` and ``pause`` runs)
 =========================================  ==================================  =========
 
-9  ECO of release 1.2
-=====================
+9  Channel stop of release 1.2
+==============================
 
-9.1  Method
+9.1  Origin
 -----------
 
-The channel stop of section 4.9 came after release 1.1 was frozen, so it is
-made as a functional ECO on release 1.1's routed top. The release's RTL,
-scripts and testbenches stay as they are, and the build still makes release
-1.1's databases first. The tile is not changed, and its database, GDS and
-views are those of release 1.1 in all sixteen instances.
-
-The change is a patch to the RTL and a patch to the top testbench, both in
-``eco/``. The build applies them to copies of the RTL and the testbench and
-then takes the steps listed below.
-
-=====  =====================================================================
-Step   Action
-=====  =====================================================================
-1      The top is synthesized from the patched copy with the release's
-       script and settings, the tile as a black box.
-2      Every register input, tile input pin and output port of the new
-       netlist is a root. Its cone, traced back to registers, ports and tile
-       outputs, is compared by function with the same root's cone in the
-       release's netlist: the leaves are keyed by register name and driven
-       with the same 7,168 random patterns, in blocks that hold a leaf at 1
-       with chances from 1/128 to 127/128, so that wide one-hot selects
-       show a change, and the leaf sets must be equal too. A root whose
-       cone differs, and every new register, belongs to the patch. A
-       register that is gone is removed.
-3      The gates of the differing cones are created in the routed database
-       under new names. Where a net of the new cone has the function of a
-       release net in the same module whose driver is still in the
-       database, that net is used and no gate is copied. Each root moves
-       to the new cone's output. Gates and hold cells left without a load
-       are swept. These, and the registers that are gone, are the only
-       removals.
-4      Each new cell is placed at the middle of the pins that it drives, so
-       that a patched cone stands by the register or pin that it feeds. An
-       input from the release's logic then taps the copy of its signal,
-       along that signal's buffer tree, that lies nearest the cell.
-5      A new register takes the leaf clock net of one of the 64 nearest
-       registers on a free ``clk`` branch and follows it in its chain, so
-       no chain changes branch (section 6). Among those the register on
-       the chain with the fewest new registers is taken, which keeps the
-       chains' lengths within a few flip-flops of each other. A removed
-       register leaves its chain, and its successor takes its scan input.
-6      The fill is taken out and the new cells are legalized with every
-       release cell locked, so no release cell moves. They join no fence:
-       the spine's fence is nine rows tall and full, and the nearest free
-       sites are in the bands beside it that the release keeps for
-       buffers.
-7      Only new cells may be sized, and buffers go only onto nets that a
-       new cell joins. Slew, load and setup are repaired on the placement,
-       the changed nets are routed incrementally, and setup and then hold
-       are repaired on the extracted wires, hold on every path that misses
-       but with new cells only. The fill is placed again at the end.
-=====  =====================================================================
-
-The ECO's final netlist must equal the resynthesized netlist by sign-off's
-equivalence check and the patched RTL by its RTL check. The ECO has its own
-sign-off configuration, a variant of the top's that includes the top's
-locked limits and adds a frozen table: ports, pins, pin order, outline and
-placement, the clock tree apart from the added registers, and the M8 and M9
-layers must be those of release 1.1, each exception with its reason.
+The channel stop of section 4.9 came after release 1.1 was frozen, so
+release 1.2 made it as a functional ECO on release 1.1's routed top, signed
+off by a configuration of its own with a frozen table. Tag ``v1.2`` (record
+commit ``7cb265e``) holds the ECO's method, scripts and configuration. From
+release 1.3 the channel stop is part of the RTL and of the top testbench,
+and the top is built and signed off from them like the rest of the design.
 
 9.2  Targets
 ------------
 
-The ECO's targets are listed below. Power is taken at TT on the routed
-ECO'd top with sign-off's extraction.
+Release 1.2 set the targets listed below for the channel stop. Power is
+taken at TT on the routed top with sign-off's extraction.
 
 =========================================================  ======================================
 Figure                                                     Target
 =========================================================  ======================================
-Sign-off of the ECO'd top                                  SIGNOFF PASS, also with the release
+Sign-off of the top                                        SIGNOFF PASS, also with the release
                                                            bars
-Existing cells moved or removed                            0, apart from the removals that the
-                                                           change needs, each listed
 Setup at SS and hold at FF, top                            at least +10.4 and +4.7 ps
 Setup at SS and hold at FF, flat                           at least +8.2 and +4.0 ps
 Power, four channels stopped, others on the sustained      at most 80% of the same top with
@@ -960,27 +904,29 @@ means the same bounds and the same measured values: the idle-to-full-load
 ratio within its limit, no mismatched word after a coherent hop, an ADC
 latency of 19 cycles, and run and sync latencies of 4 in every running
 channel, also while four channels are stopped. The measured figures are
-given in the DDC integration notes.
+given in the DDC integration notes. The ECO had one more target, that no
+cell of release 1.1 moved and none was removed beyond those that the change
+needed, which a top built from the source does not have.
 
 9.3  Testbench runs of release 1.2
 ----------------------------------
 
-The release 1.2 testbench is the release's top testbench with a patch in
-``eco/``, applied to a copy. Its runs, listed in the ECO's design file, are
-given below. The runs of the release that wrote 0xFFFFFFFF to offset 0xC
-were made for a reserved word, so their 1.2 versions write CONTROL with bit 0
-clear and expect the 1.2 answers.
+The runs of the top testbench from release 1.2 on are listed below. Those
+of release 1.1 that wrote 0xFFFFFFFF to offset 0xC were made for a reserved
+word, so from release 1.2 they write CONTROL with bit 0 clear and expect the
+1.2 answers.
 
 =====================  ===================================================================
 Run                    Content
 =====================  ===================================================================
-``workload``           the release's workload, with a copy of its AXI list under a new
-                       name in which CONTROL 3 is written 0xFFFFFFFE, so every channel
-                       runs and bits 31:1 are still read as zero
+``workload``           release 1.1's workload, with a copy of its AXI list
+                       (``top_workload_axi_v12.hex``) in which CONTROL 3 is written
+                       0xFFFFFFFE, so every channel runs and bits 31:1 are still read as
+                       zero
 ``runlow``, ``idle``   run-low cases on that copy (``idle`` serves the power check only)
-``axi``                the release's register run, with CONTROL written with bit 0 clear
+``axi``                release 1.1's register run, with CONTROL written with bit 0 clear
                        and read, answered and timed as in release 1.2
-``latency`` to         the release's other runs, unchanged
+``latency`` to         release 1.1's other runs, unchanged
 ``meeting``
 ``stop``               in sequence, each from a reset: CONTROL's reset value, strobes,
                        readback, answers and latencies and the cases of section 7 of the
