@@ -555,12 +555,18 @@ Fixed latencies and coherent hop   ``make exit-bench-final``,  ``build/signoff/e
                                    ``make exit-evidence``
 =================================  ==========================  ======================================  ==========================
 
+The ECO's stage, its configuration ``ddc_top-eco`` and the frozen table
+with its exceptions are release 1.2's, and tag ``v1.2`` holds them with the
+method. From release 1.3 the top's hand-off is ``ddc_top`` again, built in
+``build/ddc_top`` and signed off in ``build/signoff/ddc_top``, and there is
+no ECO stage report.
+
 8.3  Bench records of the fixed latencies and the hop
 -----------------------------------------------------
 
 ``make exit-evidence`` collects the bench lines of every run of the release
-1.2 top bench (the twelve runs of the ECO's design file, from ``workload``
-to ``stop``) from the top's sign-off run and from ``make exit-bench-final``
+1.2 top bench (the twelve runs of the design file, from ``workload`` to
+``stop``) from the top's sign-off run and from ``make exit-bench-final``
 (below), each with the command line that ran it. It fails if a run or one of its lines is missing, if a run reports
 BENCH FAIL, if a figure is above its limit or differs between runs, or if
 the RTL or bench that the run read differs from the checkout. The bench
@@ -620,12 +626,12 @@ A release is made on a clean clone of one design commit, with an empty
 ``build/``, in the three steps below. A checkout of the design commit
 therefore rebuilds the release.
 
-1. ``make signoff`` rebuilds both levels, from release 1.2 applies the
-   channel stop ECO to the routed top, runs the sign-off command whole on
-   the tile and on the ECO'd top with ``--record``, collects the hand-off, runs
+1. ``make signoff`` rebuilds both levels, runs the sign-off command whole
+   on the tile and on the top with ``--record``, collects the hand-off, runs
    the view checks and the own checks, and writes
    ``build/signoff/summary.txt``, which starts with the design commit and
-   the state of the tree.
+   the state of the tree. In release 1.2 it also applied the channel stop
+   ECO to the routed top and signed off the ECO'd top (section 9.5).
 2. A commit that holds only the new ``runs/signoff.csv`` is made on top of
    the design commit. This is the record commit. Where the record runs
    wrote the committed figures again, it is an empty commit
@@ -783,7 +789,10 @@ top's database. The tile is release 1.1's database, GDS and views in all
 sixteen instances. From this release the top's hand-off is the ECO'd top,
 built in ``build/ddc_top_eco`` and signed off by the variant
 ``ddc_top-eco``, whose configuration includes the top's locked limits and
-adds a frozen table.
+adds a frozen table. Tag ``v1.2`` holds the ECO's stage, that configuration,
+the frozen table with its exceptions and the method. From release 1.3 the
+channel stop is in the RTL and the top bench, and the top's hand-off is
+``ddc_top`` again.
 
 Both levels are signed off with the record and with the release bars, and
 every own check and view check passed on the same layouts. The ECO added
