@@ -17,6 +17,8 @@ include scripts/exit_evidence.mk
 include scripts/hold_cells.mk
 include scripts/lef_view.mk
 include scripts/signoff.mk
+include scripts/formal.mk
+include scripts/crossing.mk
 
 STAMP    := flow/stamp.py
 settings  = $(foreach name,$(1),$(name)='$($(name))')
