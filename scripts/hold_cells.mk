@@ -3,7 +3,9 @@
 # ============================================================================
 
 HOLD_LEVEL   ?= ddc_top
-HOLD_STAGES  ?= cts grt final
+# The routed stages before, between and after the two passes of the final
+# repair, which read sign-off's extraction of each
+HOLD_STAGES  ?= clock_trim clock hold2 final
 HOLD_OUT     ?= build/hold_cells
 HOLD_THREADS ?= 2
 HOLD_TOP     ?= 5
@@ -26,6 +28,7 @@ endef
 # prerequisites, since make would then rebuild stale stages.
 report-hold-cells: build/$(HOLD_LEVEL)/hold-cells
 
+$(TOP)/hold-cells $(TILE)/hold-cells: HOLD_MARGIN = $(ECO_HOLD_MARGIN)
 $(TOP)/hold-cells $(TILE)/hold-cells:
 	@mkdir -p $(HOLD_OUT)
 	@$(foreach stage,$(HOLD_STAGES),echo "hold cells $(DESIGN) $(stage)"; \

@@ -78,10 +78,16 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   final {
-    read_spef [file rootname $database].spef
+    read_spef [file dirname $database]/extraction/parasitics/SS.spef
   }
   default {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # A routed stage is timed on sign-off's extraction of its DEF, which the
+    # final repair read (one set of wire values serves every corner).
+    set extraction [file dirname $database]/sx_$stage/parasitics/SS.spef
+    if {![file exists $extraction]} {
+      error "hold_cells: no sign-off extraction $extraction of stage $stage"
+    }
+    read_spef $extraction
   }
 }
 
