@@ -19,6 +19,7 @@ include scripts/lef_view.mk
 include scripts/signoff.mk
 include scripts/formal.mk
 include scripts/crossing.mk
+include scripts/power_breakdown.mk
 
 STAMP    := flow/stamp.py
 settings  = $(foreach name,$(1),$(name)='$($(name))')

@@ -105,7 +105,7 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             check-flat-timing-bad check-sdc-views-bad check-liberty-views-bad check-liberty-spef-bad \
             check-idle-power-bad check-handoff-manifest-bad check-handoff-spef-bad check-hold-cells-bad \
             check-lef-views-bad check-stream-repeat-bad check-release-commits-bad \
-            check-stop-proof check-stop-proof-bad check-crossing-bad
+            check-stop-proof check-stop-proof-bad check-crossing-bad check-power-breakdown-bad
 
 # Every step runs even after a failure, so that one run shows all of them.
 ci:

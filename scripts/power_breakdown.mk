@@ -3,7 +3,7 @@
 # ============================================================================
 
 BREAKDOWN_TILE ?= build/signoff/ddc_tile
-BREAKDOWN_TOP  ?= build/signoff/ddc_top-eco
+BREAKDOWN_TOP  ?= build/signoff/ddc_top
 BREAKDOWN_OUT  ?= build/power_breakdown
 
 POWER_BREAKDOWN := python3 scripts/power_breakdown.py

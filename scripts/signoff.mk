@@ -56,9 +56,11 @@ check-scan-top-final: $(TILE_FINAL_V) $(TOP_FINAL_V)
 
 # Utilization is held to its start values on the placed layouts (floorplan
 # checks); the final figures are reported.
+# From release 1.3 the final figures are held to the release's targets: the
+# tile's core to release 1.2's 54.3%, the top's own regions to 64%.
 check-utilization-final: $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
-	python3 scripts/utilization.py $(TILE_FINAL_DEF)
-	python3 scripts/utilization.py $(TOP_FINAL_DEF) --lef $(TILE_LEF)
+	python3 scripts/utilization.py $(TILE_FINAL_DEF) --max 54.3
+	python3 scripts/utilization.py $(TOP_FINAL_DEF) --lef $(TILE_LEF) --max 64
 
 check-slvt-final: $(TILE_FINAL_DEF) $(TOP_FINAL_DEF)
 	python3 scripts/slvt_share.py $(TILE_FINAL_DEF)
@@ -93,7 +95,8 @@ SIGNOFF_STEPS := signoff-tile signoff-top handoff check-stream-repeat check-lef-
                  check-liberty-views handoff-manifest check-floorplan-tile check-floorplan-top \
                  check-utilization-final check-slvt-final check-scan-tile-final \
                  check-scan-top-final check-reset-x check-flat-timing check-flat-timing-delivered \
-                 check-idle-power exit-bench-final exit-evidence
+                 check-idle-power check-stop-proof report-power-breakdown report-hold-cells \
+                 exit-bench-final exit-evidence
 
 # run_steps SUMMARY,FOLDER,STEPS: every step runs even after a failure, with
 # its verdict in the summary, which starts with the commit and its state.
