@@ -37,6 +37,15 @@ export ABSTRACT_OPTIONS    := -bloat_factor 0 -edge_detail 1.0
 export PORT_BUFFER_OPTIONS := -keep_port_buffers 1
 export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
+# Setup repair before detailed routing sizes every cell together by default,
+# whichever ends fail (in release 1.2 5,022 cells of the top's placement and
+# 4,498 of the tile's, most on paths that met); this keeps it to the cells of
+# failing paths.
+export SETUP_REPAIR_OPTIONS := -few_cells
+
+
+
+
 # ---------------------------------------------------------------- layout
 # run_layout STAGE: one session of the layout tool on flow/STAGE.tcl
 define run_layout
