@@ -35,19 +35,22 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN MIN_ROUTING_
                      MAX_ROUTING_LAYER PIN_EDGE PIN_LAYERS STRAP_WIDTH STRAP_SPACING \
                      STRAP_PITCH STRAP_OFFSET NUM_TILES LAYOUT_DONT_USE \
                      CHANNEL_WIDTH SPINE_HEIGHT $(LEVEL_FLOORPLAN_SETTINGS)
-PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_TIMING SCAN_CHAINS \
-                     SCAN_TAIL_CLOCKS SLVT_CAP LAYOUT_DONT_USE THREADS
+PLACE_SETTINGS     = PLACE_DENSITY GPL_TIMING_DRIVEN REPAIR_TIMING PLACE_SETUP_MARGIN \
+                     SETUP_REPAIR_OPTIONS SCAN_CHAINS SCAN_TAIL_CLOCKS SLVT_CAP LAYOUT_DONT_USE THREADS
 CTS_SETTINGS       = REPAIR_CORNERS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE \
                      CTS_CLUSTER_DIAMETER CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN \
-                     HOLD_MARGIN HOLD_REPAIR_STAGES SLVT_CAP LAYOUT_DONT_USE THREADS \
-                     $(LEVEL_CTS_SETTINGS)
+                     HOLD_MARGIN HOLD_REPAIR_STAGES SETUP_REPAIR_OPTIONS SLVT_CAP LAYOUT_DONT_USE \
+                     THREADS $(LEVEL_CTS_SETTINGS)
 GRT_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
                      GRT_ADJUSTMENTS GRT_SLACK_LIMIT SETUP_MARGIN GRT_HOLD_MARGIN HOLD_REPAIR_STAGES \
-                     HOLD_REPAIR_OPTIONS SLVT_CAP LAYOUT_DONT_USE THREADS $(LEVEL_GRT_SETTINGS)
+                     HOLD_REPAIR_OPTIONS SETUP_REPAIR_OPTIONS SLVT_CAP LAYOUT_DONT_USE THREADS $(LEVEL_GRT_SETTINGS)
+RECOVER_SETTINGS   = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUSTMENTS \
+                     RECOVER_MARGIN RECOVER_HOLD_MARGIN SLVT_CAP LAYOUT_DONT_USE THREADS
 ROUTE_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE THREADS
 CLOCK_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TRIM_BUFFERS \
-                     CLOCK_PAD_BUFFER CLOCK_PAD_STEP CLOCK_GROUP_OFFSETS CTS_MAX_SLEW ECO_HOLD_REPAIR \
-                     ECO_HOLD_MARGIN HOLD_REPAIR_OPTIONS LAYOUT_DONT_USE THREADS
+                     CLOCK_PAD_BUFFER CLOCK_PAD_STEP CLOCK_GROUP_OFFSETS CTS_MAX_SLEW LAYOUT_DONT_USE THREADS
+HOLD_SETTINGS      = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_REPAIR ECO_HOLD_MARGIN \
+                     HOLD_REPAIR_OPTIONS LAYOUT_DONT_USE THREADS
 ECO_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
                      LAYOUT_DONT_USE THREADS
 FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
@@ -60,17 +63,22 @@ CTS_SCRIPTS       = flow/cts.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.
                     flow/reports.tcl flow/vt_cap.tcl
 GRT_SCRIPTS       = flow/grt.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl flow/vt_cap.tcl
+RECOVER_SCRIPTS   = flow/recover.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
+                    flow/reports.tcl
 ROUTE_SCRIPTS     = flow/route.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl
-CLOCK_SCRIPTS     = flow/eco_clock.tcl flow/eco_hold.tcl flow/clock_groups.tcl flow/load.tcl flow/timing.tcl \
+CLOCK_SCRIPTS     = flow/eco_clock.tcl flow/clock_groups.tcl flow/load.tcl flow/timing.tcl \
                     flow/tree_timing.tcl
-ECO_SCRIPTS       = flow/eco_find.tcl flow/eco_slow.tcl flow/eco_fast.tcl flow/eco.tcl flow/load.tcl flow/timing.tcl \
+HOLD_SCRIPTS      = flow/eco_hold.tcl flow/signoff_spef.tcl flow/load.tcl flow/timing.tcl \
+                    flow/tree_timing.tcl
+ECO_SCRIPTS       = flow/eco_find.tcl flow/eco_slow.tcl flow/eco_fast.tcl flow/eco.tcl flow/signoff_spef.tcl \
+                    flow/load.tcl flow/timing.tcl \
                     flow/tree_timing.tcl flow/reports.tcl
 FINAL_SCRIPTS     = flow/final.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl
 VIEW_SCRIPTS      = flow/views.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views \
-        tile-equivalence top-synth top-floorplan top-place top-cts top-route top-final \
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-recover tile-route tile-final tile-views \
+        tile-equivalence top-synth top-floorplan top-place top-cts top-recover top-route top-final \
         top-views eco-views views tile-deliverables top-deliverables tile-handoff top-handoff handoff \
         clean FORCE
 
@@ -83,6 +91,7 @@ tile-synth:     $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-place:     $(TILE)/place.def $(TILE)/place.png
 tile-cts:       $(TILE)/cts.odb
+tile-recover:   $(TILE)/recover.odb
 tile-route:     $(TILE)/route.odb
 tile-final:     $(TILE)/final.def $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.png
 tile-views:     $(TILE_VIEWS)
@@ -92,6 +101,7 @@ top-synth:      $(TOP)/synth.v
 top-floorplan:  $(TOP)/floorplan.odb
 top-place:      $(TOP)/place.def $(TOP)/place.png
 top-cts:        $(TOP)/cts.odb
+top-recover:    $(TOP)/recover.odb
 top-route:      $(TOP)/route.odb
 top-final:      $(TOP)/final.def $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.png
 top-views:      $(TOP_VIEWS)
@@ -155,8 +165,17 @@ build/%/grt.odb: build/%/grt.stamp
 	$(call run_layout,grt)
 	@cat $(@D)/reports/grt_timing.rpt
 
+# ---------------------------------------------------------------- power recovery
+build/%/recover.stamp: build/%/grt.odb $(RECOVER_SCRIPTS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(RECOVER_SETTINGS))
+
+build/%/recover.odb: build/%/recover.stamp
+	$(call run_layout,recover)
+	@grep -h "^recover:" $(@D)/logs/recover.log
+	@cat $(@D)/reports/recover_timing.rpt
+
 # ---------------------------------------------------------------- detailed route
-build/%/route.stamp: build/%/grt.odb $(ROUTE_SCRIPTS) FORCE
+build/%/route.stamp: build/%/recover.odb $(ROUTE_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(ROUTE_SETTINGS))
 
 build/%/route.odb: build/%/route.stamp
@@ -164,30 +183,68 @@ build/%/route.odb: build/%/route.stamp
 
 # ---------------------------------------------------------------- clock balance
 # A level with a clock structure of its own balances its groups again on
-# extracted wires, and then repairs hold on them; at the tile the database
-# passes through.
-build/%/clock.stamp: build/%/route.odb $(CLOCK_SCRIPTS) FORCE
+# extracted wires; at the tile the database passes through.
+build/%/clock_trim.stamp: build/%/route.odb $(CLOCK_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) $(MACRO_LIBS_SS) -- $(call settings,$(CLOCK_SETTINGS))
 
-build/%/clock.odb: build/%/clock.stamp
+build/%/clock_trim.odb: build/%/clock_trim.stamp
 	$(call run_layout,eco_clock)
-	$(call run_layout,eco_hold)
 
-# ---------------------------------------------------------------- ECO
-# Setup misses left after routing are mended on the routed database: two
-# sessions, one for each corner, list the hold cells that can go, and a
-# third takes them out and routes their nets again.
-build/%/eco.stamp: build/%/clock.odb $(ECO_SCRIPTS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(ECO_SETTINGS))
+build/%/clock_trim.def: build/%/clock_trim.odb ;
 
-build/%/eco.odb: build/%/eco.stamp
-	$(call run_layout,eco_slow)
-	$(call run_layout,eco_fast)
-	@cat $(@D)/reports/eco.rpt
-	$(call run_layout,eco)
+# ---------------------------------------------------------------- final repair on sign-off's extraction
+# Hold and then setup are repaired on the routed database against the SPEF
+# that sign-off's extraction writes of it, and the pair runs twice, each on a
+# new extraction of the incrementally routed result:
+#   clock_trim -> clock    hold, on the extraction of clock_trim
+#   clock      -> eco      setup, hold cells out of late paths, on that of clock
+#   eco        -> hold2    hold again, on that of eco
+#   hold2      -> repair   setup again, on that of hold2
+# Each sign-off extraction runs alone in a folder of its own, sx_STAGE.
+REPAIR_STAGES := clock_trim clock eco hold2
+
+define signoff_extraction
+build/%/sx_$(1).stamp: build/%/$(1).def FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(RCX_RULES) $$(TECH_LEF) $$(SC_LEFS) $$(MACRO_LEFS) \
+	  $$(call signoff_files,signoff/$$*.toml) -- $$(call settings,DESIGN)
+
+build/%/sx_$(1)/parasitics/SS.spef build/%/sx_$(1)/parasitics/FF.spef: build/%/sx_$(1).stamp
+	@mkdir -p build/$$*/logs
+	signoff run signoff/$$*.toml --only parasitics -D layout=$(1) --out build/$$*/sx_$(1) -j $$(THREADS) \
+	  > build/$$*/logs/sx_$(1).log 2>&1; status=$$$$?; \
+	grep -h "^PASS  parasitics" build/$$*/logs/sx_$(1).log || status=1; \
+	if [ $$$$status -ne 0 ] || [ ! -s build/$$*/sx_$(1)/parasitics/SS.spef ] || \
+	   [ ! -s build/$$*/sx_$(1)/parasitics/FF.spef ]; then \
+	  tail -20 build/$$*/logs/sx_$(1).log; exit 1; fi
+endef
+$(foreach stage,$(REPAIR_STAGES),$(eval $(call signoff_extraction,$(stage))))
+
+# repair_stage OUT,IN,SCRIPTS,SETTINGS,SESSIONS
+define repair_stage
+build/%/$(1).stamp: build/%/$(2).odb build/%/sx_$(2)/parasitics/SS.spef build/%/sx_$(2)/parasitics/FF.spef \
+                    $(3) FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(SDC_FILE) $$(MACRO_LIBS_SS) $$(MACRO_LIBS_FF) -- \
+	  $$(call settings,$(4))
+
+build/%/$(1).odb: export REPAIR_IN   = $(2)
+build/%/$(1).odb: export REPAIR_OUT  = $(1)
+build/%/$(1).odb: export REPAIR_SPEF = $$(@D)/sx_$(2)/parasitics
+build/%/$(1).odb: build/%/$(1).stamp
+	$$(call run_layout,$(word 1,$(5)))
+	$$(if $(word 2,$(5)),$$(call run_layout,$(word 2,$(5))))
+	$$(if $(word 3,$(5)),$$(call run_layout,$(word 3,$(5))))
+	@test -s $$@
+
+build/%/$(1).def: build/%/$(1).odb ;
+endef
+
+$(eval $(call repair_stage,clock,clock_trim,$(HOLD_SCRIPTS),$(HOLD_SETTINGS),eco_hold))
+$(eval $(call repair_stage,eco,clock,$(ECO_SCRIPTS),$(ECO_SETTINGS),eco_slow eco_fast eco))
+$(eval $(call repair_stage,hold2,eco,$(HOLD_SCRIPTS),$(HOLD_SETTINGS),eco_hold))
+$(eval $(call repair_stage,repair,hold2,$(ECO_SCRIPTS),$(ECO_SETTINGS),eco_slow eco_fast eco))
 
 # ---------------------------------------------------------------- fill and final views
-build/%/final.stamp: build/%/eco.odb $(FINAL_SCRIPTS) FORCE
+build/%/final.stamp: build/%/repair.odb $(FINAL_SCRIPTS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_FILE) -- $(call settings,$(FINAL_SETTINGS))
 
 build/%/final.odb: build/%/final.stamp

@@ -40,7 +40,7 @@ unset_case_analysis [get_ports scan_en]
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
 if {"cts" in $::env(HOLD_REPAIR_STAGES)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }

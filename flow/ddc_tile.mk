@@ -45,6 +45,7 @@ $(TILE)/%: export SCAN_TAIL_CLOCKS =
 $(TILE)/%: export PLACE_DENSITY     = 0.62
 $(TILE)/%: export GPL_TIMING_DRIVEN = 1
 $(TILE)/%: export REPAIR_TIMING     = 1
+$(TILE)/%: export PLACE_SETUP_MARGIN = 0
 
 # ---------------------------------------------------------------- clock tree
 # LVT buffers, so that the tree's latency follows the flops' corner; skew
@@ -64,6 +65,11 @@ $(TILE)/%: export HOLD_REPAIR_STAGES = cts grt
 $(TILE)/%: export GRT_HOLD_MARGIN = 6
 $(TILE)/%: export ECO_SETUP_MARGIN = 5
 $(TILE)/%: export ECO_HOLD_MARGIN = 5
+$(TILE)/%: export ECO_HOLD_REPAIR = 1
+
+# ---------------------------------------------------------------- power recovery
+$(TILE)/%: export RECOVER_HOLD_MARGIN = 6
+$(TILE)/%: export RECOVER_MARGIN  = 20
 
 # ---------------------------------------------------------------- global route
 $(TILE)/%: export MIN_CLOCK_LAYER = M4
@@ -109,7 +115,9 @@ $(TILE)/%: export CHANNEL_WIDTH        =
 $(TILE)/%: export SPINE_HEIGHT         =
 $(TILE)/%: export CLOCK_TREE_SCRIPT    =
 $(TILE)/%: export CLOCK_TRIM_BUFFERS   =
-$(TILE)/%: export ECO_HOLD_REPAIR      = 0
+$(TILE)/%: export CLOCK_PAD_BUFFER     =
+$(TILE)/%: export CLOCK_PAD_STEP       =
+
 $(TILE)/%: export CLOCK_GROUP_OFFSETS  =
 $(TILE)/%: export GRT_NETS_SCRIPT      =
 $(TILE)/%: export MACRO_GDS            =

@@ -64,6 +64,7 @@ $(TOP)/%: export SCAN_TAIL_CLOCKS = axi_aclk:0
 $(TOP)/%: export PLACE_DENSITY     = 0.70
 $(TOP)/%: export GPL_TIMING_DRIVEN = 0
 $(TOP)/%: export REPAIR_TIMING     = 1
+$(TOP)/%: export PLACE_SETUP_MARGIN = 0
 
 # ---------------------------------------------------------------- clock tree
 # The trunk script builds the spine trunk, the register leaves and the AXI
@@ -100,15 +101,17 @@ $(TOP)/%: export HOLD_MARGIN     = 6
 # balanced on the routed top (ECO_HOLD_REPAIR). Repairs at the tree stage and
 # at global route worked against group arrivals up to 45 ps off and against
 # the global routes' errors, and their hold cells were a third of the top's.
-# Sign-off read the ADC inputs' hold at FF 2.5 ps below the layout tool's
-# extraction (+4.5 ps against a margin of 7), so the margin is 9. The routed
-# ECO aims the ADC inputs' setup past SETUP_MARGIN, since sign-off read it
-# 6 ps lower.
+# The routed repairs work on sign-off's own extraction; their margins are
+# derived in the DDC specification (timing closure, repair margins).
 $(TOP)/%: export HOLD_REPAIR_STAGES =
 $(TOP)/%: export GRT_HOLD_MARGIN    = 5
-$(TOP)/%: export ECO_SETUP_MARGIN   = 12
-$(TOP)/%: export ECO_HOLD_MARGIN    = 9
+$(TOP)/%: export ECO_SETUP_MARGIN   = 11
+$(TOP)/%: export ECO_HOLD_MARGIN    = 6
 $(TOP)/%: export ECO_HOLD_REPAIR    = 1
+
+# ---------------------------------------------------------------- power recovery
+$(TOP)/%: export RECOVER_HOLD_MARGIN = 6
+$(TOP)/%: export RECOVER_MARGIN  = 20
 
 # ---------------------------------------------------------------- global route
 $(TOP)/%: export MIN_CLOCK_LAYER = M4

@@ -6,7 +6,7 @@ source flow/load.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-read_db $level_dir/clock.odb
+read_db $level_dir/$::env(REPAIR_IN).odb
 set block [ord::get_db_block]
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
@@ -15,7 +15,7 @@ unset_case_analysis [get_ports scan_en]
 # The list comes from the extracted timing of eco_slow.tcl and eco_fast.tcl,
 # sessions of their own, since extraction drops the router's patches from
 # the database.
-set file [open $level_dir/eco_cells.txt]
+set file [open $level_dir/$::env(REPAIR_OUT)_cells.txt]
 set names [lsearch -all -inline -not [split [read $file] \n] ""]
 close $file
 set cells [get_cells -quiet $names]
@@ -41,8 +41,8 @@ if {[llength $names] > 0} {
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/eco_drc.rpt -verbose 1
-  check_antennas -report_file $reports/eco_antenna.rpt
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/$::env(REPAIR_OUT)_drc.rpt -verbose 1
+  check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna.rpt
 }
 
 # ---------------------------------------------------------------- supply gaps
@@ -76,4 +76,5 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 
-write_db $level_dir/eco.odb
+write_db $level_dir/$::env(REPAIR_OUT).odb
+write_def $level_dir/$::env(REPAIR_OUT).def

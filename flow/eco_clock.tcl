@@ -161,3 +161,4 @@ if {$::env(CLOCK_TRIM_BUFFERS) ne ""} {
 }
 
 write_db $level_dir/clock_trim.odb
+write_def $level_dir/clock_trim.def

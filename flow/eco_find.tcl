@@ -10,10 +10,11 @@ set fast [lindex $::env(REPAIR_CORNERS) end]
 set corners [expr {$eco_pass eq "slow" ? $slow : $fast}]
 source flow/load.tcl
 source flow/reports.tcl
+source flow/signoff_spef.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-read_db $level_dir/clock.odb
+read_db $level_dir/$::env(REPAIR_IN).odb
 set block [ord::get_db_block]
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
@@ -22,11 +23,8 @@ set target $::env(ECO_SETUP_MARGIN)
 set margin $::env(ECO_HOLD_MARGIN)
 
 # ---------------------------------------------------------------- extracted timing
-if {$eco_pass eq "slow"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $level_dir/eco.spef
-}
-read_spef $level_dir/eco.spef
+# Sign-off's own extraction of the input database, at this session's corner
+read_signoff_spef $::env(REPAIR_SPEF)/$corners.spef
 
 # Delay of a cell on the worst hold path through it at one corner, so that
 # taking the cell out is judged where hold is tightest.
@@ -89,7 +87,7 @@ proc hold_slack {endpoint} {
 if {$eco_pass eq "slow"} {
   set misses [find_timing_paths -path_delay max -slack_max $target \
     -group_path_count 10000 -endpoint_path_count 1]
-  set table [open $level_dir/eco_slow.txt w]
+  set table [open $level_dir/$::env(REPAIR_OUT)_slow.txt w]
   foreach path $misses {
     set endpoint [get_full_name [get_property $path endpoint]]
     lassign [hold_slack $endpoint] hold hold_path
@@ -121,10 +119,10 @@ if {$eco_pass eq "slow"} {
 # below that margin, so a cell also goes where the smaller of setup and hold
 # grows without it.
 set removed {}
-set file [open $level_dir/eco_slow.txt]
+set file [open $level_dir/$::env(REPAIR_OUT)_slow.txt]
 set rows [lsearch -all -inline -not [split [read $file] \n] ""]
 close $file
-set eco_report [open $reports/eco.rpt w]
+set eco_report [open $reports/$::env(REPAIR_OUT).rpt w]
 puts $eco_report "endpoints under $target ps of setup at $slow: [llength $rows]"
 foreach row $rows {
   lassign $row endpoint setup slow_hold chain
@@ -157,7 +155,7 @@ foreach row $rows {
 puts $eco_report "hold cells taken out: [llength $removed]"
 close $eco_report
 
-set list [open $level_dir/eco_cells.txt w]
+set list [open $level_dir/$::env(REPAIR_OUT)_cells.txt w]
 foreach name $removed {
   puts $list $name
 }

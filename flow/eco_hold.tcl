@@ -1,24 +1,28 @@
 # ============================================================================
-# eco_hold.tcl : hold repair on the routed, balanced top
+# eco_hold.tcl : hold repair on the routed level, on sign-off's extraction
 # ============================================================================
-# Hold is repaired here on extracted wires and the balanced clock, so that
-# the global-route repair needs no guard for the estimate's errors. The fast
-# corner is loaded alone, as in sign-off, since the port budgets count from
-# the register nearest the mean arrival at each corner.
-set corners [lindex $::env(REPAIR_CORNERS) end]
+# Hold is repaired here on the parasitics that sign-off extracts from the
+# routed database's DEF, so that no margin stands in for the difference
+# between two extractions. The fast corner is loaded alone, as in sign-off,
+# since the port budgets count from the register nearest the mean arrival at
+# each corner. REPAIR_IN and REPAIR_OUT name the stage's databases and
+# REPAIR_SPEF the folder of sign-off's parasitics of REPAIR_IN.
+set fast [lindex $::env(REPAIR_CORNERS) end]
+set corners $fast
 source flow/load.tcl
+source flow/signoff_spef.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-read_db $level_dir/clock_trim.odb
+set stage $::env(REPAIR_OUT)
+read_db $level_dir/$::env(REPAIR_IN).odb
 set block [ord::get_db_block]
 
 if {$::env(ECO_HOLD_REPAIR)} {
   source flow/tree_timing.tcl
   unset_case_analysis [get_ports scan_en]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $level_dir/clock_trim.spef
-  read_spef $level_dir/clock_trim.spef
+  read_signoff_spef $::env(REPAIR_SPEF)/$fast.spef
+  report_hold_ends $reports/${stage}_hold_before.txt
 
   # ---------------------------------------------------------------- repair
   # Cells in place stay where they are; only the new hold cells are placed.
@@ -38,8 +42,10 @@ if {$::env(ECO_HOLD_REPAIR)} {
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/hold_drc.rpt -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/${stage}_drc.rpt -verbose 1
   puts "eco_hold: [expr {[llength [$block getInsts]] - $before}] cells added"
+  report_hold_ends $reports/${stage}_hold_after.txt
 }
 
-write_db $level_dir/clock.odb
+write_db $level_dir/$stage.odb
+write_def $level_dir/$stage.def

@@ -7,7 +7,7 @@ source flow/reports.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-read_db $level_dir/eco.odb
+read_db $level_dir/repair.odb
 
 # ---------------------------------------------------------------- fill
 set_extraction_rules_file $::env(RCX_RULES)

@@ -98,19 +98,132 @@ proc join_regions {} {
   }
 }
 
+# Setup is repaired only for the ends under the placement margin. The
+# repair sizes the whole design together, so every cell outside the fan-in
+# cones of those ends goes back to the size it had before; the cones keep
+# what the repair gave them, and a repair of single cells on the failing paths
+# mends what the sizes put back leave open.
+proc repair_failing_ends {} {
+  set margin $::env(PLACE_SETUP_MARGIN)
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    lappend ends [get_property $path endpoint]
+  }
+  if {[llength $ends] == 0} {
+    puts "repair_failing_ends: no end under $margin ps"
+    return
+  }
+  set cone [dict create]
+  foreach cell [get_fanin -to $ends -flat -only_cells] {
+    dict set cone [string map {\\ ""} [get_full_name $cell]] 1
+  }
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $margin
+  set kept 0
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[dict exists $cone [string map {\\ ""} $name]]} {
+      incr kept
+    } else {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $before $name]] 0]
+      incr restored
+    }
+  }
+  puts "repair_failing_ends: [llength $ends] ends under $margin ps, [dict size $cone] cells in\
+    their cones, $kept resized there, $restored outside put back"
+  repair_timing -setup -setup_margin $margin {*}$::env(SETUP_REPAIR_OPTIONS)
+}
+
+# The repeaters that the repairs put on the long spine and strip nets belong
+# to no region. Each one that stands inside a region is placed in the buffer
+# band beside it, on the nearer side and at its own x, before legalisation,
+# which would otherwise push it out of the region wherever it found room.
+proc place_in_bands {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^(BUF|INV)} [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$cx <= $x1 || $cx >= $x2 || $cy <= $y1 || $cy >= $y2} {
+        continue
+      }
+      set targets {}
+      foreach {distance target} [list [expr {$cy - $y1}] [expr {$y1 - $row_height}] \
+                                      [expr {$y2 - $cy}] $y2] {
+        if {$target < [$core yMin] || $target + $row_height > [$core yMax]} {
+          continue
+        }
+        set blocked 0
+        foreach macro $macros {
+          lassign $macro m1 n1 m2 n2
+          if {$cx > $m1 && $cx < $m2 && $target + $row_height > $n1 && $target < $n2} {
+            set blocked 1
+          }
+        }
+        if {!$blocked} {
+          lappend targets [list $distance $target]
+        }
+      }
+      if {[llength $targets] > 0} {
+        $inst setLocation $x [lindex [lsort -integer -index 0 $targets] 0 1]
+        incr moved
+      }
+      break
+    }
+  }
+  puts "place_in_bands: $moved repeaters placed in the bands beside their regions"
+}
+
 estimate_parasitics -placement
 repair_design
 if {$::env(REPAIR_TIMING)} {
-  repair_timing -setup
+  repair_failing_ends
 }
+place_in_bands
 join_regions
 detailed_placement
 
-# Legalising moves the repair buffers of the long spine nets out of the
-# regions, which cost the top 40 ps, so timing is repaired once more.
+# The ends that the bands and legalisation leave under the margin are
+# repaired again, on the cells of their own paths.
 if {$::env(REPAIR_TIMING)} {
   estimate_parasitics -placement
-  repair_timing -setup
+  repair_failing_ends
+  place_in_bands
   join_regions
   detailed_placement
 }

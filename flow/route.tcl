@@ -6,7 +6,7 @@ source flow/load.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-read_db $level_dir/grt.odb
+read_db $level_dir/recover.odb
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
 

@@ -18,6 +18,7 @@ TARGETS = {
     "tile": {
         "design": "ddc_tile",
         "utilization_pct": 52.0,
+        "utilization_above_pct": 10.0,
         "top_layer": "M5",
         "pin_layers": {"M3", "M5"},
         "max_aspect": 1.5,
@@ -26,6 +27,7 @@ TARGETS = {
     "top": {
         "design": "ddc_top",
         "utilization_pct": 58.0,
+        "utilization_above_pct": 4.0,
         "top_layer": "M7",
         "outline_ratio": (2.5, 3.5),
         "tiles": (12, 16),
@@ -36,9 +38,11 @@ TARGETS = {
 }
 
 # A placed level carries the scan swap, taps and the first repair on top of the
-# start value, so the measured figure may lie this far above it (points).
+# start value, so the measured figure may lie this far below it, and above it
+# by the level's utilization_above_pct (points). The top's own regions are
+# held to 62% at placement from release 1.3 on, since its placement repair
+# changes only the cells of failing paths.
 UTILIZATION_BELOW = 2.0
-UTILIZATION_ABOVE = 10.0
 
 EDGE_TOLERANCE_UM = 0.5
 
@@ -187,9 +191,10 @@ def check_utilization(report, design, masters, sites, level, target):
     start = target["utilization_pct"]
     value = figures["utilization_pct"]
     where = "own regions" if level == "top" else "core"
-    report.check(start - UTILIZATION_BELOW <= value <= start + UTILIZATION_ABOVE,
+    above = target["utilization_above_pct"]
+    report.check(start - UTILIZATION_BELOW <= value <= start + above,
                  f"utilization {value:.1f}% over the {where}, start value {start:g}% "
-                 f"(allowed {start - UTILIZATION_BELOW:g} to {start + UTILIZATION_ABOVE:g})")
+                 f"(allowed {start - UTILIZATION_BELOW:g} to {start + above:g})")
 
     if level == "top":
         report.check(bool(design.placement_blockages or design.regions),

@@ -4,9 +4,14 @@
 
 patience = 2
 
+# The routed repairs have sign-off extract their own databases' DEFs
+# (-D layout=STAGE); sign-off itself reads the final one.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/ddc_tile/synth.v"
-def   = "build/ddc_tile/final.def"
+def   = "build/ddc_tile/$layout.def"
 gds   = "build/ddc_tile/final.gds"
 
 # ----------------------------------------------------------------------------

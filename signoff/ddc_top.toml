@@ -10,7 +10,12 @@ include = [
 ]
 design = "design.json"
 
+# The routed repairs have sign-off extract their own databases' DEFs
+# (-D layout=STAGE); sign-off itself reads the final one.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/ddc_top/synth.v"
-def   = "build/ddc_top/final.def"
+def   = "build/ddc_top/$layout.def"
 gds   = "build/ddc_top/final.gds"
