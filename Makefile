@@ -56,11 +56,11 @@ FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/timing.tcl flow/floorplan.py \
                     flow/pins.py flow/scan_swap.tcl flow/fences.tcl
-PLACE_SCRIPTS     = flow/place.tcl flow/load.tcl flow/timing.tcl flow/scan_chain.tcl \
+PLACE_SCRIPTS     = flow/place.tcl flow/repair_ends.tcl flow/load.tcl flow/timing.tcl flow/scan_chain.tcl \
                     flow/scan_stitch.py flow/clock_branch.tcl flow/vt_cap.tcl
-CTS_SCRIPTS       = flow/cts.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
+CTS_SCRIPTS       = flow/cts.tcl flow/repair_ends.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl flow/vt_cap.tcl
-GRT_SCRIPTS       = flow/grt.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
+GRT_SCRIPTS       = flow/grt.tcl flow/repair_ends.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl flow/vt_cap.tcl
 RECOVER_SCRIPTS   = flow/recover.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
                     flow/reports.tcl

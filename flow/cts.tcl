@@ -4,6 +4,7 @@
 set corners $::env(REPAIR_CORNERS)
 source flow/load.tcl
 source flow/reports.tcl
+source flow/repair_ends.tcl
 
 set level_dir $::env(LEVEL_DIR)
 read_db $level_dir/place.odb
@@ -40,7 +41,7 @@ unset_case_analysis [get_ports scan_en]
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
+repair_failing_ends $::env(SETUP_MARGIN)
 if {"cts" in $::env(HOLD_REPAIR_STAGES)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 }

@@ -64,12 +64,12 @@ $(TILE)/%: export HOLD_MARGIN     = 6
 $(TILE)/%: export HOLD_REPAIR_STAGES = cts grt
 $(TILE)/%: export GRT_HOLD_MARGIN = 6
 $(TILE)/%: export ECO_SETUP_MARGIN = 5
-$(TILE)/%: export ECO_HOLD_MARGIN = 5
+$(TILE)/%: export ECO_HOLD_MARGIN = 6
 $(TILE)/%: export ECO_HOLD_REPAIR = 1
 
 # ---------------------------------------------------------------- power recovery
 $(TILE)/%: export RECOVER_HOLD_MARGIN = 6
-$(TILE)/%: export RECOVER_MARGIN  = 20
+$(TILE)/%: export RECOVER_MARGIN  = 11
 
 # ---------------------------------------------------------------- global route
 $(TILE)/%: export MIN_CLOCK_LAYER = M4

@@ -4,6 +4,7 @@
 set corners $::env(REPAIR_CORNERS)
 source flow/load.tcl
 source flow/reports.tcl
+source flow/repair_ends.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
@@ -33,7 +34,7 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_OPTIONS)
+repair_failing_ends $::env(SETUP_MARGIN)
 if {"grt" in $::env(HOLD_REPAIR_STAGES)} {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 }

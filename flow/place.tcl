@@ -8,6 +8,7 @@ read_db $level_dir/floorplan.odb
 source flow/timing.tcl
 source flow/scan_chain.tcl
 source flow/clock_branch.tcl
+source flow/repair_ends.tcl
 
 # ---------------------------------------------------------------- scan chain entries
 # Where the chains leave the blocks is read before placement repairs put
@@ -98,50 +99,6 @@ proc join_regions {} {
   }
 }
 
-# Setup is repaired only for the ends under the placement margin. The
-# repair sizes the whole design together, so every cell outside the fan-in
-# cones of those ends goes back to the size it had before; the cones keep
-# what the repair gave them, and a repair of single cells on the failing paths
-# mends what the sizes put back leave open.
-proc repair_failing_ends {} {
-  set margin $::env(PLACE_SETUP_MARGIN)
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $margin] {
-    lappend ends [get_property $path endpoint]
-  }
-  if {[llength $ends] == 0} {
-    puts "repair_failing_ends: no end under $margin ps"
-    return
-  }
-  set cone [dict create]
-  foreach cell [get_fanin -to $ends -flat -only_cells] {
-    dict set cone [string map {\\ ""} [get_full_name $cell]] 1
-  }
-  set before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -setup -setup_margin $margin
-  set kept 0
-  set restored 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    if {[dict exists $cone [string map {\\ ""} $name]]} {
-      incr kept
-    } else {
-      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $before $name]] 0]
-      incr restored
-    }
-  }
-  puts "repair_failing_ends: [llength $ends] ends under $margin ps, [dict size $cone] cells in\
-    their cones, $kept resized there, $restored outside put back"
-  repair_timing -setup -setup_margin $margin {*}$::env(SETUP_REPAIR_OPTIONS)
-}
-
 # The repeaters that the repairs put on the long spine and strip nets belong
 # to no region. Each one that stands inside a region is placed in the buffer
 # band beside it, on the nearer side and at its own x, before legalisation,
@@ -212,7 +169,7 @@ proc place_in_bands {} {
 estimate_parasitics -placement
 repair_design
 if {$::env(REPAIR_TIMING)} {
-  repair_failing_ends
+  repair_failing_ends $::env(PLACE_SETUP_MARGIN)
 }
 place_in_bands
 join_regions
@@ -222,7 +179,7 @@ detailed_placement
 # repaired again, on the cells of their own paths.
 if {$::env(REPAIR_TIMING)} {
   estimate_parasitics -placement
-  repair_failing_ends
+  repair_failing_ends $::env(PLACE_SETUP_MARGIN)
   place_in_bands
   join_regions
   detailed_placement

@@ -37,6 +37,12 @@ proc cell_masters {} {
 estimate_parasitics -global_routing
 set before [cell_masters]
 set setup_before [sta::worst_slack -max]
+set under_before [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $::env(RECOVER_MARGIN)] {
+  dict set under_before [string map {\\ ""} [get_full_name [get_property $path endpoint]]] \
+    [get_property $path slack]
+}
 
 # ---------------------------------------------------------------- candidates
 # Clock network cells, port buffers, fill and blocks are left alone.
@@ -177,6 +183,53 @@ foreach entry $candidates {
 puts "recover: $swapped cells SLVT to LVT, $downsized sized down, [llength $candidates] candidates"
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/recover_congestion.rpt
+
+# ---------------------------------------------------------------- ends the recovery cost
+# Legalising the changed cells and routing their nets again moves wires
+# that no single change saw. Every end that the recovery left under the
+# margin, where it met the margin before or had 0.5 ps more, gets the cells
+# of its fan-in cone back at their old masters, and these are legalised and
+# routed again.
+proc ends_under {margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    lappend ends [list [string map {\\ ""} [get_full_name $pin]] $pin [get_property $path slack]]
+  }
+  return $ends
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing
+  set lost {}
+  foreach end [ends_under $recover_margin] {
+    lassign $end name pin slack
+    if {![dict exists $under_before $name] || $slack < [dict get $under_before $name] - 0.5} {
+      lappend lost $pin
+    }
+  }
+  if {[llength $lost] == 0} {
+    break
+  }
+  set cone [dict create]
+  foreach cell [get_fanin -to $lost -flat -only_cells] {
+    dict set cone [string map {\\ ""} [get_full_name $cell]] 1
+  }
+  set restored 0
+  global_route -start_incremental
+  dict for {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master
+        && [dict exists $cone [string map {\\ ""} $name]]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      incr restored
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/recover_congestion.rpt
+  puts "recover: round $round, [llength $lost] ends fell under the margin, $restored cells in their cones put back"
+}
 check_placement -verbose
 
 # ---------------------------------------------------------------- changed cells
