@@ -53,7 +53,7 @@ CLOCK_SETTINGS     = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TR
 HOLD_SETTINGS      = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_HOLD_REPAIR ECO_HOLD_MARGIN \
                      HOLD_REPAIR_OPTIONS LAYOUT_DONT_USE THREADS
 ECO_SETTINGS       = REPAIR_CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
-                     LAYOUT_DONT_USE THREADS
+                     SETUP_REPAIR_OPTIONS LAYOUT_DONT_USE THREADS
 FINAL_SETTINGS     = REPAIR_CORNERS FILL_CELLS LAYOUT_DONT_USE THREADS
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/load.tcl flow/timing.tcl flow/floorplan.py \
@@ -71,7 +71,7 @@ CLOCK_SCRIPTS     = flow/eco_clock.tcl flow/clock_groups.tcl flow/load.tcl flow/
                     flow/tree_timing.tcl
 HOLD_SCRIPTS      = flow/eco_hold.tcl flow/signoff_spef.tcl flow/load.tcl flow/timing.tcl \
                     flow/tree_timing.tcl
-ECO_SCRIPTS       = flow/eco_find.tcl flow/eco_slow.tcl flow/eco_fast.tcl flow/eco.tcl flow/signoff_spef.tcl \
+ECO_SCRIPTS       = flow/eco_setup.tcl flow/eco_find.tcl flow/eco_slow.tcl flow/eco_fast.tcl flow/eco.tcl flow/signoff_spef.tcl \
                     flow/load.tcl flow/timing.tcl \
                     flow/tree_timing.tcl flow/reports.tcl
 FINAL_SCRIPTS     = flow/final.tcl flow/load.tcl flow/timing.tcl flow/tree_timing.tcl \
@@ -226,15 +226,16 @@ build/%/$(1).odb: build/%/$(1).stamp
 	$$(call run_layout,$(word 1,$(5)))
 	$$(if $(word 2,$(5)),$$(call run_layout,$(word 2,$(5))))
 	$$(if $(word 3,$(5)),$$(call run_layout,$(word 3,$(5))))
+	$$(if $(word 4,$(5)),$$(call run_layout,$(word 4,$(5))))
 	@test -s $$@
 
 build/%/$(1).def: build/%/$(1).odb ;
 endef
 
 $(eval $(call repair_stage,clock,clock_trim,$(HOLD_SCRIPTS),$(HOLD_SETTINGS),eco_hold))
-$(eval $(call repair_stage,eco,clock,$(ECO_SCRIPTS),$(ECO_SETTINGS),eco_slow eco_fast eco))
+$(eval $(call repair_stage,eco,clock,$(ECO_SCRIPTS),$(ECO_SETTINGS),eco_setup eco_slow eco_fast eco))
 $(eval $(call repair_stage,hold2,eco,$(HOLD_SCRIPTS),$(HOLD_SETTINGS),eco_hold))
-$(eval $(call repair_stage,repair,hold2,$(ECO_SCRIPTS),$(ECO_SETTINGS),eco_slow eco_fast eco))
+$(eval $(call repair_stage,repair,hold2,$(ECO_SCRIPTS),$(ECO_SETTINGS),eco_setup eco_slow eco_fast eco))
 
 # ---------------------------------------------------------------- fill and final views
 build/%/final.stamp: build/%/repair.odb $(FINAL_SCRIPTS) FORCE

@@ -63,7 +63,7 @@ $(TILE)/%: export SETUP_MARGIN    = 5
 $(TILE)/%: export HOLD_MARGIN     = 6
 $(TILE)/%: export HOLD_REPAIR_STAGES = cts grt
 $(TILE)/%: export GRT_HOLD_MARGIN = 6
-$(TILE)/%: export ECO_SETUP_MARGIN = 5
+$(TILE)/%: export ECO_SETUP_MARGIN = 11
 $(TILE)/%: export ECO_HOLD_MARGIN = 6
 $(TILE)/%: export ECO_HOLD_REPAIR = 1
 

@@ -111,7 +111,7 @@ $(TOP)/%: export ECO_HOLD_REPAIR    = 1
 
 # ---------------------------------------------------------------- power recovery
 $(TOP)/%: export RECOVER_HOLD_MARGIN = 6
-$(TOP)/%: export RECOVER_MARGIN  = 11
+$(TOP)/%: export RECOVER_MARGIN  = 25
 
 # ---------------------------------------------------------------- global route
 $(TOP)/%: export MIN_CLOCK_LAYER = M4

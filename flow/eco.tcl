@@ -6,15 +6,15 @@ source flow/load.tcl
 
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
-read_db $level_dir/$::env(REPAIR_IN).odb
+read_db $level_dir/$::env(REPAIR_OUT)_setup.odb
 set block [ord::get_db_block]
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
 
 # ---------------------------------------------------------------- cells to take out
-# The list comes from the extracted timing of eco_slow.tcl and eco_fast.tcl,
-# sessions of their own, since extraction drops the router's patches from
-# the database.
+# The list comes from sign-off's extraction of the stage's input, read by
+# eco_slow.tcl and eco_fast.tcl, sessions of their own, and is applied to
+# the database that eco_setup.tcl repaired.
 set file [open $level_dir/$::env(REPAIR_OUT)_cells.txt]
 set names [lsearch -all -inline -not [split [read $file] \n] ""]
 close $file
