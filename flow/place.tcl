@@ -8,6 +8,7 @@ read_db $level_dir/floorplan.odb
 source flow/timing.tcl
 source flow/scan_chain.tcl
 source flow/clock_branch.tcl
+source flow/repair_ends.tcl
 
 # ---------------------------------------------------------------- scan chain entries
 # Where the chains leave the blocks is read before placement repairs put
@@ -98,19 +99,88 @@ proc join_regions {} {
   }
 }
 
+# The repeaters that the repairs put on the long spine and strip nets belong
+# to no region. Each one that stands inside a region is placed in the buffer
+# band beside it, on the nearer side and at its own x, before legalisation,
+# which would otherwise push it out of the region wherever it found room.
+proc place_in_bands {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    return
+  }
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set row [[lindex [$block getRows] 0] getSite]
+  set row_height [$row getHeight]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"
+        || ![regexp {^(BUF|INV)} [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$cx <= $x1 || $cx >= $x2 || $cy <= $y1 || $cy >= $y2} {
+        continue
+      }
+      set targets {}
+      foreach {distance target} [list [expr {$cy - $y1}] [expr {$y1 - $row_height}] \
+                                      [expr {$y2 - $cy}] $y2] {
+        if {$target < [$core yMin] || $target + $row_height > [$core yMax]} {
+          continue
+        }
+        set blocked 0
+        foreach macro $macros {
+          lassign $macro m1 n1 m2 n2
+          if {$cx > $m1 && $cx < $m2 && $target + $row_height > $n1 && $target < $n2} {
+            set blocked 1
+          }
+        }
+        if {!$blocked} {
+          lappend targets [list $distance $target]
+        }
+      }
+      if {[llength $targets] > 0} {
+        $inst setLocation $x [lindex [lsort -integer -index 0 $targets] 0 1]
+        incr moved
+      }
+      break
+    }
+  }
+  puts "place_in_bands: $moved repeaters placed in the bands beside their regions"
+}
+
 estimate_parasitics -placement
 repair_design
 if {$::env(REPAIR_TIMING)} {
-  repair_timing -setup
+  repair_failing_ends $::env(PLACE_SETUP_MARGIN)
 }
+place_in_bands
 join_regions
 detailed_placement
 
-# Legalising moves the repair buffers of the long spine nets out of the
-# regions, which cost the top 40 ps, so timing is repaired once more.
+# The ends that the bands and legalisation leave under the margin are
+# repaired again, on the cells of their own paths.
 if {$::env(REPAIR_TIMING)} {
   estimate_parasitics -placement
-  repair_timing -setup
+  repair_failing_ends $::env(PLACE_SETUP_MARGIN)
+  place_in_bands
   join_regions
   detailed_placement
 }
