@@ -1,8 +1,9 @@
 # ============================================================================
 # eco_setup.tcl : setup repair on the routed level, on sign-off's extraction
 # ============================================================================
-# The ends under ECO_SETUP_MARGIN at the slow corner, as sign-off's
-# extraction of the input database times them, are repaired cell by cell.
+# The nets over their slew, capacitance or fanout limits and the ends under
+# ECO_SETUP_MARGIN at the slow corner, as sign-off's extraction of the input
+# database times them, are repaired, the ends cell by cell.
 # Buffers stay, so that the hold cells that eco_find.tcl lists for removal
 # are still there; cells that keep their master stay where they stand. The
 # slow corner is loaded alone, as in sign-off.
@@ -27,7 +28,68 @@ foreach inst [$block getInsts] {
 set before [llength [$block getInsts]]
 set setup_before [sta::worst_slack -max]
 
+# ---------------------------------------------------------------- slew
+# A net that the global routes estimated within its slew limit can leave it
+# once routed and extracted. Its driver is sized up, one size at a time;
+# no buffer is added, since the design repair buffers every net into the
+# tiles for edges sharper than their limits.
+proc slew_violators {} {
+  set file [file join $::level_dir reports $::stage.slew.rpt]
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  foreach line [split [read [set handle [open $file]]] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
+proc larger_master {master} {
+  if {![regexp {_ASAP7_75t_(L|SL)$} $master -> vt]} {
+    return ""
+  }
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set family [regsub {x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|SL)$} $master ""]
+  set found {}
+  foreach other [sta::find_equiv_cells [lindex [get_lib_cells */$master] 0]] {
+    set name [get_name $other]
+    set skip 0
+    foreach pattern $::env(LAYOUT_DONT_USE) {
+      if {[string match $pattern $name]} { set skip 1 }
+    }
+    if {$skip || ![string match *_ASAP7_75t_$vt $name]
+        || [regsub {x[0-9p]+[a-zA-Z]*_ASAP7_75t_(L|SL)$} $name ""] ne $family} {
+      continue
+    }
+    set w [[[ord::get_db] findMaster $name] getWidth]
+    if {$w > $width} {
+      lappend found [list $w $name]
+    }
+  }
+  return [lindex [lsort -integer -index 0 $found] 0 1]
+}
+
 global_route -start_incremental
+set slews_before [sta::max_slew_violation_count]
+for {set round 0} {$round < 4 && [sta::max_slew_violation_count] > 0} {incr round} {
+  set drivers {}
+  foreach pin [slew_violators] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set bigger [larger_master [get_property $cell ref_name]]
+    if {$bigger ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$bigger] 0]
+    }
+  }
+}
+set slews_after [sta::max_slew_violation_count]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal \
   {*}$::env(SETUP_REPAIR_OPTIONS)
 
@@ -67,7 +129,8 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -output_drc $reports/${stage}_setup_drc.rpt -verbose 1
-puts [format "eco_setup: %d cells changed or added (%d new), setup %.1f -> %.1f ps" $changed \
-  [expr {[llength [$block getInsts]] - $before}] $setup_before [sta::worst_slack -max]]
+puts [format "eco_setup: %d cells changed or added (%d new), slew violations %d -> %d, setup %.1f -> %.1f ps" \
+  $changed [expr {[llength [$block getInsts]] - $before}] $slews_before $slews_after $setup_before \
+  [sta::worst_slack -max]]
 
 write_db $level_dir/${stage}_setup.odb
