@@ -266,6 +266,13 @@ build/%/picture.stamp: build/%/final.def flow/picture.tcl FORCE
 build/%/final.png: build/%/picture.stamp
 	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ $(run_picture)
 
+# The level with the cells that the power recovery changed marked
+build/%/recover_cells.png: build/%/final.def build/%/recover.odb flow/marked_picture.py
+	PICTURE_DEF=$(@D)/final.def PICTURE_CELLS=$(@D)/reports/recover_cells.txt PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(SC_LEFS) $(MACRO_LEFS)" $(STREAM_TOOL) -zz -r flow/marked_picture.py \
+	  > $(@D)/logs/recover_picture.log 2>&1 || { tail -20 $(@D)/logs/recover_picture.log; exit 1; }
+	@grep -h "^marked_picture" $(@D)/logs/recover_picture.log
+
 build/%/clock.png: build/%/picture.stamp
 	PICTURE_DEF=$(@D)/final.def PICTURE_PNG=$@ PICTURE_NETS=clock $(run_picture)
 

@@ -14,4 +14,5 @@ if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) eq "clock"} {
   lappend options -display_option {Nets/Signal false} \
     -display_option {Nets/Reset false}
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$options $::env(PICTURE_PNG)
