@@ -631,7 +631,8 @@ therefore rebuilds the release.
    the view checks and the own checks, and writes
    ``build/signoff/summary.txt``, which starts with the design commit and
    the state of the tree. In release 1.2 it also applied the channel stop
-   ECO to the routed top and signed off the ECO'd top (section 9.5).
+   ECO to the routed top and signed off the ECO'd top (section 9.5); from
+   release 1.3 it signs off ``ddc_top`` built from the RTL.
 2. A commit that holds only the new ``runs/signoff.csv`` is made on top of
    the design commit. This is the record commit. Where the record runs
    wrote the committed figures again, it is an empty commit
@@ -805,11 +806,62 @@ the delivered SPEF (+12.1 and +4.7 ps); run r17 names the paths and the
 causes. The crossing-class hold cells of release 1.1 stay open
 (``signoff/pending``).
 
+9.6  Release 1.3
+----------------
+
+Release 1.3 folds the channel stop into the RTL and the top bench and
+rebuilds both levels from the RTL with the repairs, the power recovery and
+the final repair of the DDC specification, section 10. Run r18 ran the
+procedure of section 9.1 at design commit ``24486e1`` on a clean clone: the
+tile gave SIGNOFF PASS, and the top SIGNOFF FAIL on ``electrical`` (57 pins
+over the slew limit at SS), ``routing`` (four markers) and ``drc`` (one
+marker). No record commit was made and ``make release`` did not run, so
+release 1.3 is not signed off, and release 1.2 stays the hand-off (section
+8 describes release 1.2's). The slew failure is mended in ``72902a8`` and
+passed sign-off's ``electrical`` check with ``--only`` on a development
+build; the routing and DRC markers are open (section 10.5).
+
+The changes since release 1.2 are listed below (run r18 gives every
+attempt's figures).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The channel stop in ``rtl/`` and ``tb/``; the ECO stage, its
+       configuration and frozen table off main (tag ``v1.2``)
+     - The top is built from its source again, and the locked bench is
+       release 1.2's
+   * - A formal proof of the channel stop's parity invariant and of the
+       surviving mutant's equivalence
+     - The mutant's equivalence rested on reasoning
+   * - Repairs before routing on the failing ends, cones put back
+     - The stock repair sized every cell: the top's own regions reached
+       67.7% at placement (now 61.7%) and 68.2% final (now 63.0%)
+   * - Power recovery between global and detailed routing
+     - Power 293.7 to 284.2 mW (target 284.9), the tile's SLVT share 25.6%
+       to 14.0%
+   * - The final hold and setup repair on sign-off's extraction, in two
+       passes, with derived margins
+     - The layout tool's extraction read some paths 2.5 to 5.7 ps above
+       sign-off, and a 9-ps guard stood in for the gap; the top's hold at
+       FF is +6.5 ps (was +4.707)
+   * - A hold exception on the AXI command fields into the register file
+     - 248 of release 1.2's 319 crossing hold cells served paths that the
+       handshake keeps stable; the top holds 765 hold cells (was 1,134)
+
 10  Known weaknesses
 ====================
 
-The weaknesses below remain in release 1.2. None of them is open in
+The weaknesses below remain in release 1.3. None of them is open in
 sign-off or the hand-off, and each stays listed until it is answered.
+Release 1.3 answered four of release 1.2's: the channel stop mutant is
+proved equivalent (DDC specification, section 4.9), the routed repairs read
+sign-off's extraction with derived margins in place of a 9-ps guard, the
+place stage's repair no longer sizes every cell, and the ECO's cells
+outside the fences are gone with the ECO.
 
 10.1  Verification
 ------------------
@@ -819,15 +871,26 @@ be reached by any legal input, because the mixer's rounded product never
 exceeds 32,752 in magnitude. The top's bench catches all 30 and 20 of its
 draw.
 
-The power-up idle case of the power ratio still starts the datapath from
-unknown state. The ratio that is judged is the larger of it and the
-run-low case with every pipeline filled.
+The power-up idle case of the power ratio starts the datapath from unknown
+state. Its cells with an unknown pin read no state-dependent leakage, so
+the case reads 0.77 mW less leakage than the run-low case at the same
+dynamic power (run r18, section 4); the ratio that is judged is the larger
+of the two, the run-low case with every pipeline filled.
 
-In the release 1.2 bench, one mutant of the channel stop survives the draw
-of ``--seed 2``: ``stop_active`` held at 1 in the term that adds the extra
-edge after a resume. While a channel runs, its parity of missed edges is
-zero, so the term's value never reaches a port; no run can tell the mutant
-from the design (run r17).
+The workload's stimulus sets channel 15's FREQ to 0x7FFFFFFF, which moves
+each lane's phase by 4 LSB a cycle, so that tile's NCO table and Q rail
+hardly switch and it draws 10.7 mW against about 17.5 mW for the others in
+the flat power check (run r18, section 4). Sign-off counts every tile with
+the tile's own run, so its figure is not affected; the flat check's
+full-load reference is about 6.9 mW under sixteen busy channels. The
+stimulus is locked.
+
+The stability of the AXI command fields, on which the crossing's hold
+exception rests (DDC specification, section 6), is asserted in the register
+file's RTL and not in a bench file of its own, since sign-off's design
+check rejects a bench file that reaches inside the design. The assertions
+are evaluated in every run of the top bench on the RTL, not in the
+gate-level runs.
 
 10.2  Scan and reset
 --------------------
@@ -842,62 +905,40 @@ edge, an access in the first cycle after the reset is answered with SLVERR
 10.3  Timing and clock
 ----------------------
 
-The window of the ADC inputs is 23.8 ps at sign-off on the ECO'd top (setup
-+16.0 ps at SS, hold +7.8 ps at FF, run r17; 26.3 ps in run r16 with +18.5
-and +7.8 ps, 25.7 ps in run r15 with +10.4 and +15.3 ps). The ECO's new
-registers moved the mean ``clk`` arrival, against which the ADC inputs'
-budget is set, 2.0 ps later, and took 2.6 ps of the setup side.
-The ADC ingress branches are balanced 12 ps ahead of the others, which moves
-the window toward setup, where a hold cell costs 1.6 times its FF delay.
+The window of the ADC inputs at sign-off is setup +16.8 ps at SS on
+``adc0_data[47]`` and hold at FF no lower than the top's worst, +6.5 ps (run r18; +16.0
+and +7.8 ps in release 1.2). The ADC ingress branches are balanced 12 ps
+ahead of the others, which moves the window toward setup, where a hold cell
+costs 1.6 times its FF delay. The ADC ends read up to 14.1 ps lower at
+sign-off than on the global routes, which sets the top's recovery margin.
 
-The ECO'd top holds 1,134 hold cells (1,105 in release 1.1, 2,741 in
-release 1.0.1): 637 on the ADC inputs, 319 on the ``clk`` and ``axi_aclk``
-crossing, 13 on scan links and 165 on other paths (run r17). The ECO added
-39, 31 of them on crossing paths into its new CONTROL selects and on
-crossing paths its cones changed, and removed 10 with the cones it
-replaced. The crossing's cells are not removed at their
-cause. The two trees reach the crossing registers within 9.3 ps of each
-other (section 2.2), but the constraints add the 20 ps allowed between the
-two clock ports to the 8-ps hold uncertainty of every crossing path
-(section 2.1), so each such path needs about 28 ps of hold in the block
-whatever the trees do. A hold exception on the fields that the handshake
-holds stable would need a bench assertion of that stability, which the
-locked bench does not have. ``signoff/pending`` lists the item.
+The top holds 765 hold cells in run r18 (1,134 in release 1.2): 518 on the
+ADC inputs, 71 on the ``clk`` and ``axi_aclk`` crossing, none on scan links
+and 176 on other paths, 144 of those on the AXI inputs into the slave. The
+crossing's remaining cells sit on the read-back data into the slave (67)
+and on the request, acknowledge and flag links; the read-back data is also
+held stable by the handshake, but no assertion checks it yet, so it keeps
+its hold check. ``signoff/pending`` lists the item with release 1.2's 319,
+the last signed-off figure.
 
 The sign-off command's clock skew figure over all the top's clock pins is
-249.2 ps at SS on the ECO'd top (248.6 ps in release 1.1), because it
-counts the scan lockup latches: those at the tile
-exits take the column net ahead of the tile tap (239 ps) and some of those
-between two branches sit on a late branch (up to 488 ps). The top's
-registers alone spread from 423 to 451 ps, and flat timing reads 17.8 ps
-between communicating registers in the top and 18.1 ps across the boundary
-(SS, run r16).
+228.1 ps at SS (249.2 ps in release 1.2), because it counts the scan lockup
+latches: those at the tile exits take the column net ahead of the tile tap,
+and some of those between two branches sit on a late branch. Flat timing
+judges the skew between communicating registers against the shares of the
+DDC specification, section 6.
 
-Hold is repaired at the top only once, on the routed and extracted layout
-after the groups are balanced again, and it aims 9 ps past the constraints
-because sign-off read the ADC inputs' hold 2.5 ps below the layout tool's
-extraction. The setup repair at the tree stage still adds 96 hold buffers
-on the ADC inputs where its own sizing would break hold.
+The recovery's and the final repair's margins rest on gaps measured in the
+attempts of one run (DDC specification, section 10): the tile's latest ends
+read 2.0 ps or more above the global-route estimate at sign-off, and the
+top's ADC inputs up to 14.1 ps below it. A layout whose gaps differ would
+need them measured again.
 
-The ECO'd top's hold at FF is +4.707 ps against the target of +4.7 ps, on
-a source-select path whose capture branch gained wire beside the ECO's new
-nets; the layout tool's extraction reads that path 5.7 ps higher, so the
-ECO's own hold repair does not see it (run r17).
-
-Two findings of the base flow wait for a later layout release, since the
-base flow is not changed in release 1.2:
-
-* The place stage's second setup repair sizes every cell once any end
-  fails, so the top's own regions reach 67.7% at placement against a 58%
-  start, near the floorplan check's bound of 68%. With the ECO's cells the
-  final layout holds 68.2% in those regions (run r17).
-* The routed hold repair aims 9 ps past the constraints to cover the gap
-  between the layout tool's extraction and sign-off's, and no model of
-  that gap derives the margin.
-
-Most of the ECO's cells stand in the buffer bands beside the spine's fence
-and in the channels, outside any fence, because the fence is full
-(DDC specification, section 9.1).
+The tile's configuration inputs into ``u_ctrl`` have the least setup of
+the tile (+11.5 ps at SS in run r18): their capture registers hang on the tree's free
+branch, about 28 ps ahead of the mean arrival from which the port budgets
+count, and three hold cells on each keep the hold window at FF. The final
+repair sized those paths' cells on sign-off's extraction.
 
 The skew shares of the DDC specification, section 6, are at the first split
 again (20 ps in a tile, 40 ps for the top's tree, 20 ps of mismatch and a
@@ -913,8 +954,8 @@ those rows (runs r09, r13). The 60-um bump pitch of section 5 is the
 condition, and 62 um passed on the r10 layout while 64 um failed.
 
 The north strip's VSS stripe is a clipped 0.1-um sliver, which the routed
-ECO joins where the grid generator cut it (run r14). The grid's pattern
-itself was not changed.
+setup repair joins where the grid generator cut it (run r14). The grid's
+pattern itself was not changed.
 
 10.5  Sign-off and views
 ------------------------
@@ -922,13 +963,10 @@ itself was not changed.
 DRC runs on the windows that the sign-off command draws, and LVS traces
 metal to the cell pins without extracting devices (section 8.4).
 
-The Liberty views and the delivered SPEF now come from one extraction, the
-sign-off command's (section 3). The layout's own repairs still work on the
-layout tool's extraction, which sign-off read up to 2.5 ps lower in hold at
-FF on the top's ADC inputs, so the routed hold repair aims 9 ps past the
-constraints (run r16). Flat timing runs on both: the layout tool's SPEF,
-which the repairs saw, and the delivered netlists and SPEF, which the
-transceiver will time.
+The Liberty views, the delivered SPEF and, from release 1.3, the routed
+repairs all read the sign-off command's extraction (section 3; DDC
+specification, section 10). Flat timing runs on both the layout tool's SPEF
+and the delivered netlists and SPEF, which the transceiver will time.
 
 The SDC view check accepts a worst setup slack up to 30 ps below
 sign-off's, because the layout tool's timer reads output delays against a
@@ -939,3 +977,18 @@ not seen.
 The layout tool's abstract writer keeps a DEF's absolute coordinates when
 the die does not start at the origin. Both levels start at the origin, and
 the LEF view check would fail such an abstract.
+
+In run r18 the top failed sign-off's ``routing`` check on four end-of-line
+keep-out markers on M5, where net ``_0858_`` (``cfg_data[16]``) ends at the
+pins of tiles 0 and 1 at the tiles' corner, and its ``drc`` check on one V4
+spacing marker at tile 1's spine edge. The layout tool's router reported no
+violation at any stage, and the tile's abstract carries no cut shapes, so
+the router does not see what the deck sees there. Releases 1.0.1 to 1.2
+routed the same pins clean. The cause is not yet found.
+
+From the ``handoff`` step on, each later step of ``make signoff`` that names
+a final layout had make rebuild both levels' routed repair stages from the
+first sign-off extraction on, although no input had changed (run r18). The
+rebuilt layouts matched what sign-off timed (the hand-off's SPEF check
+passed), but each such step took about 16 minutes more; the cause in the
+make rules of the sign-off extractions is not found.

@@ -504,6 +504,24 @@ E + 2 to H + 1, which covers every edge up to the tiles' last reset edge R,
 so that it restarts with the tiles' output phase. A channel that resumes
 after a reset has had its edges E + 3 and E + 4 counted away by that clear.
 
+A formal proof by k-induction, which holds without a bound on the number of
+cycles, shows that from every core reset the parity of datapath edges that
+a channel's tile has missed is 0 in every cycle in which its active STOP is
+0, so the extra-edge term acts only on a stopped channel. A second proof
+compares the module with a copy in which the active STOP is held at 1 in
+that term; the outputs of the two are equal in every cycle from reset, so
+that mutant, which sign-off's second draw of mutants leaves alive, cannot be
+told from the design at any port. Both proofs leave run, sync and
+configuration writes free and rest on the order of the resets: the STOP
+registers reset one edge after the spine copies of ``rst_n``, which is held
+low for at least two cycles, so the STOP is already cleared at the last edge
+at which the parity is reset (H + 1). A third proof shows that order on the
+control logic and the register file. With a one-cycle ``rst_n``, which the
+interface does not allow, a channel stopped while run was high would be
+released with an odd parity. ``make check-stop-proof`` runs the three, and
+``make check-stop-proof-bad`` sees the first fail on a copy that counts the
+channel's run in place of the tile's.
+
 5  Floorplan
 ============
 
@@ -581,6 +599,22 @@ synchronizer. The largest skew between the two clock ports that the design
 tolerates is given in the DDC integration notes, and the constraints add it
 to the uncertainty of every path between the two clocks. Both clocks run at
 10 ns in scan shift, with every clock gate open through its test enable.
+
+From release 1.3 hold is not checked on the paths from the AXI slave's
+command fields (channel, register, data, strobes of a write; channel and
+register of a read) into the register file's copies of them. The slave
+loads a field only while no command is outstanding and holds it from its
+request toggle until it has seen the acknowledge, and the register file
+uses only the copies taken from its start edge on, one ``clk`` period or
+more after the toggle, so a copy taken at an edge at which a field changes
+is never used; setup stays timed. The register file's assertions
+``write_fields_stable`` and ``read_fields_stable`` check in every run of the
+top bench on the RTL that the fields hold while a command is outstanding,
+and ``make check-crossing-bad`` sees both fail on a copy of the slave whose
+fields follow the bus. They stand in the RTL and not in a bench file of
+their own, since sign-off's design check rejects a bench file that reaches
+inside the design, a ``bind`` included. The read-back data into the slave,
+the requests, acknowledges and flags keep their hold checks.
 
 ``clk`` enters on the south edge between the ADC buses, at the array's
 middle channel, beside the converters' clock divider in an RF-sampling
@@ -940,3 +974,114 @@ Run                    Content
                        twelve others exact; the power check's stopped case (not in the
                        design file's list of twelve)
 =====================  ===================================================================
+
+10  Timing repair and power recovery
+====================================
+
+From release 1.3 every repair of the layout works on the ends that fail a
+stated margin, and the last ones work on the parasitics that sign-off
+extracts. The stages and their margins are listed below in the order in
+which they run; the figures behind each margin come from the attempts of
+run r18 and are given with it.
+
+10.1  Repairs before routing
+----------------------------
+
+At placement, after the tree and on the global routes, the ends under the
+stage's margin are first repaired cell by cell on their own paths. Where
+ends stay under it, the repair that sizes the whole design together runs,
+and every cell outside the fan-in cones of those ends goes back to the size
+that it had before, so that passing cones keep their synthesized size; the
+cones keep what the repair gave them. The repeaters that the repairs put on
+the spine's and the strips' long nets belong to no region, and each one that
+stands inside a region is placed in the buffer band beside it, on the nearer
+side and at its own x, before legalisation.
+
+==========================  ======  ===========================================================
+Stage                       Margin  Derivation
+==========================  ======  ===========================================================
+Placement                   0 ps    The clocks are ideal at placement. The tile's latest end
+                                    read +21.8 ps there and +8.0 ps after the tree, the loss
+                                    being skew that only the tree sets, so a margin here would
+                                    size cones for a skew that is not yet known; the tree stage
+                                    repairs again.
+Tree and global route       5 ps    Sign-off read the tile's latest ends 2.0 ps or more above
+                                    the global-route estimate and the top's ADC inputs up to
+                                    14.1 ps below it (run r18, attempts a4 and a6). The recovery
+                                    and the final repair below keep the margins that these call
+                                    for; here 5 ps leaves the final repair little to mend.
+==========================  ======  ===========================================================
+
+10.2  Power recovery
+--------------------
+
+Between global and detailed routing each level has a recovery stage. Its
+candidates are the cells outside the clock network, port buffers and fill,
+in order of falling setup slack. First every SLVT cell whose worst setup
+slack stays at or above the recovery margin goes to its LVT twin, since an
+SLVT cell draws a third to twice the internal power of its LVT twin at the
+same size on the workload. Then each cell is tried at the smaller sizes of
+its function and threshold, smallest first. A change stands when the cell's
+worst setup slack at SS stays at or above the recovery margin, its hold
+slack at FF does not fall under the recovery's hold margin or below its
+value before, and no slew limit breaks. The changed cells are then
+legalised and their nets routed again, which moves wires that no single
+change saw; every end that this leaves under the margin, where it met the
+margin before or had 0.5 ps more, gets the cells of its fan-in cone back at
+their old masters, for at most two rounds.
+
+=========================  ======  ===========================================================
+Margin                     Value   Derivation
+=========================  ======  ===========================================================
+Setup, tile                11 ps   The level's setup target of +10.4 ps at sign-off. Sign-off
+                                   read the tile's 200 latest ends 2.0 ps or more above the
+                                   global-route estimate (run r18, attempt a4), so a path recovered to
+                                   the margin keeps that much in hand.
+Setup, top                 25 ps   +10.4 ps and the 14.1 ps by which sign-off read the top's
+                                   ADC inputs below the global-route estimate in run r18's attempt a6,
+                                   where their budget follows the mean clock arrival that the
+                                   routed clock balance still moves.
+Hold                       6 ps    The tree stage's hold margin.
+=========================  ======  ===========================================================
+
+The clock network is left to the tree stage, which builds it to its slew
+target of 50 ps with a cluster of 24 sinks; its leaf buffers reached a
+median 29.6 ps and at most 32.1 ps at SS in release 1.2, and one size down
+broke the target, so the recovery does not size it.
+
+10.3  Final repair on sign-off's extraction
+-------------------------------------------
+
+The final hold and setup repair of each level runs on the routed database,
+against the SPEF that sign-off's own extraction writes of the stage's DEF,
+one corner loaded in each session as in sign-off. It runs in two passes,
+each on a new extraction of the result of the pass before:
+
+- hold, at FF: hold cells on the ends under the hold margin, placed in free
+  sites with every other cell held, and routed incrementally;
+- setup, at SS: the drivers of nets over their slew limit sized up one size
+  at a time, without buffers, since the design repair buffers every net into
+  the tiles for sharper edges and the spine's region has no room for them;
+  the ends under the setup margin repaired cell by cell, with every buffer
+  kept; then hold cells taken out of late paths, nearest the end first,
+  where hold at both corners stays above the hold margin.
+
+Before release 1.3 the routed hold repair read the layout tool's own
+extraction and aimed 9 ps past the constraints, since sign-off read some
+paths 2.5 to 5.7 ps lower. The repair now reads the parasitics that
+sign-off times, so that gap is gone at its cause; what remains is measured.
+
+=========================  ======  ===========================================================
+Margin                     Value   Derivation
+=========================  ======  ===========================================================
+Hold, both levels          6 ps    The hold target of +4.7 ps, the 0.37 ps by which the
+                                   second pass read the first pass's repaired ends lower after
+                                   the incremental route (tile, 17 ends, run r18, attempt a4), and the
+                                   0.84 ps by which sign-off read the worst end below the
+                                   repair's last reading, where the port budgets count from a
+                                   reference register that the fill and the last pass moved:
+                                   4.7 + 0.37 + 0.84 = 5.9, rounded up.
+Setup, both levels         11 ps   The setup target of +10.4 ps, rounded up: the repair reads
+                                   sign-off's extraction, and the second pass reads the first
+                                   pass's result again.
+=========================  ======  ===========================================================

@@ -35,6 +35,8 @@ r16    both   61e3c15  SIGNOFF PASS, both,   +18.5     0         +5.4    0      
                        release bars, clock
 r17    both   4d4fba6  SIGNOFF PASS, both,   +16.0     0         +4.7    0         0    3,214 own cells; tile 3,317 (54.3%)
                        release bars, ECO
+r18    both   24486e1  tile PASS, top FAIL   +16.8     0         +6.5    0         5    2,735 own cells; tile 3,291 (53.9%)
+                       (slew, routing, DRC)
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
@@ -44,7 +46,10 @@ Hold is at FF, at the sign-off run where there is one. ``signoff.csv`` is writte
 (runs r14 and r15, both levels, with the same rows, run r16, which
 changed the top's rows, and run r17, which added the rows of the ECO'd top,
 ``ddc_top-eco``) and holds the figures that later runs are held to.
-Setup in rows r09, r10, r12, r14, r15, r16 and r17 is the top's (in r17 the ECO'd top's); r09's is the layout
+Run r18 made no record commit, so ``signoff.csv`` keeps runs r16's and r17's
+rows; its DRC column counts sign-off's four routing markers and one DRC
+marker, and its area is sign-off's cell area of the top's own cells.
+Setup in rows r09, r10, r12, r14, r15, r16, r17 and r18 is the top's (in r17 the ECO'd top's); r09's is the layout
 tool's own extraction and the others' the sign-off command's, and their
 areas are the layout tool's design area less the tiles (r09) and
 sign-off's cell area (r10, r14, r15, r16, r17). Run r13 ran the IR check alone, on the
@@ -81,6 +86,10 @@ Record                             Subject
                                    views on sign-off's extraction
 `r17_release.rst`_                 release 1.2: the channel stop as a
                                    functional ECO on release 1.1's routed top
+`r18_release.rst`_                 release 1.3, not signed off: the channel
+                                   stop in the source, repairs on failing
+                                   cones, power recovery, final repair on
+                                   sign-off's extraction
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -100,3 +109,4 @@ Record                             Subject
 .. _r15_release.rst: r15_release.rst
 .. _r16_release.rst: r16_release.rst
 .. _r17_release.rst: r17_release.rst
+.. _r18_release.rst: r18_release.rst
