@@ -979,8 +979,9 @@ the die does not start at the origin. Both levels start at the origin, and
 the LEF view check would fail such an abstract.
 
 In run r18 the top failed sign-off's ``routing`` check on four end-of-line
-keep-out markers on M5, where net ``_0858_`` (``cfg_data[16]``) ends at the
-pins of tiles 0 and 1 at the tiles' corner, and its ``drc`` check on one V4
+keep-out markers on M5, where net ``_0858_`` (``cfg_data[16]``) ends inside
+the pins of tiles 0 and 1 and its end-of-line keep-out reaches the tiles'
+own shapes below the pins, and its ``drc`` check on one V4
 spacing marker at tile 1's spine edge. The layout tool's router reported no
 violation at any stage, and the tile's abstract carries no cut shapes, so
 the router does not see what the deck sees there. Releases 1.0.1 to 1.2

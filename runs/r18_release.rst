@@ -88,7 +88,9 @@ the 64% target, so the step sizes drivers only.
 
 *Routing and DRC.* The five markers lie where top routes reach tile pins on
 the spine edge: net ``_0858_`` (``cfg_data[16]`` to tiles 0 and 1) ends on
-M5 at the tiles' corner at x = 72.72 um, and a V4 at (95.82, 112.02) sits at
+M5 inside the tiles' 0.4-um pin at x = 72.72 to 72.74 um, with the wire's
+end 20 nm short of the pin's outer edge, so that its end-of-line keep-out
+reaches the tile's own shapes below the pin; a V4 at (95.82, 112.02) sits at
 tile 1's edge. The layout tool's router reported no violation at any stage
 (``route_drc.rpt`` and every repair's report are empty), so its rules and the
 tile's abstract, which carries no cut shapes, do not see what the deck
