@@ -202,7 +202,7 @@ build/%/sx_$(1).stamp: build/%/$(1).def FORCE
 	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) $$(RCX_RULES) $$(TECH_LEF) $$(SC_LEFS) $$(MACRO_LEFS) \
 	  $$(call signoff_files,signoff/$$*.toml) -- $$(call settings,DESIGN)
 
-build/%/sx_$(1)/parasitics/SS.spef build/%/sx_$(1)/parasitics/FF.spef: build/%/sx_$(1).stamp
+build/%/sx_$(1)/parasitics/SS.spef: build/%/sx_$(1).stamp
 	@mkdir -p build/$$*/logs
 	signoff run signoff/$$*.toml --only parasitics -D layout=$(1) --out build/$$*/sx_$(1) -j $$(THREADS) \
 	  > build/$$*/logs/sx_$(1).log 2>&1; status=$$$$?; \
@@ -210,6 +210,10 @@ build/%/sx_$(1)/parasitics/SS.spef build/%/sx_$(1)/parasitics/FF.spef: build/%/s
 	if [ $$$$status -ne 0 ] || [ ! -s build/$$*/sx_$(1)/parasitics/SS.spef ] || \
 	   [ ! -s build/$$*/sx_$(1)/parasitics/FF.spef ]; then \
 	  tail -20 build/$$*/logs/sx_$(1).log; exit 1; fi
+
+# The run writes every corner's file. A rule with both files as its targets
+# had make run it again for the second one in every later call.
+build/%/sx_$(1)/parasitics/FF.spef: build/%/sx_$(1)/parasitics/SS.spef ;
 endef
 $(foreach stage,$(REPAIR_STAGES),$(eval $(call signoff_extraction,$(stage))))
 
