@@ -991,5 +991,8 @@ From the ``handoff`` step on, each later step of ``make signoff`` that names
 a final layout had make rebuild both levels' routed repair stages from the
 first sign-off extraction on, although no input had changed (run r18). The
 rebuilt layouts matched what sign-off timed (the hand-off's SPEF check
-passed), but each such step took about 16 minutes more; the cause in the
-make rules of the sign-off extractions is not found.
+passed), but each such step took about 16 minutes more. The cause was the
+rule that named every corner's SPEF of an extraction as its targets, whose
+second file make remade in every later call; ``be7c26e`` gives the SPEF a
+rule of its own, and a later call then ran no extraction and no layout
+session. No whole run has been made with it yet.

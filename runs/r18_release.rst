@@ -676,8 +676,11 @@ what they showed.
 - From the ``handoff`` step on, each later step of ``make signoff`` had make
   rebuild both levels' routed repair stages from the first sign-off
   extraction on, although no input had changed; the final SPEFs matched
-  those that sign-off timed (the hand-off's check passed), but the cause in
-  the make rules of the sign-off extractions is not found.
+  those that sign-off timed (the hand-off's check passed). ``make -d`` named
+  the cause: the rule with every corner's SPEF as its targets, whose second
+  file make remade "due to unknown reasons" in each later call. ``be7c26e``
+  gives the SPEF a rule of its own; on the development build a later call
+  then ran no extraction and no layout session.
 - Not run in r18: the scan, reset and flat timing checks on the final
   layouts, the idle and stopped power, the final-netlist bench and its
   record, and ``make release``. The stopped-channel and idle-ratio targets

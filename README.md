@@ -79,7 +79,7 @@ the sustained workload. r17 is release 1.2's run, r18 this release's.
 
 Each is described in the [DDC integration notes, section 10](doc/integration.rst).
 
-- Release 1.3's top fails `routing` and `drc` at tile pins on the spine edge, and later steps of `make signoff` rebuild the routed repair stages although nothing changed (10.5).
+- Release 1.3's top fails `routing` and `drc` at tile pins on the spine edge; the slew fix and the make rule that stopped later steps from rebuilding the routed stages have had no whole run yet (10.5).
 - The recovery's and final repair's margins rest on gaps measured in one run; the crossing keeps 71 hold cells; sign-off's clock skew counts the lockup latches (10.3).
 - The crossing's stability check sits in the RTL, since sign-off rejects a bench that reaches inside; an unreachable mutant survives in the tile; the idle case reads its leakage low; tile 15's stimulus is near DC (10.1).
 - The `axi_aclk` registers share scan chain 0, and an access just after some core resets gets SLVERR (10.2); the IR figure depends on how sign-off loads the tiles, DRC covers sign-off's windows and LVS extracts no devices (10.4, 10.5).
