@@ -12,6 +12,97 @@ if {$view ne "lef"} {
 source flow/load.tcl
 read_db $level_dir/$source.odb
 
+set ::pin_overlaps 0
+set ::band_cut_count 0
+
+# rects_minus RECTS HOLE: the rectangles {x0 y0 x1 y1} less the rectangle HOLE
+proc rects_minus {rects hole} {
+  lassign $hole hx0 hy0 hx1 hy1
+  set out {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+      lappend out $rect
+      continue
+    }
+    set cx0 [expr {max($x0, $hx0)}]
+    set cx1 [expr {min($x1, $hx1)}]
+    if {$x0 < $cx0} { lappend out [list $x0 $y0 $cx0 $y1] }
+    if {$cx1 < $x1} { lappend out [list $cx1 $y0 $x1 $y1] }
+    if {$y0 < $hy0} { lappend out [list $cx0 $y0 $cx1 $hy0] }
+    if {$hy1 < $y1} { lappend out [list $cx0 $hy1 $cx1 $y1] }
+  }
+  return $out
+}
+
+# band_cuts: dict of cut layer -> rectangles (microns, from the die's lower
+# left corner) of every via cut of the signal and supply wiring that lies
+# within the abstract's edge band
+proc band_cuts {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  if {![regexp -- {-edge_detail\s+(\S+)} $::env(ABSTRACT_OPTIONS) -> edge]} {
+    error "ABSTRACT_OPTIONS has no -edge_detail: the edge band is unknown"
+  }
+  set band [expr {round($edge * $dbu)}]
+  set x0 [$die xMin]; set y0 [$die yMin]; set x1 [$die xMax]; set y1 [$die yMax]
+  set inner [list [expr {$x0 + $band}] [expr {$y0 + $band}] [expr {$x1 - $band}] [expr {$y1 - $band}]]
+  set cuts {}
+  set seen {}
+  foreach net [$block getNets] {
+    set placed {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set itr [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $itr begin $wire
+      while {[$itr next $shape]} {
+        if {![$shape isVia]} { continue }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend placed [list $via [$shape xMin] [$shape yMin]]
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} { continue }
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+        lappend placed [list $via [$sbox xMin] [$sbox yMin]]
+      }
+    }
+    foreach item $placed {
+      lassign $item via sx sy
+      # The shape is the via's outline placed; its boxes are given about
+      # the via's origin.
+      set outline [$via getBBox]
+      set dx [expr {$sx - [$outline xMin]}]
+      set dy [expr {$sy - [$outline yMin]}]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} { continue }
+        set bx0 [expr {[$box xMin] + $dx}]; set by0 [expr {[$box yMin] + $dy}]
+        set bx1 [expr {[$box xMax] + $dx}]; set by1 [expr {[$box yMax] + $dy}]
+        if {$bx0 >= [lindex $inner 0] && $by0 >= [lindex $inner 1]
+            && $bx1 <= [lindex $inner 2] && $by1 <= [lindex $inner 3]} {
+          continue
+        }
+        set rect {}
+        foreach value [list [expr {$bx0 - $x0}] [expr {$by0 - $y0}] [expr {$bx1 - $x0}] [expr {$by1 - $y0}]] {
+          lappend rect [regsub {\.?0+$} [format %.5f [expr {double($value) / $dbu}]] {}]
+        }
+        set key [list [$layer getName] {*}$rect]
+        if {[dict exists $seen $key]} { continue }
+        dict set seen $key 1
+        dict lappend cuts [$layer getName] $rect
+        incr ::band_cut_count
+      }
+    }
+  }
+  return $cuts
+}
+
 if {$view eq "lef"} {
   # ---------------------------------------------------------------- abstract
   # Each used layer is closed except for a band along the edges, where the
@@ -27,20 +118,30 @@ if {$view eq "lef"} {
   set lines [split [read $file] \n]
   close $file
   set pin_shapes {}
+  set signal_shapes {}
   set section ""
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     switch -- [lindex $words 0] {
-      PIN   { set section pin }
+      PIN   { set section pin; set use SIGNAL }
       OBS   { set section obs }
+      USE   { set use [string trimright [lindex $words 1] ";"] }
       LAYER { set layer [lindex $words 1] }
       RECT  {
         if {$section eq "pin"} {
           dict set pin_shapes [list $layer {*}[lrange $words 1 4]] 1
+          if {$use ni {POWER GROUND}} {
+            dict set signal_shapes [list $layer {*}[lrange $words 1 4]] 1
+          }
         }
       }
     }
   }
+  # An obstruction that overlaps a signal pin on the same layer is the pin's
+  # own wire running on past it. A router check takes the part over the pin
+  # for another object inside the end-of-line keep-out of a parent's wire
+  # that ends in the pin, so only the part outside the pin is kept. Supply
+  # straps stay under the obstructions that cover them, as before.
   set kept {}
   set section ""
   foreach line $lines {
@@ -50,12 +151,41 @@ if {$view eq "lef"} {
       OBS   { set section obs }
       LAYER { set layer [lindex $words 1] }
     }
-    if {$section eq "obs" && [lindex $words 0] eq "RECT"
-        && [dict exists $pin_shapes [list $layer {*}[lrange $words 1 4]]]} {
-      continue
+    if {$section eq "obs" && [lindex $words 0] eq "RECT"} {
+      set rect [lrange $words 1 4]
+      if {[dict exists $pin_shapes [list $layer {*}$rect]]} {
+        continue
+      }
+      set pieces [list $rect]
+      dict for {key -} $signal_shapes {
+        if {[lindex $key 0] eq $layer} {
+          set pieces [rects_minus $pieces [lrange $key 1 4]]
+        }
+      }
+      if {$pieces ne [list $rect]} {
+        incr ::pin_overlaps
+        foreach piece $pieces {
+          lappend kept "      RECT  [join $piece { }] ;"
+        }
+        continue
+      }
+    }
+    if {$section eq "obs" && $words eq "END"} {
+      # The abstract writes no cut layer. The level's vias in the edge band,
+      # where the parent routes up to the pins, are written as drawn, so
+      # that the parent keeps its own vias at the cut spacing from them.
+      dict for {cut_layer rects} [band_cuts] {
+        lappend kept "    LAYER $cut_layer ;"
+        foreach rect $rects {
+          lappend kept "      RECT  [join $rect { }] ;"
+        }
+      }
+      set section ""
     }
     lappend kept $line
   }
+  puts "views: [expr {$::pin_overlaps + 0}] obstructions cut back to the outside of a pin,\
+        $::band_cut_count cut shapes of the edge band written"
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
   close $file
