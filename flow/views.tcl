@@ -35,6 +35,30 @@ proc rects_minus {rects hole} {
   return $out
 }
 
+# in_line_minus RECTS PIN: the rectangles less the pin and less each piece
+# that a rectangle overlapping the pin leaves in line with it, within the
+# pin's width: the pin's own stub
+proc in_line_minus {rects pin} {
+  lassign $pin px0 py0 px1 py1
+  set out {}
+  foreach rect $rects {
+    lassign $rect x0 y0 x1 y1
+    if {$px0 >= $x1 || $px1 <= $x0 || $py0 >= $y1 || $py1 <= $y0} {
+      lappend out $rect
+      continue
+    }
+    set upright [expr {$py1 - $py0 > $px1 - $px0}]
+    foreach piece [rects_minus [list $rect] $pin] {
+      lassign $piece qx0 qy0 qx1 qy1
+      if {$upright ? ($qx0 >= $px0 && $qx1 <= $px1) : ($qy0 >= $py0 && $qy1 <= $py1)} {
+        continue
+      }
+      lappend out $piece
+    }
+  }
+  return $out
+}
+
 # band_cuts: dict of cut layer -> rectangles (microns, from the die's lower
 # left corner) of every via cut of the signal and supply wiring that lies
 # within the abstract's edge band
@@ -138,10 +162,13 @@ if {$view eq "lef"} {
     }
   }
   # An obstruction that overlaps a signal pin on the same layer is the pin's
-  # own wire running on past it. A router check takes the part over the pin
-  # for another object inside the end-of-line keep-out of a parent's wire
-  # that ends in the pin, so only the part outside the pin is kept. Supply
-  # straps stay under the obstructions that cover them, as before.
+  # own wire running on past it to the level's via. A router check takes it
+  # for another object at the pin's inner end, inside the end-of-line
+  # keep-out of the pin and the parent's wire that joins it. The part over
+  # the pin and the stub in line with it, no wider than the pin, are
+  # therefore left out: they are the pin's net, which the parent can only
+  # join. Any wider part stays. Supply straps stay under the obstructions
+  # that cover them, as before.
   set kept {}
   set section ""
   foreach line $lines {
@@ -159,7 +186,7 @@ if {$view eq "lef"} {
       set pieces [list $rect]
       dict for {key -} $signal_shapes {
         if {[lindex $key 0] eq $layer} {
-          set pieces [rects_minus $pieces [lrange $key 1 4]]
+          set pieces [in_line_minus $pieces [lrange $key 1 4]]
         }
       }
       if {$pieces ne [list $rect]} {
@@ -184,7 +211,7 @@ if {$view eq "lef"} {
     }
     lappend kept $line
   }
-  puts "views: [expr {$::pin_overlaps + 0}] obstructions cut back to the outside of a pin,\
+  puts "views: [expr {$::pin_overlaps + 0}] obstructions over a signal pin cut back to what lies beside it,\
         $::band_cut_count cut shapes of the edge band written"
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
