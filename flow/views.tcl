@@ -130,11 +130,12 @@ proc band_cuts {} {
 # band_closure LAYERS SIGNAL POWER: dict of routing layer -> obstruction
 # rectangles (microns, from the die's lower left corner) that close the edge
 # band on each of LAYERS, except for a column through the band at each
-# signal pin of the layer and the supply pins' own shapes. SIGNAL and POWER
-# are dicts keyed by {layer x0 y0 x1 y1}. A pin's column is the pin widened
-# along the edge up to the centre lines of the neighbouring tracks, so that
-# the parent reaches the pin only on its own track, from outside, and keeps
-# the layer's spacing from the column's sides.
+# signal pin, on the pin's layer and every layer above it, and the supply
+# pins' own shapes. SIGNAL and POWER are dicts keyed by {layer x0 y0 x1 y1}.
+# On the pin's layer the column is the pin widened along the edge up to the
+# centre lines of the neighbouring tracks, so that the parent reaches the
+# pin on its own track, from outside or from above, and keeps the layer's
+# spacing from the column's sides. Layers below a pin stay closed.
 proc band_closure {layers signal power} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -149,10 +150,22 @@ proc band_closure {layers signal power} {
   foreach layer $layers {
     set tech_layer [$tech findLayer $layer]
     if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} { continue }
-    set side [expr {double([$tech_layer getPitch]) / $dbu - double([$tech_layer getWidth]) / $dbu / 2}]
+    set pitch [expr {double([$tech_layer getPitch]) / $dbu}]
+    set level [$tech_layer getRoutingLevel]
     set rects $strips
     dict for {key -} $signal {
-      if {[lindex $key 0] ne $layer} { continue }
+      set pin_layer [$tech findLayer [lindex $key 0]]
+      if {[lindex $key 0] eq $layer} {
+        set side [expr {$pitch - double([$tech_layer getWidth]) / $dbu / 2}]
+      } elseif {$pin_layer ne "NULL" && $level > [$pin_layer getRoutingLevel]} {
+        # Above a pin the column is wider, two of the layer's pitches to
+        # each side, so that the parent's via onto the pin and its landing
+        # on this layer keep their spacing: the parent reaches a pin from
+        # above as well as along its own layer.
+        set side [expr {2 * $pitch}]
+      } else {
+        continue
+      }
       lassign [lrange $key 1 4] px0 py0 px1 py1
       if {$py0 <= 0} {
         set hole [list [expr {$px0 - $side}] 0 [expr {$px1 + $side}] $band]
