@@ -817,9 +817,26 @@ tile gave SIGNOFF PASS, and the top SIGNOFF FAIL on ``electrical`` (57 pins
 over the slew limit at SS), ``routing`` (four markers) and ``drc`` (one
 marker). No record commit was made and ``make release`` did not run, so
 release 1.3 is not signed off, and release 1.2 stays the hand-off (section
-8 describes release 1.2's). The slew failure is mended in ``72902a8`` and
-passed sign-off's ``electrical`` check with ``--only`` on a development
-build; the routing and DRC markers are open (section 10.5).
+8 describes release 1.2's). The slew failure is mended in ``72902a8``.
+
+Run r19 ran the same procedure at ``2b0c41f``, with the slew repair, the
+SPEF rule of ``be7c26e`` and abstracts that carry their edge band's vias as
+cut obstructions. The tile gave SIGNOFF PASS again; the top passed
+``electrical`` and ``routing`` and failed ``lvs`` (one short) and ``drc``
+(two V2 spacing markers), where the top's router had run along tile 8's
+edge band. ``27f0534`` and ``ec43bce`` close that band in the abstracts
+(section 10.5). No whole run has been made with them, so release 1.3 is
+still not signed off.
+
+For the transceiver, the abstracts of release 1.3 differ from release 1.2's
+at the edges: each edge band of 1 um is closed on every layer of the
+obstructions except for a column at each signal pin, which reaches
+neighbouring tracks' centre lines on the pin's layer and two pitches to
+each side on the layers above it, and the supply pins' shapes; the band's
+vias are written as obstructions on the cut layers V1 to V4; and a signal
+pin's own wire running on inward from the pin is not written. A signal pin
+is therefore reached only on its own track, from outside the level or from
+the layers above it.
 
 The changes since release 1.2 are listed below (run r18 gives every
 attempt's figures).
@@ -981,11 +998,18 @@ the LEF view check would fail such an abstract.
 In run r18 the top failed sign-off's ``routing`` check on four end-of-line
 keep-out markers on M5, where net ``_0858_`` (``cfg_data[16]``) ends inside
 the pins of tiles 0 and 1 and its end-of-line keep-out reaches the tiles'
-own shapes below the pins, and its ``drc`` check on one V4
-spacing marker at tile 1's spine edge. The layout tool's router reported no
-violation at any stage, and the tile's abstract carries no cut shapes, so
-the router does not see what the deck sees there. Releases 1.0.1 to 1.2
-routed the same pins clean. The cause is not yet found.
+own shapes below the pins, and its ``drc`` check on one V4 spacing marker
+at tile 1's spine edge. The cause was the abstract's edge band, where the
+tile's shapes are written as drawn and the rest of the band is open: the
+router saw no cut there and ran wires along the band. ``dbb9628`` writes the
+band's vias as cut obstructions and ``2b0c41f`` leaves each pin's in-line
+stub out of the obstructions, which cleared ``routing`` in run r19. The
+top's router then ran a net along tile 8's band onto a hidden stub: one LVS
+short and two V2 spacing markers (run r19, section 3). ``27f0534`` closes
+the band but for a column at each signal pin, and ``ec43bce`` opens the
+column on the layers above the pin too, since with M4 closed the router
+found no access to the M3 pins (run r19, section 4). Its tile abstract
+passes the LEF view check; no whole run has been made with it.
 
 From the ``handoff`` step on, each later step of ``make signoff`` that names
 a final layout had make rebuild both levels' routed repair stages from the
@@ -995,4 +1019,5 @@ passed), but each such step took about 16 minutes more. The cause was the
 rule that named every corner's SPEF of an extraction as its targets, whose
 second file make remade in every later call; ``be7c26e`` gives the SPEF a
 rule of its own, and a later call then ran no extraction and no layout
-session. No whole run has been made with it yet.
+session. Run r19 ran with it, but its build was lost before the later
+steps' times were read, so the fix has no whole-run figure yet.

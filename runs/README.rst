@@ -90,6 +90,10 @@ Record                             Subject
                                    stop in the source, repairs on failing
                                    cones, power recovery, final repair on
                                    sign-off's extraction
+`r19_release.rst`_                 release 1.3, second whole run, not signed
+                                   off: the top's LVS short and DRC markers
+                                   where its router ran along a tile's edge
+                                   band
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -110,3 +114,4 @@ Record                             Subject
 .. _r16_release.rst: r16_release.rst
 .. _r17_release.rst: r17_release.rst
 .. _r18_release.rst: r18_release.rst
+.. _r19_release.rst: r19_release.rst

@@ -14,23 +14,26 @@ register file, the run, sync and channel stop control and the JESD egress.
 ## Status
 
 Release 1.2 (design commit `4d4fba6`, record commit `7cb265e`, tag `v1.2`)
-is the signed-off hand-off. Release 1.3 is **not signed off**: run r18
-rebuilt both levels from the RTL on a clean clone of design commit
-`24486e1`, and the tile gave SIGNOFF PASS while the top gave SIGNOFF FAIL on
-three checks:
+is the signed-off hand-off. Release 1.3 is **not signed off**; two whole
+runs of `make signoff` on clean clones failed at the top, and the tile gave
+SIGNOFF PASS in both:
 
-- `electrical`: 57 pins over the 320-ps slew limit at SS, on the source
-  selects' decodes, whose repair at global route the layout tool takes back
-  for want of room in the spine's region. The final repair now sizes up the
-  drivers of such nets on sign-off's extraction (`72902a8`), which passed
-  sign-off's `electrical` check on a development build of the same flow,
-  not yet in a whole run.
-- `routing` and `drc`: four end-of-line keep-out markers on M5 and one V4
-  spacing marker where top routes meet tile pins at the spine edge; the
-  layout tool's router reports none. Open, cause not yet found.
+- Run r18 (design commit `24486e1`): the top failed `electrical` (57 pins
+  over the slew limit), `routing` and `drc` (markers at tile pins). The
+  slew repair on sign-off's extraction (`72902a8`) mended the first.
+- Run r19 (design commit `2b0c41f`): the top passed `electrical` and
+  `routing` and failed `lvs` (one short) and `drc` (two V2 spacing
+  markers), where the top's router ran along tile 8's 1-um edge band,
+  which the tile's abstract leaves open, onto a pin's own wire that the
+  abstract does not show ([run r19](runs/r19_release.rst)).
+- `27f0534` and `ec43bce` close each abstract's edge band except for a
+  column at each signal pin, on the pin's layer and above. The tile's
+  abstract passes the LEF view check on a development build; no whole run
+  has been made with it, so the next step is run r20 on a clean clone.
 
-No record commit was made and `make release` did not run. The targets
-that run r18 measured are in the table below.
+No record commit was made and `make release` did not run for release 1.3.
+The targets that run r18 measured are in the table below; run r19's build
+was lost with its machine before its figures beyond the verdicts were read.
 
 What changed since release 1.2, and why:
 
@@ -79,7 +82,7 @@ the sustained workload. r17 is release 1.2's run, r18 this release's.
 
 Each is described in the [DDC integration notes, section 10](doc/integration.rst).
 
-- Release 1.3's top fails `routing` and `drc` at tile pins on the spine edge; the slew fix and the make rule that stopped later steps from rebuilding the routed stages have had no whole run yet (10.5).
+- Release 1.3's top failed `lvs` and `drc` at tile pins on the spine edge in run r19; the edge-band closure that answers it has had no whole run yet (10.5).
 - The recovery's and final repair's margins rest on gaps measured in one run; the crossing keeps 71 hold cells; sign-off's clock skew counts the lockup latches (10.3).
 - The crossing's stability check sits in the RTL, since sign-off rejects a bench that reaches inside; an unreachable mutant survives in the tile; the idle case reads its leakage low; tile 15's stimulus is near DC (10.1).
 - The `axi_aclk` registers share scan chain 0, and an access just after some core resets gets SLVERR (10.2); the IR figure depends on how sign-off loads the tiles, DRC covers sign-off's windows and LVS extracts no devices (10.4, 10.5).
@@ -92,7 +95,7 @@ Each is described in the [DDC integration notes, section 10](doc/integration.rst
 | 1.0.1 | `bc5ec30` | `4a88253` (empty) | [r15](runs/r15_release.rst) | signed off |
 | 1.1 | `61e3c15` | `7063cae` | [r16](runs/r16_release.rst) | signed off; crossing hold cells open |
 | 1.2 | `4d4fba6` | `7cb265e` | [r17](runs/r17_release.rst) | signed off, the top as an ECO; crossing hold cells open |
-| 1.3 | `24486e1` (run r18) | none | [r18](runs/r18_release.rst) | not signed off: top fails `electrical`, `routing`, `drc` |
+| 1.3 | `24486e1` (run r18), `2b0c41f` (run r19) | none | [r18](runs/r18_release.rst), [r19](runs/r19_release.rst) | not signed off: top failed `electrical`, `routing`, `drc` (r18), `lvs`, `drc` (r19) |
 
 Each design commit rebuilds its release on a clean clone; the procedure and
 every release's changes are in the DDC integration notes, section 9.
