@@ -127,77 +127,6 @@ proc band_cuts {} {
   return $cuts
 }
 
-# band_closure LAYERS SIGNAL POWER: dict of routing layer -> obstruction
-# rectangles (microns, from the die's lower left corner) that close the edge
-# band on each of LAYERS, except for a column through the band at each
-# signal pin, on the pin's layer and every layer above it, and the supply
-# pins' own shapes. SIGNAL and POWER are dicts keyed by {layer x0 y0 x1 y1}.
-# On the pin's layer the column is the pin widened along the edge up to the
-# centre lines of the neighbouring tracks, so that the parent reaches the
-# pin on its own track, from outside or from above, and keeps the layer's
-# spacing from the column's sides. Layers below a pin stay closed.
-proc band_closure {layers signal power} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  regexp -- {-edge_detail\s+(\S+)} $::env(ABSTRACT_OPTIONS) -> band
-  set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
-  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
-  set strips [list [list 0 0 $width $band] [list 0 [expr {$height - $band}] $width $height] \
-                   [list 0 0 $band $height] [list [expr {$width - $band}] 0 $width $height]]
-  set closure {}
-  foreach layer $layers {
-    set tech_layer [$tech findLayer $layer]
-    if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} { continue }
-    set pitch [expr {double([$tech_layer getPitch]) / $dbu}]
-    set level [$tech_layer getRoutingLevel]
-    set rects $strips
-    dict for {key -} $signal {
-      set pin_layer [$tech findLayer [lindex $key 0]]
-      if {[lindex $key 0] eq $layer} {
-        set side [expr {$pitch - double([$tech_layer getWidth]) / $dbu / 2}]
-      } elseif {$pin_layer ne "NULL" && $level > [$pin_layer getRoutingLevel]} {
-        # Above a pin the column is wider, two of the layer's pitches to
-        # each side, so that the parent's via onto the pin and its landing
-        # on this layer keep their spacing: the parent reaches a pin from
-        # above as well as along its own layer.
-        set side [expr {2 * $pitch}]
-      } else {
-        continue
-      }
-      lassign [lrange $key 1 4] px0 py0 px1 py1
-      if {$py0 <= 0} {
-        set hole [list [expr {$px0 - $side}] 0 [expr {$px1 + $side}] $band]
-      } elseif {$py1 >= $height} {
-        set hole [list [expr {$px0 - $side}] [expr {$height - $band}] [expr {$px1 + $side}] $height]
-      } elseif {$px0 <= 0} {
-        set hole [list 0 [expr {$py0 - $side}] $band [expr {$py1 + $side}]]
-      } elseif {$px1 >= $width} {
-        set hole [list [expr {$width - $band}] [expr {$py0 - $side}] $width [expr {$py1 + $side}]]
-      } else {
-        error "views: signal pin $key lies on no edge of the die"
-      }
-      set rects [rects_minus $rects $hole]
-    }
-    dict for {key -} $power {
-      if {[lindex $key 0] eq $layer} {
-        set rects [rects_minus $rects [lrange $key 1 4]]
-      }
-    }
-    foreach rect $rects {
-      set out {}
-      foreach value $rect {
-        lappend out [regsub {\.?0+$} [format %.5f $value] {}]
-      }
-      dict lappend closure $layer $out
-      incr ::band_closure_count
-    }
-  }
-  return $closure
-}
-set ::band_closure_count 0
-
 if {$view eq "lef"} {
   # ---------------------------------------------------------------- abstract
   # Each used layer is closed except for a band along the edges, where the
@@ -214,8 +143,6 @@ if {$view eq "lef"} {
   close $file
   set pin_shapes {}
   set signal_shapes {}
-  set power_shapes {}
-  set obs_layers {}
   set section ""
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
@@ -229,11 +156,7 @@ if {$view eq "lef"} {
           dict set pin_shapes [list $layer {*}[lrange $words 1 4]] 1
           if {$use ni {POWER GROUND}} {
             dict set signal_shapes [list $layer {*}[lrange $words 1 4]] 1
-          } else {
-            dict set power_shapes [list $layer {*}[lrange $words 1 4]] 1
           }
-        } elseif {$section eq "obs" && $layer ni $obs_layers} {
-          lappend obs_layers $layer
         }
       }
     }
@@ -278,17 +201,6 @@ if {$view eq "lef"} {
       # The abstract writes no cut layer. The level's vias in the edge band,
       # where the parent routes up to the pins, are written as drawn, so
       # that the parent keeps its own vias at the cut spacing from them.
-      # The band is then closed on every layer of the obstructions but for
-      # a column at each signal pin and the supply pins' shapes. The level's
-      # own wiring in the band is otherwise hidden from the parent where it
-      # runs on from a pin (above), and a parent's wire along the band, on
-      # any layer, could reach it or the vias beside it.
-      dict for {band_layer rects} [band_closure $obs_layers $signal_shapes $power_shapes] {
-        lappend kept "    LAYER $band_layer ;"
-        foreach rect $rects {
-          lappend kept "      RECT  [join $rect { }] ;"
-        }
-      }
       dict for {cut_layer rects} [band_cuts] {
         lappend kept "    LAYER $cut_layer ;"
         foreach rect $rects {
@@ -300,8 +212,7 @@ if {$view eq "lef"} {
     lappend kept $line
   }
   puts "views: [expr {$::pin_overlaps + 0}] obstructions over a signal pin cut back to what lies beside it,\
-        $::band_cut_count cut shapes of the edge band written,\
-        $::band_closure_count obstructions closing the edge band"
+        $::band_cut_count cut shapes of the edge band written"
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
   close $file
