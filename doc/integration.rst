@@ -824,19 +824,15 @@ SPEF rule of ``be7c26e`` and abstracts that carry their edge band's vias as
 cut obstructions. The tile gave SIGNOFF PASS again; the top passed
 ``electrical`` and ``routing`` and failed ``lvs`` (one short) and ``drc``
 (two V2 spacing markers), where the top's router had run along tile 8's
-edge band. ``27f0534`` and ``ec43bce`` close that band in the abstracts
-(section 10.5). No whole run has been made with them, so release 1.3 is
+edge band. Closing that band in the abstracts (``27f0534``, ``ec43bce``)
+left the top's detailed route with 2,977 violations on a development build,
+and ``2f3afba`` took it back out (run r19, section 4), so release 1.3 is
 still not signed off.
 
 For the transceiver, the abstracts of release 1.3 differ from release 1.2's
-at the edges: each edge band of 1 um is closed on every layer of the
-obstructions except for a column at each signal pin, which reaches
-neighbouring tracks' centre lines on the pin's layer and two pitches to
-each side on the layers above it, and the supply pins' shapes; the band's
-vias are written as obstructions on the cut layers V1 to V4; and a signal
-pin's own wire running on inward from the pin is not written. A signal pin
-is therefore reached only on its own track, from outside the level or from
-the layers above it.
+at the edges: the vias of each 1-um edge band are written as obstructions on
+the cut layers V1 to V4, and a signal pin's own wire running on inward from
+the pin is not written.
 
 The changes since release 1.2 are listed below (run r18 gives every
 attempt's figures).
@@ -1005,11 +1001,11 @@ router saw no cut there and ran wires along the band. ``dbb9628`` writes the
 band's vias as cut obstructions and ``2b0c41f`` leaves each pin's in-line
 stub out of the obstructions, which cleared ``routing`` in run r19. The
 top's router then ran a net along tile 8's band onto a hidden stub: one LVS
-short and two V2 spacing markers (run r19, section 3). ``27f0534`` closes
-the band but for a column at each signal pin, and ``ec43bce`` opens the
-column on the layers above the pin too, since with M4 closed the router
-found no access to the M3 pins (run r19, section 4). Its tile abstract
-passes the LEF view check; no whole run has been made with it.
+short and two V2 spacing markers (run r19, section 3). Closing the band
+but for a column at each pin (``27f0534``, ``ec43bce``) left 2,977
+violations in the top's detailed route and was taken back out (``2f3afba``).
+The short and the markers are open; run r19, section 4 names the next two
+ways to try.
 
 From the ``handoff`` step on, each later step of ``make signoff`` that names
 a final layout had make rebuild both levels' routed repair stages from the

@@ -60,7 +60,7 @@ The stubs had been left out because, drawn as obstructions (``dbb9628``), a
 development route kept three M3 end-of-line markers at the pins' inner
 ends, where the pin and the obstruction beside it count as two objects.
 
-4  Fix, not yet run whole
+4  Attempted fix, taken back out
 -------------------------
 
 ``27f0534`` closes the edge band of each abstract on every layer of its
@@ -75,9 +75,21 @@ closed.
 
 ``ec43bce`` opens the column on every layer above a pin as well, two of
 that layer's pitches to each side (VIA34's M4 landing is 40 nm wide), and
-keeps the layers below a pin closed. The tile's abstract then has 367
-closing obstructions, and the LEF view check finds every pin equal to the
-final DEF (131 pins, 155 shapes) on the development build. The top's
-detailed route with it was running when this record was written; its
-result, where read, is in the README's status. No whole run of
-``make signoff`` has been made on a design commit with ``ec43bce``.
+keeps the layers below a pin closed. The tile's abstract then had 367
+closing obstructions, and the LEF view check found every pin equal to the
+final DEF (131 pins, 155 shapes) on a development build. The top's detailed
+route with it ended after 11 rounds with 2,977 violations: 1,202 M4 spacing
+and 146 M4 end-of-line keep-out markers in the narrow columns between the
+spine and the tiles ("more nets than tracks" along the tiles' edges), and
+208 V3 cut shorts where the top's via onto an M3 pin meets the tile's own
+V3 inside the pin, written as a cut obstruction. The tiles' M3 pins are
+joined by their own V3 within the pin, so a parent that reaches them from
+M4 lands on that via.
+
+``2f3afba`` takes the closure back out: main's abstracts are those of run
+r19 again. The open items are run r19's one short and two V2 markers. Two
+ways remain to be tried on a development build: write each pin's stub as an
+obstruction that starts 50 nm past the pin's inner end (beyond the
+end-to-end spacing of 31 nm, and too short a gap for another net's wire or
+via), and close only M1 and M2 in the band, below every pin, so that the
+parent places no V2 there.

@@ -26,10 +26,10 @@ SIGNOFF PASS in both:
   markers), where the top's router ran along tile 8's 1-um edge band,
   which the tile's abstract leaves open, onto a pin's own wire that the
   abstract does not show ([run r19](runs/r19_release.rst)).
-- `27f0534` and `ec43bce` close each abstract's edge band except for a
-  column at each signal pin, on the pin's layer and above. The tile's
-  abstract passes the LEF view check on a development build; no whole run
-  has been made with it, so the next step is run r20 on a clean clone.
+- Closing each abstract's edge band but for a column at each pin
+  (`27f0534`, `ec43bce`) left the top's detailed route with 2,977
+  violations on a development build; `2f3afba` took it back out. Run r19's
+  short and markers are open, and no run r20 has been made.
 
 No record commit was made and `make release` did not run for release 1.3.
 The targets that run r18 measured are in the table below; run r19's build
@@ -82,7 +82,7 @@ the sustained workload. r17 is release 1.2's run, r18 this release's.
 
 Each is described in the [DDC integration notes, section 10](doc/integration.rst).
 
-- Release 1.3's top failed `lvs` and `drc` at tile pins on the spine edge in run r19; the edge-band closure that answers it has had no whole run yet (10.5).
+- Release 1.3's top failed `lvs` and `drc` at tile pins on the spine edge in run r19, where its router ran along a tile's edge band; a first fix was taken back out (10.5).
 - The recovery's and final repair's margins rest on gaps measured in one run; the crossing keeps 71 hold cells; sign-off's clock skew counts the lockup latches (10.3).
 - The crossing's stability check sits in the RTL, since sign-off rejects a bench that reaches inside; an unreachable mutant survives in the tile; the idle case reads its leakage low; tile 15's stimulus is near DC (10.1).
 - The `axi_aclk` registers share scan chain 0, and an access just after some core resets gets SLVERR (10.2); the IR figure depends on how sign-off loads the tiles, DRC covers sign-off's windows and LVS extracts no devices (10.4, 10.5).
