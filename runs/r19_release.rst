@@ -61,7 +61,7 @@ development route kept three M3 end-of-line markers at the pins' inner
 ends, where the pin and the obstruction beside it count as two objects.
 
 4  Attempted fix, taken back out
--------------------------
+--------------------------------
 
 ``27f0534`` closes the edge band of each abstract on every layer of its
 obstructions, except for a column through the band at each signal pin,
