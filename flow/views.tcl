@@ -35,10 +35,39 @@ proc rects_minus {rects hole} {
   return $out
 }
 
-# in_line_minus RECTS PIN: the rectangles less the pin and less each piece
+# Gap left open between a signal pin's inner end and the obstruction that
+# stands for the pin's own wire running on in line with it (its stub). The
+# metal in the gap is the pin's net, which the parent does not see; the gap
+# must therefore be too short to hold any shape of another net, and long
+# enough that a parent's wire or via ending on the pin keeps its end-of-line
+# keep-out clear of the obstruction. A foreign shape in line needs the
+# layer's end-to-end spacing at both ends and its minimum length (area over
+# width): M3 2 x 0.031 + 0.037 = 0.099 um, M4 and M5 2 x 0.040 + 0.083 =
+# 0.163 um, M6 and M7 2 x 0.040 + 0.068 = 0.148 um. The keep-out reaches
+# 0.031 um ahead of an M3 line end, 0.048 um on M4 to M7. Two pitches lie
+# between the bounds on every pin layer (0.072, 0.096, 0.096, 0.128, 0.128),
+# with at least 0.041 um for a parent's via enclosure past the pin's end.
+# The bounds come from the technology LEF's LEF58_SPACING ENDTOEND, AREA,
+# WIDTH and LEF58_EOLKEEPOUT of each layer.
+set ::stub_bounds {M3 {0.031 0.099} M4 {0.048 0.163} M5 {0.048 0.163} M6 {0.048 0.148} M7 {0.048 0.148}}
+proc stub_gap {layer} {
+  if {![dict exists $::stub_bounds $layer]} {
+    error "views: no stub gap bounds for signal pin layer $layer"
+  }
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set gap [expr {2.0 * [$tech_layer getPitch] / $dbu}]
+  lassign [dict get $::stub_bounds $layer] low high
+  if {$gap <= $low || $gap >= $high} {
+    error "views: stub gap $gap um on $layer lies outside ($low, $high)"
+  }
+  return $gap
+}
+
+# in_line_minus RECTS PIN GAP: the rectangles less the pin, with each piece
 # that a rectangle overlapping the pin leaves in line with it, within the
-# pin's width: the pin's own stub
-proc in_line_minus {rects pin} {
+# pin's width (the pin's own stub), cut back by GAP from the pin's end
+proc in_line_minus {rects pin gap} {
   lassign $pin px0 py0 px1 py1
   set out {}
   foreach rect $rects {
@@ -50,14 +79,60 @@ proc in_line_minus {rects pin} {
     set upright [expr {$py1 - $py0 > $px1 - $px0}]
     foreach piece [rects_minus [list $rect] $pin] {
       lassign $piece qx0 qy0 qx1 qy1
-      if {$upright ? ($qx0 >= $px0 && $qx1 <= $px1) : ($qy0 >= $py0 && $qy1 <= $py1)} {
-        continue
+      if {$upright && $qx0 >= $px0 && $qx1 <= $px1} {
+        if {$qy1 <= $py0} {
+          set qy1 [expr {$py0 - $gap}]
+        } else {
+          set qy0 [expr {$py1 + $gap}]
+        }
+        if {$qy1 <= $qy0} { continue }
+        incr ::stub_count
+      } elseif {!$upright && $qy0 >= $py0 && $qy1 <= $py1} {
+        if {$qx1 <= $px0} {
+          set qx1 [expr {$px0 - $gap}]
+        } else {
+          set qx0 [expr {$px1 + $gap}]
+        }
+        if {$qx1 <= $qx0} { continue }
+        incr ::stub_count
       }
-      lappend out $piece
+      lappend out [lmap value [list $qx0 $qy0 $qx1 $qy1] {regsub {\.?0+$} [format %.5f $value] {}}]
     }
   }
   return $out
 }
+set ::stub_count 0
+
+# band_closure LAYERS POWER: dict of routing layer -> obstruction rectangles
+# (microns, from the die's lower left corner) that close the edge band on
+# each of LAYERS but for the supply pins' own shapes (POWER, keyed by
+# {layer x0 y0 x1 y1})
+proc band_closure {layers power} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  regexp -- {-edge_detail\s+(\S+)} $::env(ABSTRACT_OPTIONS) -> band
+  set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  set strips [list [list 0 0 $width $band] [list 0 [expr {$height - $band}] $width $height] \
+                   [list 0 $band $band [expr {$height - $band}]] \
+                   [list [expr {$width - $band}] $band $width [expr {$height - $band}]]]
+  set closure {}
+  foreach layer $layers {
+    set rects $strips
+    dict for {key -} $power {
+      if {[lindex $key 0] eq $layer} {
+        set rects [rects_minus $rects [lrange $key 1 4]]
+      }
+    }
+    foreach rect $rects {
+      dict lappend closure $layer [lmap value $rect {regsub {\.?0+$} [format %.5f $value] {}}]
+      incr ::band_closure_count
+    }
+  }
+  return $closure
+}
+set ::band_closure_count 0
 
 # band_cuts: dict of cut layer -> rectangles (microns, from the die's lower
 # left corner) of every via cut of the signal and supply wiring that lies
@@ -143,6 +218,8 @@ if {$view eq "lef"} {
   close $file
   set pin_shapes {}
   set signal_shapes {}
+  set power_shapes {}
+  set obs_layers {}
   set section ""
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
@@ -156,7 +233,11 @@ if {$view eq "lef"} {
           dict set pin_shapes [list $layer {*}[lrange $words 1 4]] 1
           if {$use ni {POWER GROUND}} {
             dict set signal_shapes [list $layer {*}[lrange $words 1 4]] 1
+          } else {
+            dict set power_shapes [list $layer {*}[lrange $words 1 4]] 1
           }
+        } elseif {$section eq "obs" && $layer ni $obs_layers} {
+          lappend obs_layers $layer
         }
       }
     }
@@ -165,10 +246,36 @@ if {$view eq "lef"} {
   # own wire running on past it to the level's via. A router check takes it
   # for another object at the pin's inner end, inside the end-of-line
   # keep-out of the pin and the parent's wire that joins it. The part over
-  # the pin and the stub in line with it, no wider than the pin, are
-  # therefore left out: they are the pin's net, which the parent can only
-  # join. Any wider part stays. Supply straps stay under the obstructions
+  # the pin is therefore left out, and the stub in line with it, no wider
+  # than the pin, starts the layer's stub gap (stub_gap) past the pin's end:
+  # the gap holds only the pin's own metal, and no shape of another net fits
+  # into it. Any wider part stays. Supply straps stay under the obstructions
   # that cover them, as before.
+  set gaps {}
+  dict for {key -} $signal_shapes {
+    set pin_layer [lindex $key 0]
+    if {![dict exists $gaps $pin_layer]} {
+      dict set gaps $pin_layer [stub_gap $pin_layer]
+    }
+  }
+  # The edge band stays open only on the signal pins' layers and above. On
+  # the obstruction layers below the lowest of them, which the parent needs
+  # for no pin, it is closed, so that the parent puts no wire and no via of
+  # those layers beside the level's own vias in the band.
+  set tech [[ord::get_db] getTech]
+  set lowest ""
+  foreach pin_layer [dict keys $gaps] {
+    set level [[$tech findLayer $pin_layer] getRoutingLevel]
+    if {$lowest eq "" || $level < $lowest} { set lowest $level }
+  }
+  set closed_layers {}
+  foreach obs_layer $obs_layers {
+    set tech_layer [$tech findLayer $obs_layer]
+    if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"
+        && [$tech_layer getRoutingLevel] < $lowest} {
+      lappend closed_layers $obs_layer
+    }
+  }
   set kept {}
   set section ""
   foreach line $lines {
@@ -186,7 +293,7 @@ if {$view eq "lef"} {
       set pieces [list $rect]
       dict for {key -} $signal_shapes {
         if {[lindex $key 0] eq $layer} {
-          set pieces [in_line_minus $pieces [lrange $key 1 4]]
+          set pieces [in_line_minus $pieces [lrange $key 1 4] [dict get $gaps $layer]]
         }
       }
       if {$pieces ne [list $rect]} {
@@ -201,6 +308,12 @@ if {$view eq "lef"} {
       # The abstract writes no cut layer. The level's vias in the edge band,
       # where the parent routes up to the pins, are written as drawn, so
       # that the parent keeps its own vias at the cut spacing from them.
+      dict for {band_layer rects} [band_closure $closed_layers $power_shapes] {
+        lappend kept "    LAYER $band_layer ;"
+        foreach rect $rects {
+          lappend kept "      RECT  [join $rect { }] ;"
+        }
+      }
       dict for {cut_layer rects} [band_cuts] {
         lappend kept "    LAYER $cut_layer ;"
         foreach rect $rects {
@@ -212,7 +325,9 @@ if {$view eq "lef"} {
     lappend kept $line
   }
   puts "views: [expr {$::pin_overlaps + 0}] obstructions over a signal pin cut back to what lies beside it,\
-        $::band_cut_count cut shapes of the edge band written"
+        $::stub_count pin stubs written from their gap on,\
+        $::band_cut_count cut shapes of the edge band written,\
+        $::band_closure_count obstructions closing the edge band on [join $closed_layers {, }]"
   set file [open $lef w]
   puts -nonewline $file [join $kept \n]
   close $file
