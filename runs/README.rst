@@ -37,6 +37,10 @@ r17    both   4d4fba6  SIGNOFF PASS, both,   +16.0     0         +4.7    0      
                        release bars, ECO
 r18    both   24486e1  tile PASS, top FAIL   +16.8     0         +6.5    0         5    2,735 own cells; tile 3,291 (53.9%)
                        (slew, routing, DRC)
+r19    both   2b0c41f  tile PASS, top FAIL   --        --        --      0         2    --
+                       (LVS, DRC)
+r20    both   cd29117  SIGNOFF PASS, both,   +12.3     0         +6.7    0         0    2,738 own cells; tile 3,291 (53.9%)
+                       release bars
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
@@ -46,10 +50,13 @@ Hold is at FF, at the sign-off run where there is one. ``signoff.csv`` is writte
 (runs r14 and r15, both levels, with the same rows, run r16, which
 changed the top's rows, and run r17, which added the rows of the ECO'd top,
 ``ddc_top-eco``) and holds the figures that later runs are held to.
-Run r18 made no record commit, so ``signoff.csv`` keeps runs r16's and r17's
-rows; its DRC column counts sign-off's four routing markers and one DRC
-marker, and its area is sign-off's cell area of the top's own cells.
-Setup in rows r09, r10, r12, r14, r15, r16, r17 and r18 is the top's (in r17 the ECO'd top's); r09's is the layout
+Runs r18 and r19 made no record commit; run r20's record commit ``536e90c``
+wrote both levels' rows, the top's as ``ddc_top`` again. Run r18's DRC
+column counts sign-off's four routing markers and one DRC marker, run
+r19's its two DRC markers (its build was lost before its slack was read),
+and the areas of r18 and r20 are sign-off's cell area of the top's own
+cells.
+Setup in rows r09, r10, r12, r14, r15, r16, r17, r18 and r20 is the top's (in r17 the ECO'd top's); r09's is the layout
 tool's own extraction and the others' the sign-off command's, and their
 areas are the layout tool's design area less the tiles (r09) and
 sign-off's cell area (r10, r14, r15, r16, r17). Run r13 ran the IR check alone, on the
@@ -94,6 +101,9 @@ Record                             Subject
                                    off: the top's LVS short and DRC markers
                                    where its router ran along a tile's edge
                                    band
+`r20_release.rst`_                 release 1.3, signed off: the abstracts'
+                                   pin stubs and edge band closed; flat setup
+                                   on the delivered files missed
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -115,3 +125,4 @@ Record                             Subject
 .. _r17_release.rst: r17_release.rst
 .. _r18_release.rst: r18_release.rst
 .. _r19_release.rst: r19_release.rst
+.. _r20_release.rst: r20_release.rst
