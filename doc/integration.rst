@@ -811,31 +811,39 @@ causes. The crossing-class hold cells of release 1.1 stay open
 
 Release 1.3 folds the channel stop into the RTL and the top bench and
 rebuilds both levels from the RTL with the repairs, the power recovery and
-the final repair of the DDC specification, section 10. Run r18 ran the
-procedure of section 9.1 at design commit ``24486e1`` on a clean clone: the
-tile gave SIGNOFF PASS, and the top SIGNOFF FAIL on ``electrical`` (57 pins
-over the slew limit at SS), ``routing`` (four markers) and ``drc`` (one
-marker). No record commit was made and ``make release`` did not run, so
-release 1.3 is not signed off, and release 1.2 stays the hand-off (section
-8 describes release 1.2's). The slew failure is mended in ``72902a8``.
+the final repair of the DDC specification, section 10. Its design commit is
+``cd29117`` and its record commit ``536e90c`` (tag ``v1.3``): run r20 ran the
+procedure of section 9.1 on a clean clone, ``make signoff`` passed all 23
+steps with SIGNOFF PASS on both levels, and ``make release`` passed with the
+release bars. Section 8 still describes release 1.2's hand-off record; run
+r20, section 4, gives release 1.3's figures against it.
 
-Run r19 ran the same procedure at ``2b0c41f``, with the slew repair, the
-SPEF rule of ``be7c26e`` and abstracts that carry their edge band's vias as
-cut obstructions. The tile gave SIGNOFF PASS again; the top passed
-``electrical`` and ``routing`` and failed ``lvs`` (one short) and ``drc``
-(two V2 spacing markers), where the top's router had run along tile 8's
-edge band. Closing that band in the abstracts (``27f0534``, ``ec43bce``)
-left the top's detailed route with 2,977 violations on a development build,
-and ``2f3afba`` took it back out (run r19, section 4), so release 1.3 is
-still not signed off.
+Two earlier whole runs failed at the top. Run r18 (``24486e1``) failed
+``electrical`` (57 pins over the slew limit, mended in ``72902a8``),
+``routing`` and ``drc``; run r19 (``2b0c41f``) failed ``lvs`` (one short) and
+``drc`` (two V2 spacing markers), where the top's router ran along tile 8's
+edge band onto a pin stub that the abstract did not show. Closing the band
+but for a column at each pin (``27f0534``, ``ec43bce``) left the top's
+detailed route with 2,977 violations and was taken back out (``2f3afba``).
+``cd29117`` writes each stub as an obstruction from two pitches past its
+pin and closes the band below the pin layers (run r20, section 3).
+
+One target of the release is missed: flat setup on the delivered files,
++5.52 ps against at least +8.2 ps (section 10.3), listed in
+``signoff/pending``.
 
 For the transceiver, the abstracts of release 1.3 differ from release 1.2's
 at the edges: the vias of each 1-um edge band are written as obstructions on
-the cut layers V1 to V4, and a signal pin's own wire running on inward from
-the pin is not written.
+the cut layers V1 to V4; the layers below the lowest pin layer (M1 and M2 of
+the tile, M1 to M3 of the top) are closed over the whole block; and each
+signal pin's own wire running on inward from the pin is an obstruction from
+two of its layer's pitches past the pin's inner end (M3 0.072 um, M4 and M5
+0.096 um, M6 and M7 0.128 um). The gap between holds only the pin's own
+metal and is shorter than any shape of another net with its end-to-end
+spacing.
 
-The changes since release 1.2 are listed below (run r18 gives every
-attempt's figures).
+The changes since release 1.2 are listed below, with run r20's figures (run
+r18 gives every attempt of the repairs and the recovery).
 
 .. list-table::
    :header-rows: 1
@@ -852,24 +860,30 @@ attempt's figures).
      - The mutant's equivalence rested on reasoning
    * - Repairs before routing on the failing ends, cones put back
      - The stock repair sized every cell: the top's own regions reached
-       67.7% at placement (now 61.7%) and 68.2% final (now 63.0%)
+       67.7% at placement (now 61.7%) and 68.2% final (now 63.2%)
    * - Power recovery between global and detailed routing
-     - Power 293.7 to 284.2 mW (target 284.9), the tile's SLVT share 25.6%
-       to 14.0%
+     - Power 293.7 to 284.301 mW (target 284.9), the tile's SLVT share
+       25.6% to 14.0%
    * - The final hold and setup repair on sign-off's extraction, in two
        passes, with derived margins
      - The layout tool's extraction read some paths 2.5 to 5.7 ps above
        sign-off, and a 9-ps guard stood in for the gap; the top's hold at
-       FF is +6.5 ps (was +4.707)
+       FF is +6.7 ps (was +4.707)
    * - A hold exception on the AXI command fields into the register file
-     - 248 of release 1.2's 319 crossing hold cells served paths that the
-       handshake keeps stable; the top holds 765 hold cells (was 1,134)
+     - Most of release 1.2's 319 crossing hold cells served paths that the
+       handshake keeps stable; the crossing holds 92 and the top 854 hold
+       cells (were 319 and 1,134)
+   * - Pin stubs as obstructions from two pitches past the pin; the edge
+       band closed below the pin layers (``cd29117``)
+     - Runs r18 and r19 failed the top's ``routing``, ``lvs`` and ``drc``
+       where its router ran along a tile's edge band
 
 10  Known weaknesses
 ====================
 
 The weaknesses below remain in release 1.3. None of them is open in
-sign-off or the hand-off, and each stays listed until it is answered.
+sign-off or the hand-off, and each stays listed until it is answered. The
+flat setup target on the delivered files is missed (section 10.3).
 Release 1.3 answered four of release 1.2's: the channel stop mutant is
 proved equivalent (DDC specification, section 4.9), the routed repairs read
 sign-off's extraction with derived margins in place of a 9-ps guard, the
@@ -918,24 +932,36 @@ edge, an access in the first cycle after the reset is answered with SLVERR
 10.3  Timing and clock
 ----------------------
 
-The window of the ADC inputs at sign-off is setup +16.8 ps at SS on
-``adc0_data[47]`` and hold at FF no lower than the top's worst, +6.5 ps (run r18; +16.0
-and +7.8 ps in release 1.2). The ADC ingress branches are balanced 12 ps
-ahead of the others, which moves the window toward setup, where a hold cell
-costs 1.6 times its FF delay. The ADC ends read up to 14.1 ps lower at
-sign-off than on the global routes, which sets the top's recovery margin.
+The window of the ADC inputs at sign-off is setup +12.3 ps at SS on
+``adc0_valid`` and hold at FF no lower than the top's worst, +6.7 ps (run
+r20; +16.0 and +7.8 ps in release 1.2). The ADC ingress branches are
+balanced 12 ps ahead of the others, which moves the window toward setup,
+where a hold cell costs 1.6 times its FF delay. The ADC ends read up to
+14.1 ps lower at sign-off than on the global routes (run r18), which sets
+the top's recovery margin.
 
-The top holds 765 hold cells in run r18 (1,134 in release 1.2): 518 on the
-ADC inputs, 71 on the ``clk`` and ``axi_aclk`` crossing, none on scan links
-and 176 on other paths, 144 of those on the AXI inputs into the slave. The
-crossing's remaining cells sit on the read-back data into the slave (67)
-and on the request, acknowledge and flag links; the read-back data is also
-held stable by the handshake, but no assertion checks it yet, so it keeps
-its hold check. ``signoff/pending`` lists the item with release 1.2's 319,
-the last signed-off figure.
+Flat timing on the delivered netlists and SPEF reads the same ``adc0_valid``
+path at +5.52 ps at SS, under release 1.3's target of +8.2 ps (run r20,
+section 5). The port budgets count from the register nearest the mean clock
+arrival: in the flat session that is a tile's HB3 register at 463 ps, since
+the tiles' registers outnumber the top's, and in the top alone a register of
+the register file. The top's final setup repair, on the top alone, does not
+see the difference. The delivered SDC views name a register of the top
+itself as the budgets' reference pin (``g_tile[8].u_source_select``'s
+``broadcast_source[0]`` in run r20), so a transceiver that times the top
+with them reads the top's own budgets.
+
+The top holds 854 hold cells in run r20 (1,134 in release 1.2): 564 on the
+ADC inputs, 92 on the ``clk`` and ``axi_aclk`` crossing, 2 on scan links and
+196 on other paths. The crossing's remaining cells sit on the read-back data
+into the slave and on the request, acknowledge and flag links; the
+read-back data is also held stable by the handshake, but no assertion
+checks it yet, so it keeps its hold check. 18 cells on links from
+``u_broadcast_west`` into ``g_tile[6].u_source_select`` stand with 49 to 78 ps
+of hold slack at FF, from the tree stage, and the final repair leaves them.
 
 The sign-off command's clock skew figure over all the top's clock pins is
-228.1 ps at SS (249.2 ps in release 1.2), because it counts the scan lockup
+229.2 ps at SS in run r20 (249.2 ps in release 1.2), because it counts the scan lockup
 latches: those at the tile exits take the column net ahead of the tile tap,
 and some of those between two branches sit on a late branch. Flat timing
 judges the skew between communicating registers against the shares of the
@@ -991,29 +1017,19 @@ The layout tool's abstract writer keeps a DEF's absolute coordinates when
 the die does not start at the origin. Both levels start at the origin, and
 the LEF view check would fail such an abstract.
 
-In run r18 the top failed sign-off's ``routing`` check on four end-of-line
-keep-out markers on M5, where net ``_0858_`` (``cfg_data[16]``) ends inside
-the pins of tiles 0 and 1 and its end-of-line keep-out reaches the tiles'
-own shapes below the pins, and its ``drc`` check on one V4 spacing marker
-at tile 1's spine edge. The cause was the abstract's edge band, where the
-tile's shapes are written as drawn and the rest of the band is open: the
-router saw no cut there and ran wires along the band. ``dbb9628`` writes the
-band's vias as cut obstructions and ``2b0c41f`` leaves each pin's in-line
-stub out of the obstructions, which cleared ``routing`` in run r19. The
-top's router then ran a net along tile 8's band onto a hidden stub: one LVS
-short and two V2 spacing markers (run r19, section 3). Closing the band
-but for a column at each pin (``27f0534``, ``ec43bce``) left 2,977
-violations in the top's detailed route and was taken back out (``2f3afba``).
-The short and the markers are open; run r19, section 4 names the next two
-ways to try.
+The abstracts' edge band is answered in release 1.3 (runs r18 to r20):
+each signal pin's in-line stub is an obstruction from two pitches past the
+pin, and the band is closed below the pin layers (section 9.6). The gap of
+72 to 128 nm left open at each stub rests on the technology LEF's
+end-to-end spacing, minimum area and end-of-line keep-out; sign-off's DRC
+deck passed run r20's top, and whether another parent's router could reach
+a gap through a rule that the LEF lacks was not probed.
 
-From the ``handoff`` step on, each later step of ``make signoff`` that names
-a final layout had make rebuild both levels' routed repair stages from the
-first sign-off extraction on, although no input had changed (run r18). The
-rebuilt layouts matched what sign-off timed (the hand-off's SPEF check
-passed), but each such step took about 16 minutes more. The cause was the
-rule that named every corner's SPEF of an extraction as its targets, whose
-second file make remade in every later call; ``be7c26e`` gives the SPEF a
-rule of its own, and a later call then ran no extraction and no layout
-session. Run r19 ran with it, but its build was lost before the later
-steps' times were read, so the fix has no whole-run figure yet.
+From the ``handoff`` step on, ``make signoff`` no longer rebuilds the routed
+repair stages (``be7c26e``): in run r20 ``handoff`` took 20 s, against 994 s
+in run r18.
+
+A clean ``make build/ddc_top/final.def`` stops at the top's first sign-off
+extraction when the tile's TT view has not been made, since that
+extraction's rule does not name the tile's views. ``make signoff`` and
+``make`` build the tile's views first and are not affected.
