@@ -1081,7 +1081,14 @@ Hold, both levels          6 ps    The hold target of +4.7 ps, the 0.37 ps by wh
                                    repair's last reading, where the port budgets count from a
                                    reference register that the fill and the last pass moved:
                                    4.7 + 0.37 + 0.84 = 5.9, rounded up.
-Setup, both levels         11 ps   The setup target of +10.4 ps, rounded up: the repair reads
+Setup, tile                11 ps   The setup target of +10.4 ps, rounded up: the repair reads
                                    sign-off's extraction, and the second pass reads the first
                                    pass's result again.
+Setup, top                 16 ps   The flat setup target of +8.2 ps on the delivered files plus
+                                   the 6.82 ps by which flat timing read the top's worst end,
+                                   ``adc0_valid`` into the ingress, below the top's sign-off
+                                   (+5.52 against +12.34 ps, run r20): in the flat session the
+                                   port budgets count from a tile register nearest the mean
+                                   arrival of all registers. 8.2 + 6.82 = 15.02, rounded up;
+                                   above the level's own +10.4 ps target.
 =========================  ======  ===========================================================

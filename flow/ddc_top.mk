@@ -105,7 +105,7 @@ $(TOP)/%: export HOLD_MARGIN     = 6
 # derived in the DDC specification (timing closure, repair margins).
 $(TOP)/%: export HOLD_REPAIR_STAGES =
 $(TOP)/%: export GRT_HOLD_MARGIN    = 5
-$(TOP)/%: export ECO_SETUP_MARGIN   = 11
+$(TOP)/%: export ECO_SETUP_MARGIN   = 16
 $(TOP)/%: export ECO_HOLD_MARGIN    = 6
 $(TOP)/%: export ECO_HOLD_REPAIR    = 1
 
