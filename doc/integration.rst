@@ -453,8 +453,7 @@ figure of the same top, every channel running, is 293.7 mW (release 1.1:
 
 The conditions that the transceiver's top level must meet are listed below
 with the section that states each, the run that measured it and what no run
-has checked. Figures come from run r17, the run of release 1.2, whose top
-is the channel stop ECO on release 1.1's routed top.
+has checked. Figures come from run r20, the run of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +461,7 @@ is the channel stop ECO on release 1.1's routed top.
 
    * - Condition
      - Section
-     - Measured (r17)
+     - Measured (r20)
      - Not checked
    * - Clock ports and their periods
      - 2.1
@@ -484,8 +483,9 @@ is the channel stop ECO on release 1.1's routed top.
    * - Port budgets against the mean arrival at the port registers
      - 2.2
      - Sign-off timing of every port in both modes at SS, TT and FF. The
-       worst margins are setup +16.0 ps at SS on an ADC input and output hold
-       +47.1 ps at FF on a JESD output
+       worst margin is setup +12.3 ps at SS on an ADC input (``adc0_valid``);
+       flat timing on the delivered files reads that input at +5.52 ps,
+       under release 1.3's +8.2-ps target (section 10.3)
      - The transceiver's launch and capture times, which rest on its own
        tree
    * - Bump grid and feed pitch
@@ -535,17 +535,14 @@ The records that go with the views are listed below with the targets that
 write them.
 
 =================================  ==========================  ======================================  ==========================
-Record                             Target                      File                                    Result (r17)
+Record                             Target                      File                                    Result (r20)
 =================================  ==========================  ======================================  ==========================
 Sign-off of the tile               ``make signoff``            ``build/signoff/ddc_tile/report.json``  SIGNOFF PASS, signoff 1.6d
-Sign-off of the ECO'd top          ``make signoff``            ``build/signoff/ddc_top-eco/``          SIGNOFF PASS, signoff 1.6d
-                                                               ``report.json``
-ECO stage and its cells            ``make signoff``            ``build/ddc_top_eco/reports/``          950 added, 153 removed
-                                                               ``eco_function.rpt``
-Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``4d4fba6``
-Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +17.4 ps (SS)
-Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +12.1 ps (SS)
-Idle-to-full-load power, channels  ``make check-idle-power``   ``build/signoff/check-idle-power.log``  4.04%; 75.9% with four
+Sign-off of the top               ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
+Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``cd29117``
+Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +8.30 ps (SS)
+Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +5.52 ps (SS)
+Idle-to-full-load power, channels  ``make check-idle-power``   ``build/signoff/check-idle-power.log``  4.26%; 75.9% with four
 stopped                                                                                                channels stopped
 View checks                        ``make signoff``            ``build/view_checks/*/read.json``       all three passed
 Release runs of both levels        ``make release``            ``build/signoff/release/LEVEL``         SIGNOFF PASS, both
@@ -576,10 +573,9 @@ The sign-off command's gate-level runs of the top simulate the top's
 synthesized and final netlists with the tiles compiled from RTL, and the
 tile's own gate-level runs use the tile bench, which prints none of these
 figures. ``make exit-bench-final`` therefore runs the same twelve runs of
-the top bench on the final netlists of both levels together, the ECO'd top
-with release 1.1's tile, from an unknown start in the four-state simulator.
-On the final netlists of run r17 this took 30 minutes, 16 of them in the
-``stop`` run. The figures found are listed below with their limits,
+the top bench on the final netlists of both levels together, from an
+unknown start in the four-state simulator. On the final netlists of run r20
+this took 32 minutes. The figures found are listed below with their limits,
 each an upper bound. Runs that print no figure, such as ``axi``,
 ``resets``, ``meeting`` and ``runlow``, count by their BENCH PASS.
 
@@ -610,11 +606,12 @@ hand-off.
   the top's LEF and Liberty. The view checks of section 3.1 read them with
   their own tolerances, which the section derives.
 * The Liberty views and the SPEF are both sign-off's extraction. The
-  Liberty check reads each view against its netlist within 4 ps; the largest
-  difference was 1.11 ps on a port group at SS (run r17).
+  Liberty check reads each view against its netlist within 4 ps (run r20:
+  every group passed; the tile's ADC and configuration groups at SS were
+  0.17 to 0.24 ps apart).
 * DRC ran on 36 of the tile's 70 windows and on 282 of the top's 1,408, and
   LVS traced metal to the cell pins without extracting devices, as the
-  sign-off command does for this kit (run r17).
+  sign-off command does for this kit (run r20).
 
 9  Releases
 ===========

@@ -172,6 +172,45 @@ The issue's targets and run r20's figures:
 - **missed: flat setup on the delivered netlists and SPEF, +5.52 ps at SS
   against at least +8.2 ps** (section 5).
 
+4.1  Where the power goes
+........................
+
+``make report-power-breakdown`` on run r20's sign-off runs (TT, sustained
+workload, sign-off's activity and extraction). Release 1.2's table (run
+r17) and run r18's are in run r18, section 4; the tile's flow and figures
+equal run r18's.
+
+==========================================  =======  =======  =======  =======
+Tile unit (16.574 mW)                       Int. mW  Sw. mW   Leak mW  Total
+==========================================  =======  =======  =======  =======
+NCO and its table                           1.885    1.336    0.006    3.228
+Mixer                                       1.622    0.985    0.005    2.612
+HB1                                         1.774    1.031    0.009    2.814
+HB2                                         1.503    0.815    0.006    2.324
+HB3                                         2.191    1.067    0.014    3.272
+Tile control, run gates, port registers     0.262    0.075    0.002    0.339
+Clock tree                                  0.472    0.996    0.000    1.468
+Hold, repair, port and scan buffers         0.172    0.342    0.003    0.517
+==========================================  =======  =======  =======  =======
+
+==========================================  =======  =======  =======  =======
+Top unit (284.301 mW)                       Int. mW  Sw. mW   Leak mW  Total
+==========================================  =======  =======  =======  =======
+16 tiles                                    158.116  106.348  0.722    265.186
+ADC ingress and broadcast                   1.268    0.679    0.002    1.949
+Source selects                              2.318    0.928    0.004    3.250
+Register file, AXI slave, config bus        2.181    0.007    0.009    2.197
+Control tree                                0.086    0.000    0.000    0.086
+Egress                                      0.921    0.146    0.002    1.068
+Clock tree                                  3.000    2.628    0.002    5.629
+Hold, repair, port and scan buffers         1.200    3.711    0.022    4.935
+==========================================  =======  =======  =======  =======
+
+By class, the tile draws 1.550 mW in its clock network, 6.690 mW in its
+3,258 registers and 8.335 mW in combinational logic; the top's own cells
+5.757, 6.807 and 6.551 mW. The breakdown's totals equal sign-off's in each
+component (0.000% apart).
+
 5  Flat setup on the delivered files
 ------------------------------------
 
