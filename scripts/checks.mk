@@ -107,21 +107,47 @@ CI_STEPS := ci-model ci-tile-bench ci-top-bench ci-tile-place ci-tile-equivalenc
             check-lef-views-bad check-stream-repeat-bad check-release-commits-bad \
             check-stop-proof check-stop-proof-bad check-crossing-bad check-power-breakdown-bad
 
-# Every step runs even after a failure, so that one run shows all of them.
+# The benches through sign-off and the crossing bench build only in their own
+# folders and need nothing that the flow builds, so they run in a second lane
+# beside the flow's steps; the lane's output follows the main lane's. Every
+# step runs even after a failure, so that one run shows all of them, and a
+# step of either lane that fails fails the whole.
+CI_SIDE_STEPS := ci-tile-bench ci-top-bench check-crossing-bad
+CI_MAIN_STEPS := $(filter-out $(CI_SIDE_STEPS),$(CI_STEPS))
+
+# ci_lane STEPS: runs each step, prints its verdict line and ends with the
+# lane's count line
+define ci_lane
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+  echo "==== $$step"; start=$$(date +%s); \
+  if $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step; then \
+    passed=$$((passed + 1)); verdict=passed; \
+  else \
+    failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$step"; \
+  fi; \
+  echo "==== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+done; \
+echo "lane: $$passed passed, $$failed failed$${failures:+, failed:$$failures}"
+endef
+
 ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(CI_MAKEFILE) $$step; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; failures="$$failures $$step"; \
-	  fi; \
-	  echo "==== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/side_lane.log; \
+	( $(call ci_lane,$(CI_SIDE_STEPS)) ) > $(CI_OUT)/side_lane.log 2>&1 & side=$$!; \
+	( $(call ci_lane,$(CI_MAIN_STEPS)) ) 2>&1 | tee $(CI_OUT)/main_lane.log; \
+	wait $$side; \
+	echo "==== second lane: $(CI_SIDE_STEPS)"; cat $(CI_OUT)/side_lane.log; \
+	passed=0; failed=0; lanes=0; \
+	for log in $(CI_OUT)/main_lane.log $(CI_OUT)/side_lane.log; do \
+	  line=$$(grep "^lane: " $$log | tail -1); \
+	  if [ -z "$$line" ]; then echo "FAIL  $$log has no count line"; failed=$$((failed + 1)); continue; fi; \
+	  lanes=$$((lanes + 1)); \
+	  passed=$$((passed + $$(echo "$$line" | sed -E 's/^lane: ([0-9]+) passed.*/\1/'))); \
+	  failed=$$((failed + $$(echo "$$line" | sed -E 's/^lane: [0-9]+ passed, ([0-9]+) failed.*/\1/'))); \
 	done; \
-	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	grep -h "^lane: .*failed:" $(CI_OUT)/main_lane.log $(CI_OUT)/side_lane.log | sed 's/^lane: .*failed:/failed:/'; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 -a $$lanes -eq 2 -a $$passed -eq $(words $(CI_STEPS))
 
 # ---------------------------------------------------------------- scan shift
 SCAN_SHIFT       := python3 scripts/scan_shift.py --bench scripts/scan_shift_tb.sv \

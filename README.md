@@ -98,9 +98,7 @@ it uses: model tests, both benches through sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants`, the tile through placement and routed
 views, the top's placement, early sign-off, floorplan, scan and reset checks,
 the channel stop proof and every own check on bad inputs (30 steps at eight
-threads; 29 minutes with the installs on a clean clone of `be7c26e` with an
-empty HOME, over the 20-minute aim since the tile's routed views now take
-four sign-off extractions).
+threads, the benches in a second lane; CI_TIME_PLACEHOLDER).
 
 | Target | What it does |
 |---|---|
