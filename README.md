@@ -25,24 +25,17 @@ In flat timing the port budgets count from a tile register nearest the
 mean clock arrival of all registers; the top alone counts from one of its
 own, and reads the path at +12.3 ps. It is listed in `signoff/pending`.
 
-What changed since release 1.2, and why:
-
-- **Channel stop in the source** (was a functional ECO on release 1.1's
-  routed top, kept under tag `v1.2`), with a formal proof that its one
-  surviving mutant is equivalent (`make check-stop-proof`).
-- **Repairs on the failing cones** before routing (the stock repair sized
-  every cell), the spine's repeaters in the buffer bands by rule.
-- **Power recovery** between global and detailed routing (SLVT to LVT,
-  smaller cells) above a derived setup margin.
-- **Final repair on sign-off's extraction**, twice, in place of a 9-ps
-  guard on the layout tool's; drivers of nets over their slew sized up.
-- **Crossing.** No hold check on the AXI command fields into the register
-  file, which the handshake keeps stable and assertions check in every run.
-- **Abstracts.** Pin stubs written from two pitches past each pin, and the
-  edge band closed below the pin layers (runs r18, r19 failed at tile pins).
-
-Margins: [DDC specification, section 10](doc/spec.rst); history:
-[DDC integration notes, section 9](doc/integration.rst).
+What changed since release 1.2, and why: the channel stop moved from a
+functional ECO (tag `v1.2`) into the RTL, with a formal proof that its one
+surviving mutant is equivalent; repairs before routing work on the failing
+cones only (the stock repair sized every cell); a power recovery trades SLVT
+for LVT and downsizes above a derived margin; the final repair reads
+sign-off's extraction in place of a 9-ps guard; the AXI command fields,
+which the handshake keeps stable, lost their hold check; and the abstracts
+write each pin stub and close their edge band below the pin layers (runs
+r18 and r19 failed at tile pins). Margins: [DDC specification, section
+10](doc/spec.rst); history: [DDC integration notes, section
+9](doc/integration.rst).
 
 ## Release 1.3 targets
 
@@ -98,7 +91,7 @@ it uses: model tests, both benches through sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants`, the tile through placement and routed
 views, the top's placement, early sign-off, floorplan, scan and reset checks,
 the channel stop proof and every own check on bad inputs (30 steps at eight
-threads, the benches in a second lane; CI_TIME_PLACEHOLDER).
+threads, the benches in a second lane; 16 min 16 s with the installs on a clean clone of `b83bff4` with an empty HOME, beside a layout run).
 
 | Target | What it does |
 |---|---|
