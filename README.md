@@ -91,7 +91,8 @@ it uses: model tests, both benches through sign-off's `lock`, `design`,
 `bench`, `coverage` and `mutants`, the tile through placement and routed
 views, the top's placement, early sign-off, floorplan, scan and reset checks,
 the channel stop proof and every own check on bad inputs (30 steps at eight
-threads, the benches in a second lane; 16 min 16 s with the installs on a clean clone of `b83bff4` with an empty HOME, beside a layout run).
+threads, the benches in a second lane; 16 min 16 s with the installs on a
+clean clone of `b83bff4` with an empty HOME, beside a layout run).
 
 | Target | What it does |
 |---|---|
