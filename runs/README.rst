@@ -41,6 +41,8 @@ r19    both   2b0c41f  tile PASS, top FAIL   --        --        --      0      
                        (LVS, DRC)
 r20    both   cd29117  SIGNOFF PASS, both,   +12.3     0         +6.7    0         0    2,738 own cells; tile 3,291 (53.9%)
                        release bars
+r21    both   ff171a9  SIGNOFF PASS, both,   +16.6     0         +6.7    0         0    2,738 own cells; tile 3,291 (53.9%)
+                       no release
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
@@ -56,7 +58,7 @@ column counts sign-off's four routing markers and one DRC marker, run
 r19's its two DRC markers (its build was lost before its slack was read),
 and the areas of r18 and r20 are sign-off's cell area of the top's own
 cells.
-Setup in rows r09, r10, r12, r14, r15, r16, r17, r18 and r20 is the top's (in r17 the ECO'd top's); r09's is the layout
+Setup in rows r09, r10, r12, r14, r15, r16, r17, r18, r20 and r21 is the top's (in r17 the ECO'd top's); r09's is the layout
 tool's own extraction and the others' the sign-off command's, and their
 areas are the layout tool's design area less the tiles (r09) and
 sign-off's cell area (r10, r14, r15, r16, r17). Run r13 ran the IR check alone, on the
@@ -104,6 +106,9 @@ Record                             Subject
 `r20_release.rst`_                 release 1.3, signed off: the abstracts'
                                    pin stubs and edge band closed; flat setup
                                    on the delivered files missed
+`r21_flat_setup.rst`_              after release 1.3: the top's final setup
+                                   margin for flat timing on the delivered
+                                   files, no release
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -126,3 +131,4 @@ Record                             Subject
 .. _r18_release.rst: r18_release.rst
 .. _r19_release.rst: r19_release.rst
 .. _r20_release.rst: r20_release.rst
+.. _r21_flat_setup.rst: r21_flat_setup.rst

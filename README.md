@@ -24,6 +24,9 @@ One target is missed: flat setup on the delivered netlists and SPEF,
 In flat timing the port budgets count from a tile register nearest the
 mean clock arrival of all registers; the top alone counts from one of its
 own, and reads the path at +12.3 ps. It is listed in `signoff/pending`.
+Main's `ff171a9` raises the top's final setup margin from 11 to 16 ps for
+it: run r21 read +9.78 ps there ([run r21](runs/r21_flat_setup.rst)), but
+that design is not yet released.
 
 What changed since release 1.2, and why: the channel stop moved from a
 functional ECO (tag `v1.2`) into the RTL, with a formal proof that its one
@@ -51,7 +54,7 @@ flat timing on the delivered files; power at TT on the sustained workload.
 | Tile utilization, final | 54.3% | at most 54.3% | 53.9% |
 | Setup / hold, tile | +16.2 / +5.1 ps | at least +10.4 / +4.7 | +11.5 / +6.2 ps |
 | Setup / hold, top | +16.0 / +4.707 ps | at least +10.4 / +4.7 | +12.3 / +6.7 ps |
-| Setup / hold, flat, delivered | +12.1 / +4.7 ps | at least +8.2 / +4.0 | **+5.52** / +6.2 ps (missed) |
+| Setup / hold, flat, delivered | +12.1 / +4.7 ps | at least +8.2 / +4.0 | **+5.52** / +6.2 ps (missed; run r21 +9.78) |
 | Top's hold cells (ADC, crossing, scan, other) | 1,134 (637, 319, 13, 165) | fewer than 1,134 | 854 (564, 92, 2, 196) |
 | Latency, sync, run, hop | 19, 4, 4, 0 | at most 24, 4, 4, 0 | 19, 4, 4, 0 (final netlists) |
 | SLVT final, tile / top; IR top | 25.6 / 3.4%; 1.82% | at most 28%; 2.5% | 14.0 / 6.1%; 1.77% |
