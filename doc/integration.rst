@@ -538,7 +538,7 @@ write them.
 Record                             Target                      File                                    Result (r20)
 =================================  ==========================  ======================================  ==========================
 Sign-off of the tile               ``make signoff``            ``build/signoff/ddc_tile/report.json``  SIGNOFF PASS, signoff 1.6d
-Sign-off of the top               ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
+Sign-off of the top                ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
 Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``cd29117``
 Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +8.30 ps (SS)
 Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +5.52 ps (SS)

@@ -173,7 +173,7 @@ The issue's targets and run r20's figures:
   against at least +8.2 ps** (section 5).
 
 4.1  Where the power goes
-........................
+.........................
 
 ``make report-power-breakdown`` on run r20's sign-off runs (TT, sustained
 workload, sign-off's activity and extraction). Release 1.2's table (run
