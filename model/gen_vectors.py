@@ -21,7 +21,7 @@ GENERATOR = "model/gen_vectors.py"
 
 RESET_CYCLES = 8
 OPERATION_SPACING = 32
-FREQ, PHASE, SOURCE = 0, 1, 2
+FREQ, PHASE, SOURCE, CONTROL = 0, 1, 2, 3
 
 
 # ----------------------------------------------------------------------------
@@ -331,6 +331,36 @@ def top_pause():
     return scenario
 
 
+def top_stop_source():
+    # ADC 1 drives 1000 in every sample, the others 0; every channel on ADC 1
+    # at FREQ 0 and PHASE 0, loaded by a sync
+    scenario = TopScenario(1600, seed=206)
+    scenario.signals["adc_samples"][:] = 0
+    scenario.signals["adc_samples"][:, 1, :] = 1000
+    for channel in range(model.NUM_TILES):
+        scenario.write(channel, SOURCE, 1)
+    first = scenario.sync_after_operations()
+    stopped = (0, 9)
+
+    # channels 0 (west) and 9 (east) stopped, moved to ADC 2 by a sync while
+    # stopped, and resumed, with run high; channels 5 and 13 move with them
+    # and keep running, so that each resumed tile has a running twin
+    for field, value in ((CONTROL, 1), (SOURCE, 2), (CONTROL, 0)):
+        for channel in stopped + ((5, 13) if field == SOURCE else ()):
+            scenario.write(channel, field, value)
+        scenario.sync_after_operations()
+
+    # the same back to ADC 1, with run low over the sync that loads it
+    for field, value in ((CONTROL, 1), (SOURCE, 1), (CONTROL, 0)):
+        for channel in stopped:
+            scenario.write(channel, field, value)
+        sync = scenario.sync_after_operations()
+        if field == SOURCE:
+            scenario.signals["run_en"][sync - 12:sync + 9] = 0
+    scenario.hops = [(first, None, False)]
+    return scenario
+
+
 # ----------------------------------------------------------------------------
 # Release 1.2 copies
 # ----------------------------------------------------------------------------
@@ -486,6 +516,15 @@ TOP_SCENARIOS = {
 }
 
 
+# Scenarios of the channel stop (release 1.2 on), simulated with it
+STOP_SCENARIOS = {
+    "top_stop_source": (top_stop_source, "SOURCE loaded while channels are stopped",
+                        "ADC 1 at 1000 and the others at 0; channels 0 and 9 stopped, moved "
+                        "from ADC 1 to ADC 2 by a sync while stopped (with 5 and 13 running) "
+                        "and resumed, then the same back to ADC 1 with run low over the sync "
+                        "that loads it."),
+}
+
 # AXI lists of release 1.2 for the lanes of a release 1.1 scenario
 AXI_V12 = {
     "top_workload": (top_workload_v12,
@@ -542,6 +581,19 @@ def generate(folder):
             write_file(folder, f"{name}_axi_v12.hex", "AXI4-Lite operations for " + name + " on release 1.2",
                        axi_lines(result_v12["axi"], len(lines)))
             summary.append((f"{name}_axi_v12.hex", len(result_v12["axi"]) + 1, None, detail_v12))
+
+    for name, (build, description, detail) in STOP_SCENARIOS.items():
+        scenario = build()
+        result = model.simulate_top(scenario.signals, scenario.operations, channel_stop=True)
+        check_hops(name, scenario, result)
+        lines = top_lines(scenario.signals, result)
+        write_file(folder, f"{name}.hex", description, lines)
+        delivered = sum(1 for v in result["jesd_valid"] if v[0])
+        summary.append((f"{name}.hex", len(lines), delivered, detail))
+        write_file(folder, f"{name}_axi.hex", "AXI4-Lite operations for " + name,
+                   axi_lines(result["axi"], len(lines)))
+        summary.append((f"{name}_axi.hex", len(result["axi"]) + 1, None,
+                        "AXI4-Lite operations of " + name + ", with the expected responses."))
 
     write_readme(folder, summary)
 
