@@ -341,7 +341,10 @@ happens whether run is high or low (sync_latency_cycles = 4). The first word
 accepted at a datapath edge after E + 3 is the first word mixed with the new
 settings. It comes from the new source and its sample k has phase
 PHASE + k * FREQ. Words in flight keep their source, because a 2-bit copy of
-the source travels with each word from the ingress to the source select.
+the source travels with each word from the ingress to the source select. The
+copy runs with the half's run, as the ingress and broadcast registers do, and
+not with the channel's, so it stays with its word while the channel is
+stopped (section 4.9).
 
 A configuration write and a sync that act at the same edge do not interact,
 because the sync loads the staged value held before that edge and the write
@@ -465,8 +468,10 @@ cleared its output valid, and it starts the count of section 4.5 with the
 other tiles.
 
 The stop enters each channel between the spine-centre run copy of its half
-and the channel's three run registers (the source select's, the tile's
-input register and the egress's). The channel's run is the half's
+and the channel's three run registers (the source select's, which gates its
+select register, the tile's input register and the egress's). The source
+select's copies of the source take the half's run, from a register of their
+own at the same depth. The channel's run is the half's
 spine-centre copy and-ed with the inverted active STOP. Because the active
 STOP loads at E + 1, from the pin register's copy of ``nco_sync``, it is at
 the same depth as the spine-centre copy of ``run_en``, and the stop acts at

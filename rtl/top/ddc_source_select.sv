@@ -6,6 +6,7 @@ module ddc_source_select (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         rst_n,
+  input  logic         half_run_en,
   input  logic         run_en,
   input  logic         nco_sync,
   input  logic         source_write,
@@ -24,6 +25,7 @@ module ddc_source_select (
   // Same depth as the tile's own input registers, so SOURCE is written and
   // loaded at the same edges as the tile's FREQ and PHASE.
   logic       rst_n_q;
+  logic       half_run;
   logic       run;
   logic       sync;
   logic       write_q;
@@ -31,6 +33,7 @@ module ddc_source_select (
 
   always_ff @(posedge clk) begin
     rst_n_q      <= rst_n;
+    half_run     <= half_run_en;
     run          <= run_en;
     sync         <= nco_sync;
     write_q      <= source_write;
@@ -76,17 +79,22 @@ module ddc_source_select (
   // ==========================================================================
 
   // The source copy is taken at the edge at which the ingress accepts the
-  // word and follows the word through the broadcast stage, so words already
-  // in flight at a sync keep the source they were accepted with.
+  // word and follows the word through the broadcast stage. It runs with the
+  // half's run, as the ingress and broadcast registers do, so words already
+  // in flight at a sync keep the source they were accepted with, also while
+  // the channel is stopped. Only the select runs with the channel.
   logic [1:0]           ingress_source;
   logic [1:0]           broadcast_source;
   logic [WORD_BITS-1:0] selected;
 
-  always_ff @(posedge datapath_clk) begin
-    ingress_source   <= active_source;
-    broadcast_source <= ingress_source;
-    selected         <= words[WORD_BITS*broadcast_source +: WORD_BITS];
-  end
+  always_ff @(posedge clk)
+    if (half_run) begin
+      ingress_source   <= active_source;
+      broadcast_source <= ingress_source;
+    end
+
+  always_ff @(posedge datapath_clk)
+    selected <= words[WORD_BITS*broadcast_source +: WORD_BITS];
 
   assign adc_data  = selected[47:0];
   assign adc_valid = selected[48];

@@ -315,6 +315,7 @@ module ddc_top #(
       .clk          (clk),
       .scan_en      (scan_en),
       .rst_n        (tile_rst_n),
+      .half_run_en  (WEST ? west_run_en : east_run_en),
       .run_en       (channel_run[i]),
       .nco_sync     (tile_nco_sync),
       .source_write (source_write[i]),
