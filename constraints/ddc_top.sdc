@@ -121,40 +121,7 @@ set_output_delay {*}$clk_edge -min 0            [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 # Command crossing between axi_aclk and clk
 # ----------------------------------------------------------------------------
-# Synthesis keeps the units as modules, whose registers it names behind a
-# slash, where the layout tool and sign-off read the netlist flat, with a dot.
-set unit_paths {}
-if {[llength [get_cells -quiet {u_axi_slave u_register_file}]]} {
-    set unit_paths {u_axi_slave. u_axi_slave/ u_register_file. u_register_file/}
-}
-
-# Hold is not checked from the AXI slave's command fields into the register
-# file. The slave loads the fields only while no command is outstanding and
-# holds them from its request toggle until it has seen the acknowledge, and
-# the register file uses only the copies taken from its start edge on, one
-# clk period or more after the toggle. A copy taken at an edge at which a
-# field changes is never used. Setup stays timed, and the register file
-# asserts that the fields hold while a command is outstanding.
-set_false_path -hold \
-    -from [get_cells [string map $unit_paths {
-        u_axi_slave.write_channel[*]*
-        u_axi_slave.write_register[*]*
-        u_axi_slave.write_data[*]*
-        u_axi_slave.write_strobe[*]*
-        u_axi_slave.read_channel[*]*
-        u_axi_slave.read_register[*]*
-    }]] \
-    -to [get_pins [string map $unit_paths {
-        u_register_file.cfg_channel[*]*/D
-        u_register_file.cfg_register[*]*/D
-        u_register_file.write_freq[*]*/D
-        u_register_file.write_phase[*]*/D
-        u_register_file.write_source[*]*/D
-        u_register_file.write_control[*]*/D
-        u_register_file.write_data_q[*]*/D
-        u_register_file.write_mask[*]*/D
-        u_register_file.read_freq[*]*/D
-        u_register_file.read_phase[*]*/D
-        u_register_file.read_source[*]*/D
-        u_register_file.read_control[*]*/D
-    }]]
+# Every path between the two clocks is timed for setup and hold with the port
+# skew above. The register file's copies of the AXI slave's command fields
+# keep their hold check: in scan capture the fields can change at the edge at
+# which the copies capture, and the test pattern expects the old value.

@@ -911,13 +911,6 @@ the tile's own run, so its figure is not affected; the flat check's
 full-load reference is about 6.9 mW under sixteen busy channels. The
 stimulus is locked.
 
-The stability of the AXI command fields, on which the crossing's hold
-exception rests (DDC specification, section 6), is asserted in the register
-file's RTL and not in a bench file of its own, since sign-off's design
-check rejects a bench file that reaches inside the design. The assertions
-are evaluated in every run of the top bench on the RTL, not in the
-gate-level runs.
-
 10.2  Scan and reset
 --------------------
 

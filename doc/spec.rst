@@ -605,21 +605,17 @@ tolerates is given in the DDC integration notes, and the constraints add it
 to the uncertainty of every path between the two clocks. Both clocks run at
 10 ns in scan shift, with every clock gate open through its test enable.
 
-From release 1.3 hold is not checked on the paths from the AXI slave's
-command fields (channel, register, data, strobes of a write; channel and
-register of a read) into the register file's copies of them. The slave
-loads a field only while no command is outstanding and holds it from its
-request toggle until it has seen the acknowledge, and the register file
-uses only the copies taken from its start edge on, one ``clk`` period or
-more after the toggle, so a copy taken at an edge at which a field changes
-is never used; setup stays timed. The register file's assertions
-``write_fields_stable`` and ``read_fields_stable`` check in every run of the
-top bench on the RTL that the fields hold while a command is outstanding,
-and ``make check-crossing-bad`` sees both fail on a copy of the slave whose
-fields follow the bus. They stand in the RTL and not in a bench file of
-their own, since sign-off's design check rejects a bench file that reaches
-inside the design, a ``bind`` included. The read-back data into the slave,
-the requests, acknowledges and flags keep their hold checks.
+Every path between the two clocks is timed for setup and hold, the paths
+from the AXI slave's command fields (channel, register, data, strobes of a
+write; channel and register of a read) into the register file's copies of
+them included. In functional operation the slave loads a field only while no
+command is outstanding and holds it from its request toggle until it has
+seen the acknowledge, and the register file's assertions
+``write_fields_stable`` and ``read_fields_stable`` check that in every run
+of the top bench on the RTL; ``make check-crossing-bad`` sees both fail on a
+copy of the slave whose fields follow the bus. In a scan capture cycle the
+fields can change at the edge at which the copies capture, so their hold
+check stays, and the layout meets it with delay cells.
 
 ``clk`` enters on the south edge between the ADC buses, at the array's
 middle channel, beside the converters' clock divider in an RF-sampling

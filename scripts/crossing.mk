@@ -1,5 +1,5 @@
 # ============================================================================
-# crossing.mk : held command fields behind the crossing hold exception
+# crossing.mk : held command fields of the AXI command crossing
 # ============================================================================
 
 CROSSING_OUT  ?= build/crossing
