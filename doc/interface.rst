@@ -191,8 +191,9 @@ datapath edge. ``jesd_valid[i]`` is a register on the free clock that loads
 ``out_valid`` of tile *i* at a datapath edge and 0 at any other edge. Each
 word is therefore presented with ``jesd_valid`` high for exactly one cycle,
 no word is lost or repeated across a run pause at either output phase, and
-``jesd_valid`` is low while the datapath is stopped. ``jesd_data`` is defined
-only while its ``jesd_valid`` bit is high.
+``jesd_valid`` is low while the datapath is stopped. ``jesd_data`` changes
+only at datapath edges, and carries a word only while its ``jesd_valid`` bit
+is high.
 
 With run held high the words of a lane are exactly two cycles apart. The
 JESD word launched at datapath edge *t* belongs to the ADC word accepted at
@@ -310,14 +311,19 @@ transfer that the core had not acknowledged before the status arrived, is
 answered with SLVERR (section 6.2), and whatever part of it reached the core
 is cleared by the reset. A write that the core acknowledged before the
 status arrived is answered with OKAY, and its value is then cleared like
-every other setting. A write whose address was taken before the ready
+every other setting. With the core otherwise idle the core acknowledges a
+write 8 ``clk`` edges after its last handshake and a read 4 edges after, so
+a write whose last handshake is at edge *E* − 9 or earlier, or a read whose
+handshake is at *E* − 5 or earlier, is answered with OKAY, and a later one
+with SLVERR. That SLVERR is given at the first ``axi_aclk`` edge that is at
+or after both the transfer's handover and *E* + 2. A write whose address was taken before the ready
 signals fell but whose data was not, or the reverse, waits and completes as
 usual after the reset.
 
 The ready signals rise at the first ``axi_aclk`` edge that sees the status
 cleared, which is the first ``axi_aclk`` edge at or after *H* + 4. An access
-presented from the first cycle after ``rst_n`` rises is accepted at the next
-``axi_aclk`` edge after that and completes as usual. A read returns 0 with
+whose valid rises at the last ``axi_aclk`` edge before *H*, or later, is
+accepted at the next ``axi_aclk`` edge after that and completes as usual. A read returns 0 with
 OKAY, and a write is answered with OKAY and reaches the tile, which is out
 of reset by then. The exception is a reset of two cycles whose edge *E* is
 an ``axi_aclk`` edge. The ready signals then fall at *E* + 2, which is *H*,
@@ -338,7 +344,8 @@ are cleared.
 A command already handed to the core when the AXI reset arrives completes in
 the core, so the setting changes, and no response is given for it. A
 transfer whose address or data had been taken but not yet handed to the
-core is dropped, and so is a response not yet taken.
+core is dropped, and so is a response not yet taken. A transfer whose
+handover edge samples ``axi_aresetn`` low is dropped.
 
 After the reset the slave keeps the ready signals low until the core is
 idle, so every response belongs to a command issued after the reset. Let
@@ -346,8 +353,10 @@ idle, so every response belongs to a command issued after the reset. Let
 write was completing in the core, the ready signals rise at *A* and an
 access presented in the first cycle after the reset is accepted at its first
 edge, *A* + 1 (counted in ``axi_aclk`` cycles). If a write handed over just
-before the reset was still completing, they rise one ``axi_aclk`` cycle later
-and the access is accepted at *A* + 2. The access then completes as usual,
+before the reset was still completing, they rise one ``axi_aclk`` cycle later,
+or two after a reset of two cycles that begins at the edge after the
+handover, and the access is accepted at *A* + 2 or *A* + 3. The access then
+completes as usual,
 and a read returns the value last written, including a write that completed
 in the core during the AXI reset.
 
@@ -408,7 +417,8 @@ that channel alone, so *E* + 3 is its first stopped edge and every register
 of its datapath holds. ``jesd_valid[i]`` is low just after every edge from
 *E* + 3 until the channel resumes, and ``jesd_data[i]`` holds its value. The
 channel's run clock gates stay closed, so its tile draws the power of run
-low. The ADC ingress, the broadcast, the register file, the configuration
+low. The ADC ingress and the broadcast, with the copies of the source that
+travel with their words (section 5.3), the register file, the configuration
 bus and every other channel run on as before, and the stopped channel's
 staged and active FREQ, PHASE and SOURCE and its accumulator still load at
 every sync.
@@ -431,7 +441,8 @@ those tiles when the resume takes effect, counting edge
 *E*\ :sub:`r` + 2, the tile alone takes one extra datapath edge at
 *E*\ :sub:`r` + 2, one edge before the load, whether run is high or low.
 Its output phase then equals the running tiles'. The source select and the
-egress do not take that edge, and its word is stale. With an even
+egress do not take that edge. At it the tile's input register takes the
+source select's held word, which it takes again at *E*\ :sub:`r` + 3. With an even
 difference the tile takes no extra edge. An extra edge counts as a
 difference too, so a later stop and resume is judged on the tiles' edges
 alone. ``rst_n`` clears the count of the difference with the tiles' output
@@ -542,11 +553,14 @@ the write address and the write data in either order or in the same cycle.
 While idle and out of reset it holds ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` high. It takes no new write address or data until the
 previous write response has been taken, and no new read address until the
-previous read data has been taken.
+previous read data has been taken: ``s_axi_awready`` and ``s_axi_wready``
+rise at the edge at which the write response is taken, and
+``s_axi_arready`` at the edge at which the read data is taken.
 
 With the core idle and no reset, the responses come after the number of
 ``axi_aclk`` cycles listed below, counted from the last handshake to the
-edge after which the valid signal is high.
+edge after which the valid signal is high. The latencies hold also with a
+write and a read in the core at once.
 
 ===================================================  ========
 Transfer                                             Cycles
@@ -669,7 +683,8 @@ for a write means the later of its AW and W handshakes.
        if run is high, and its lane delivers again with the others after the
        reset (section 5.6). A read of CONTROL after the reset returns 0.
        A sync sampled at *E* or *E* + 1 loads the active STOP from the staged
-       STOP as it stands and acts as usual at *E* + 3 (a stop or a resume),
+       STOP as it stands and acts as usual three edges after its sample
+       (*E* + 3 or *E* + 4), a stop or a resume,
        and the reset then releases the channel at *E* + 5. A sync sampled
        from *E* + 2 on loads STOP = 0.
    * - ``axi_aresetn`` while channels are stopped
@@ -680,7 +695,7 @@ for a write means the later of its AW and W handshakes.
      - As for every register: after ``rst_n`` a read returns 0 with OKAY and
        a write is answered with OKAY and is staged (section 5.4, with its
        two-cycle exception), and after ``axi_aresetn`` the access is accepted
-       at *A* + 1 or *A* + 2 and completes as usual (section 5.5).
+       at *A* + 1, *A* + 2 or *A* + 3 and completes as usual (section 5.5).
    * - CONTROL write while the core is in reset
      - As for every register. A write taken at the first ``axi_aclk`` edge
        after *E* is answered with SLVERR. Its strobe to the staged STOP is
