@@ -16,15 +16,19 @@ set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 read_db $level_dir/$::env(REPAIR_IN).odb
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- extracted timing
+# Sign-off's own extraction of the input database, at this session's corner.
+# Sign-off's extraction is read before the constraints, so that the port
+# budgets count from the register that sign-off takes as nearest the mean
+# clock arrival at this corner; read before it, the SDC chose that register
+# on the layout tool's estimates.
+read_signoff_spef $::env(REPAIR_SPEF)/$corners.spef
 source flow/tree_timing.tcl
 unset_case_analysis [get_ports scan_en]
 
 set target $::env(ECO_SETUP_MARGIN)
 set margin $::env(ECO_HOLD_MARGIN)
-
-# ---------------------------------------------------------------- extracted timing
-# Sign-off's own extraction of the input database, at this session's corner
-read_signoff_spef $::env(REPAIR_SPEF)/$corners.spef
 
 # Delay of a cell on the worst hold path through it at one corner, so that
 # taking the cell out is judged where hold is tightest.

@@ -19,9 +19,13 @@ read_db $level_dir/$::env(REPAIR_IN).odb
 set block [ord::get_db_block]
 
 if {$::env(ECO_HOLD_REPAIR)} {
+  # Sign-off's extraction is read before the constraints, so that the port
+  # budgets count from the register that sign-off takes as nearest the mean
+  # clock arrival at this corner; read before it, the SDC chose that register
+  # on the layout tool's estimates.
+  read_signoff_spef $::env(REPAIR_SPEF)/$fast.spef
   source flow/tree_timing.tcl
   unset_case_analysis [get_ports scan_en]
-  read_signoff_spef $::env(REPAIR_SPEF)/$fast.spef
   report_hold_ends $reports/${stage}_hold_before.txt
 
   # ---------------------------------------------------------------- repair
