@@ -59,9 +59,14 @@ dict for {name inst} $hold_cells {
 
 # ---------------------------------------------------------------- timing as the repair saw it
 # Scan enable is left free, as in the repairs, so that the shift paths
-# through the scan inputs are timed beside the functional ones.
-source flow/tree_timing.tcl
-unset_case_analysis [get_ports scan_en]
+# through the scan inputs are timed beside the functional ones. A routed
+# stage reads its extraction before the constraints, as the final repair
+# does, so that the port budgets count from the register that sign-off takes
+# as nearest the mean clock arrival.
+set tree_constraints {
+  source flow/tree_timing.tcl
+  unset_case_analysis [get_ports scan_en]
+}
 
 # The tree stage timed its repair on the trunk's global routes of that
 # session, which a new session lacks, so its slacks here are only near the
@@ -69,9 +74,11 @@ unset_case_analysis [get_ports scan_en]
 # with the input hold guard that its repair worked to.
 switch $stage {
   cts {
+    eval $tree_constraints
     estimate_parasitics -placement
   }
   grt {
+    eval $tree_constraints
     if {[info exists ::env(GRT_NETS_SCRIPT)] && $::env(GRT_NETS_SCRIPT) ne ""} {
       source $::env(GRT_NETS_SCRIPT)
     }
@@ -79,6 +86,7 @@ switch $stage {
   }
   final {
     read_spef [file dirname $database]/extraction/parasitics/SS.spef
+    eval $tree_constraints
   }
   default {
     # A routed stage is timed on sign-off's extraction of its DEF, which the
@@ -88,6 +96,7 @@ switch $stage {
       error "hold_cells: no sign-off extraction $extraction of stage $stage"
     }
     read_spef $extraction
+    eval $tree_constraints
   }
 }
 
