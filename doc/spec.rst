@@ -1071,6 +1071,10 @@ Before release 1.3 the routed hold repair read the layout tool's own
 extraction and aimed 9 ps past the constraints, since sign-off read some
 paths 2.5 to 5.7 ps lower. The repair now reads the parasitics that
 sign-off times, so that gap is gone at its cause; what remains is measured.
+Each session reads the extraction before the constraints: the SDC chooses
+the port budgets' reference register, the one nearest the mean clock
+arrival, when it is read, and chosen on the layout tool's estimates that
+register sat 6 ps from sign-off's at FF (run r22).
 
 =========================  ======  ===========================================================
 Margin                     Value   Derivation
