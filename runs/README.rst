@@ -43,6 +43,10 @@ r20    both   cd29117  SIGNOFF PASS, both,   +12.3     0         +6.7    0      
                        release bars
 r21    both   ff171a9  SIGNOFF PASS, both,   +16.6     0         +6.7    0         0    2,738 own cells; tile 3,291 (53.9%)
                        no release
+r22    both   ef8b869  SIGNOFF PASS, both,   +18.7     0         +1.4    0         0    2,746 own cells; tile 3,291 (53.9%)
+                       hold under target
+r23    both   60d59ad  SIGNOFF PASS, both,   +38.2     0         +6.4    0         0    2,727 own cells; tile 3,291 (53.9%)
+                       release bars
 =====  =====  =======  ====================  ========  ========  ======  ========  ===  ==================================
 
 Run r02a is commit ``92f4f27`` with the scan inputs' func budget set back to
@@ -53,12 +57,14 @@ Hold is at FF, at the sign-off run where there is one. ``signoff.csv`` is writte
 changed the top's rows, and run r17, which added the rows of the ECO'd top,
 ``ddc_top-eco``) and holds the figures that later runs are held to.
 Runs r18 and r19 made no record commit; run r20's record commit ``536e90c``
-wrote both levels' rows, the top's as ``ddc_top`` again. Run r18's DRC
+wrote both levels' rows, the top's as ``ddc_top`` again. Runs r21 and r22 made
+no record commit; run r23's record commit ``af8f825`` wrote both levels'
+rows again. Run r18's DRC
 column counts sign-off's four routing markers and one DRC marker, run
 r19's its two DRC markers (its build was lost before its slack was read),
-and the areas of r18 and r20 are sign-off's cell area of the top's own
-cells.
-Setup in rows r09, r10, r12, r14, r15, r16, r17, r18, r20 and r21 is the top's (in r17 the ECO'd top's); r09's is the layout
+and the areas of r18 and r20 to r23 are sign-off's cell area of the top's
+own cells.
+Setup in rows r09, r10, r12, r14, r15, r16, r17, r18 and r20 to r23 is the top's (in r17 the ECO'd top's); r09's is the layout
 tool's own extraction and the others' the sign-off command's, and their
 areas are the layout tool's design area less the tiles (r09) and
 sign-off's cell area (r10, r14, r15, r16, r17). Run r13 ran the IR check alone, on the
@@ -109,6 +115,11 @@ Record                             Subject
 `r21_flat_setup.rst`_              after release 1.3: the top's final setup
                                    margin for flat timing on the delivered
                                    files, no release
+`r22_source_hold.rst`_             source copies on the half's run, the
+                                   crossing's hold check restored; the top's
+                                   hold at FF under target, no release
+`r23_release.rst`_                 release 1.3.1, signed off: the repairs'
+                                   port budgets from sign-off's reference
 =================================  ============================================
 
 .. _r01_tile_first_place.rst: r01_tile_first_place.rst
@@ -132,3 +143,5 @@ Record                             Subject
 .. _r19_release.rst: r19_release.rst
 .. _r20_release.rst: r20_release.rst
 .. _r21_flat_setup.rst: r21_flat_setup.rst
+.. _r22_source_hold.rst: r22_source_hold.rst
+.. _r23_release.rst: r23_release.rst
