@@ -453,7 +453,7 @@ figure of the same top, every channel running, is 293.7 mW (release 1.1:
 
 The conditions that the transceiver's top level must meet are listed below
 with the section that states each, the run that measured it and what no run
-has checked. Figures come from run r20, the run of release 1.3.
+has checked. Figures come from run r23, the run of release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +461,7 @@ has checked. Figures come from run r20, the run of release 1.3.
 
    * - Condition
      - Section
-     - Measured (r20)
+     - Measured (r23)
      - Not checked
    * - Clock ports and their periods
      - 2.1
@@ -482,10 +482,10 @@ has checked. Figures come from run r20, the run of release 1.3.
      - The transceiver's own skew
    * - Port budgets against the mean arrival at the port registers
      - 2.2
-     - Sign-off timing of every port in both modes at SS, TT and FF. The
-       worst margin is setup +12.3 ps at SS on an ADC input (``adc0_valid``);
-       flat timing on the delivered files reads that input at +5.52 ps,
-       under release 1.3's +8.2-ps target (section 10.3)
+     - Sign-off timing of every port in both modes at SS, TT and FF, with
+       the top's worst setup at +38.2 ps (SS) and hold at +6.4 ps (FF).
+       Flat timing on the delivered files: setup +12.33 ps (inside a tile)
+       and hold +6.24 ps
      - The transceiver's launch and capture times, which rest on its own
        tree
    * - Bump grid and feed pitch
@@ -535,14 +535,14 @@ The records that go with the views are listed below with the targets that
 write them.
 
 =================================  ==========================  ======================================  ==========================
-Record                             Target                      File                                    Result (r20)
+Record                             Target                      File                                    Result (r23)
 =================================  ==========================  ======================================  ==========================
 Sign-off of the tile               ``make signoff``            ``build/signoff/ddc_tile/report.json``  SIGNOFF PASS, signoff 1.6d
 Sign-off of the top                ``make signoff``            ``build/signoff/ddc_top/report.json``   SIGNOFF PASS, signoff 1.6d
-Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``cd29117``
+Own checks, commit of the rebuild  ``make signoff``            ``build/signoff/summary.txt``           all passed, ``60d59ad``
 Flat timing and insertion delay    ``make check-flat-timing``  ``build/flat_timing/judge.log``         setup +8.30 ps (SS)
-Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +5.52 ps (SS)
-Idle-to-full-load power, channels  ``make check-idle-power``   ``build/signoff/check-idle-power.log``  4.26%; 75.9% with four
+Delivered netlists, flat           ``make signoff``            ``build/flat_timing_delivered/``        setup +12.33 ps (SS)
+Idle-to-full-load power, channels  ``make check-idle-power``   ``build/signoff/check-idle-power.log``  4.23%; 75.9% with four
 stopped                                                                                                channels stopped
 View checks                        ``make signoff``            ``build/view_checks/*/read.json``       all three passed
 Release runs of both levels        ``make release``            ``build/signoff/release/LEVEL``         SIGNOFF PASS, both
@@ -574,8 +574,8 @@ synthesized and final netlists with the tiles compiled from RTL, and the
 tile's own gate-level runs use the tile bench, which prints none of these
 figures. ``make exit-bench-final`` therefore runs the same twelve runs of
 the top bench on the final netlists of both levels together, from an
-unknown start in the four-state simulator. On the final netlists of run r20
-this took 32 minutes. The figures found are listed below with their limits,
+unknown start in the four-state simulator. On the final netlists of run r23
+this took 14 minutes. The figures found are listed below with their limits,
 each an upper bound. Runs that print no figure, such as ``axi``,
 ``resets``, ``meeting`` and ``runlow``, count by their BENCH PASS.
 
@@ -606,12 +606,12 @@ hand-off.
   the top's LEF and Liberty. The view checks of section 3.1 read them with
   their own tolerances, which the section derives.
 * The Liberty views and the SPEF are both sign-off's extraction. The
-  Liberty check reads each view against its netlist within 4 ps (run r20:
+  Liberty check reads each view against its netlist within 4 ps (run r23:
   every group passed; the tile's ADC and configuration groups at SS were
-  0.17 to 0.24 ps apart).
+  0.18 to 0.24 ps apart).
 * DRC ran on 36 of the tile's 70 windows and on 282 of the top's 1,408, and
   LVS traced metal to the cell pins without extracting devices, as the
-  sign-off command does for this kit (run r20).
+  sign-off command does for this kit (run r23).
 
 9  Releases
 ===========
@@ -812,8 +812,8 @@ the final repair of the DDC specification, section 10. Its design commit is
 ``cd29117`` and its record commit ``536e90c`` (tag ``v1.3``): run r20 ran the
 procedure of section 9.1 on a clean clone, ``make signoff`` passed all 23
 steps with SIGNOFF PASS on both levels, and ``make release`` passed with the
-release bars. Section 8 still describes release 1.2's hand-off record; run
-r20, section 4, gives release 1.3's figures against it.
+release bars. Run r20, section 4, gives release 1.3's figures against
+release 1.2's.
 
 Two earlier whole runs failed at the top. Run r18 (``24486e1``) failed
 ``electrical`` (57 pins over the slew limit, mended in ``72902a8``),
@@ -829,7 +829,7 @@ One target of the release is missed: flat setup on the delivered files,
 +5.52 ps against at least +8.2 ps (section 10.3), listed in
 ``signoff/pending``. After the release, ``ff171a9`` raises the top's final
 setup margin to 16 ps for it, and run r21 (``make signoff`` on a clean
-clone, no release) read +9.78 ps; a later release carries it.
+clone, no release) read +9.78 ps; release 1.3.1 carries it (section 9.7).
 
 For the transceiver, the abstracts of release 1.3 differ from release 1.2's
 at the edges: the vias of each 1-um edge band are written as obstructions on
@@ -877,12 +877,61 @@ r18 gives every attempt of the repairs and the recovery).
      - Runs r18 and r19 failed the top's ``routing``, ``lvs`` and ``drc``
        where its router ran along a tile's edge band
 
+9.7  Release 1.3.1
+------------------
+
+Release 1.3.1 mends a fault of the top's RTL and one of its constraints, and
+carries the top's final setup margin of 16 ps. Its design commit is
+``60d59ad`` and its record commit ``af8f825`` (tag ``v1.3.1``): run r23 ran
+the procedure of section 9.1 on a clean clone, ``make signoff`` passed all
+23 steps with SIGNOFF PASS on both levels, and ``make release`` passed with
+the release bars. Section 8 gives its hand-off record. Every target of
+release 1.3 is met in it, flat setup on the delivered files included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The source select's copies of the source run with the half's run,
+       from a register of their own, and not with the channel's gate
+       (DDC specification, section 4.3)
+     - A channel resumed after a SOURCE load took its first two words from
+       the ADC in force before the stop (DDC interface, section 5.3); the
+       top bench's ``stop_source`` case failed with 76 errors before the mend
+   * - The hold check on the AXI slave's command fields into the register
+       file's copies is restored (DDC specification, section 6)
+     - In scan capture the fields can change at the copies' capture edge,
+       so the handshake that the exception rested on does not hold; the
+       crossing holds 227 hold cells (92 in release 1.3)
+   * - The top's final setup margin is 16 ps (``ff171a9``)
+     - Flat setup on the delivered files was +5.52 ps in release 1.3; it is
+       +12.33 ps
+   * - The routed repairs read sign-off's extraction before the
+       constraints (``1c87875``)
+     - The port budgets count from the register nearest the mean clock
+       arrival, chosen when the SDC is read; run r22 (``ef8b869``) reached
+       sign-off with the top's hold at FF at +1.381 ps where the repair had
+       seen +6.77 ps
+
+The DDC interface was corrected at the same time: the ready signals after a
+two-cycle AXI reset that follows a write's handover (section 5.5), and
+eight timings and rules that it did not state (sections 4.2, 5.4, 5.5,
+5.7, 6.4 and 7). The design behaves as before in each of them.
+
+For the transceiver, the delivered SDC views time every path between
+``clk`` and ``axi_aclk`` for hold, so a scan capture cycle that clocks both
+needs no condition of its own.
+
 10  Known weaknesses
 ====================
 
-The weaknesses below remain in release 1.3. None of them is open in
-sign-off or the hand-off, and each stays listed until it is answered. The
-flat setup target on the delivered files is missed (section 10.3).
+The weaknesses below remain in release 1.3.1. None of them is open in
+sign-off or the hand-off, and each stays listed until it is answered.
+Release 1.3.1 answered release 1.3's missed flat setup target on the
+delivered files (section 10.3), and the weakness that the crossing's hold
+exception rested on assertions in the RTL, since the exception is gone.
 Release 1.3 answered four of release 1.2's: the channel stop mutant is
 proved equivalent (DDC specification, section 4.9), the routed repairs read
 sign-off's extraction with derived margins in place of a 9-ps guard, the
@@ -924,38 +973,38 @@ edge, an access in the first cycle after the reset is answered with SLVERR
 10.3  Timing and clock
 ----------------------
 
-The window of the ADC inputs at sign-off is setup +12.3 ps at SS on
-``adc0_valid`` and hold at FF no lower than the top's worst, +6.7 ps (run
-r20; +16.0 and +7.8 ps in release 1.2). The ADC ingress branches are
-balanced 12 ps ahead of the others, which moves the window toward setup,
-where a hold cell costs 1.6 times its FF delay. The ADC ends read up to
-14.1 ps lower at sign-off than on the global routes (run r18), which sets
-the top's recovery margin.
+The window of the ADC inputs at sign-off is setup +38.2 ps at SS on
+``adc0_data[46]`` and hold +6.8 ps at FF on ``adc3_data[3]`` (run r23; +12.3
+and +6.7 ps in release 1.3). The ADC ingress branches are balanced 12 ps
+ahead of the others, which moves the window toward setup, where a hold cell
+costs 1.6 times its FF delay. The ADC ends read up to 14.1 ps lower at
+sign-off than on the global routes (run r18), which sets the top's recovery
+margin.
 
-Flat timing on the delivered netlists and SPEF reads the same ``adc0_valid``
-path at +5.52 ps at SS, under release 1.3's target of +8.2 ps (run r20,
-section 5). The port budgets count from the register nearest the mean clock
-arrival: in the flat session that is a tile's HB3 register at 463 ps, since
-the tiles' registers outnumber the top's, and in the top alone a register of
-the register file. The top's final setup repair, on the top alone, does not
-see the difference. The delivered SDC views name a register of the top
-itself as the budgets' reference pin (``g_tile[8].u_source_select``'s
-``broadcast_source[0]`` in run r20), so a transceiver that times the top
-with them reads the top's own budgets. After release 1.3, ``ff171a9``
-sets the top's final setup margin to 16 ps, the flat target plus the
-6.82-ps gap, and run r21 read the path at +9.78 ps on the delivered files.
+The port budgets count from the register nearest the mean clock arrival,
+which the SDC chooses when a session reads it. In the flat session that is a
+tile's register, since the tiles' registers outnumber the top's, and in the
+top alone a register of the top; the top's final setup margin of 16 ps
+covers the 6.82-ps difference that release 1.3 measured on ``adc0_valid``
+(DDC specification, section 10), and flat timing on the delivered files
+reads +12.33 ps, inside a tile (run r23). The routed repairs read sign-off's
+extraction before the SDC, so they choose the register that sign-off takes;
+before ``1c87875`` they chose on the layout tool's estimates, 6 ps apart at
+FF in run r22. The delivered SDC views name the register that their own
+session chose (``g_tile[8].u_source_select.selected[24]`` in run r23), so a
+transceiver that times the top with them reads the top's own budgets.
 
-The top holds 854 hold cells in run r20 (1,134 in release 1.2): 564 on the
-ADC inputs, 92 on the ``clk`` and ``axi_aclk`` crossing, 2 on scan links and
-196 on other paths. The crossing's remaining cells sit on the read-back data
-into the slave and on the request, acknowledge and flag links; the
-read-back data is also held stable by the handshake, but no assertion
-checks it yet, so it keeps its hold check. 18 cells on links from
-``u_broadcast_west`` into ``g_tile[6].u_source_select`` stand with 49 to 78 ps
-of hold slack at FF, from the tree stage, and the final repair leaves them.
+The top holds 1,025 hold cells in run r23 (854 in release 1.3, 1,134 in
+release 1.2): 624 on the ADC inputs, 227 on the ``clk`` and ``axi_aclk``
+crossing, 1 on a scan link and 173 on other paths. The crossing's cells sit
+on the AXI command fields into the register file's copies, on the read-back
+data into the slave and on the request, acknowledge and flag links, each of
+which keeps its hold check. The ADC inputs hold 60 more cells than in
+release 1.3, since the routed repairs now count the inputs from sign-off's
+reference register.
 
 The sign-off command's clock skew figure over all the top's clock pins is
-229.2 ps at SS in run r20 (249.2 ps in release 1.2), because it counts the scan lockup
+228.6 ps at SS in run r23 (229.2 ps in release 1.3), because it counts the scan lockup
 latches: those at the tile exits take the column net ahead of the tile tap,
 and some of those between two branches sit on a late branch. Flat timing
 judges the skew between communicating registers against the shares of the
