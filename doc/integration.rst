@@ -871,7 +871,8 @@ r18 gives every attempt of the repairs and the recovery).
    * - A hold exception on the AXI command fields into the register file
      - Most of release 1.2's 319 crossing hold cells served paths that the
        handshake keeps stable; the crossing holds 92 and the top 854 hold
-       cells (were 319 and 1,134)
+       cells (were 319 and 1,134). Release 1.3.1 restores the check
+       (section 9.7)
    * - Pin stubs as obstructions from two pitches past the pin; the edge
        band closed below the pin layers (``cd29117``)
      - Runs r18 and r19 failed the top's ``routing``, ``lvs`` and ``drc``
